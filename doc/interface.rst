@@ -1,0 +1,187 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Allspice-MLSE ports and registers
+.. ----------------------------------------------------------------------------
+
+=========================
+Allspice-MLSE interface
+=========================
+
+1. Streams
+==========
+
+1.1 Sample streams
+------------------
+
+Each tile has its own sample stream with ``sample_valid``, ``sample_last``,
+``sample_data`` and ``sample_ready``. A beat is accepted at a rising edge of
+``clk`` where ``sample_valid`` and ``sample_ready`` are both high. The sender
+may raise or drop ``sample_valid`` at any cycle, and ``sample_data`` is read
+only in the accepting cycle. The segment format is given in section 4 of the
+Allspice-MLSE block specification.
+
+``sample_ready`` is low in the following cases.
+
+* The block's ``clk`` reset is asserted anywhere in its distribution.
+* No record is running, or the tile has no further segment in this record.
+* The tile is at a segment boundary and its next seed, or the levels of its
+  next round, have not arrived.
+
+Within a segment ``sample_ready`` stays high, so a beat offered in every cycle
+is accepted in every cycle.
+
+1.2 Error events
+----------------
+
+``event_valid``, ``event_data`` and ``event_ready`` follow the same rule. Once
+``event_valid`` is high, ``event_data`` holds until the word is accepted. The
+word is the tile event word of section 8.3 of the block specification with the
+tile number in bits [31:28].
+
+2. AXI4-Lite slave
+==================
+
+2.1 Protocol
+------------
+
+The slave has 32-bit data and a 12-bit byte address, of which bits [1:0] are
+ignored. It serves one write and one read at a time.
+
+* A write is accepted at an ``axi_clk`` edge where ``s_axi_awvalid``,
+  ``s_axi_wvalid``, ``s_axi_awready`` and ``s_axi_wready`` are all high. The
+  slave raises both ready outputs together and never takes an address without
+  its data.
+* A read is accepted at an edge where ``s_axi_arvalid`` and ``s_axi_arready``
+  are high.
+* The response (``s_axi_bvalid`` or ``s_axi_rvalid``) follows within 8
+  ``axi_clk`` cycles and holds until ``s_axi_bready`` or ``s_axi_rready`` is
+  high. A new request of the same kind is accepted only after the response.
+* Byte lanes whose ``s_axi_wstrb`` bit is 0 are left unchanged. A command bit
+  in ``CTRL`` or ``STATUS`` acts only when its byte lane is written.
+* The response is OKAY (00) for a mapped address and SLVERR (10) for an
+  unmapped address or a write to a read-only register. Such a write changes
+  nothing, and such a read returns 0.
+
+The write response of a write to ``CTRL`` or ``STATUS`` is returned only after
+its command has taken effect in the ``clk`` domain. A read that is accepted
+after that response therefore sees the command's result.
+
+2.2 Ready outputs during reset
+------------------------------
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
+``axi_rst_n`` is asserted in its domain, and while the ``clk`` reset is
+asserted at its synchronizer output or at any later stage. They are low from
+the third ``axi_clk`` edge after ``rst_n`` falls, which is before the top's
+``clk`` logic enters reset, so no transfer is accepted that the reset could
+lose. They rise again at most 24 ``clk`` cycles after both resets have risen
+at the pins. An access that is offered in the first cycle after a reset ends
+waits for the ready outputs and is then served normally.
+
+3. Registers
+============
+
+3.1 Map
+-------
+
+The registers are listed below. Settings (``PATTERN`` to ``COEF4``) may be
+written at any time. They are copied into the ``clk`` domain by START, so a
+write during a record takes effect at the next record.
+
+.. table:: Register map
+
+   ======  ==================  ======  ===========  =================================================
+   Offset  Name                Access  Reset        Fields
+   ======  ==================  ======  ===========  =================================================
+   0x000   ``CONFIG``          RO      T            [3:0] number of tiles
+   0x004   ``CTRL``            WO      0            [0] START, [1] CLEAR, [2] SNAPSHOT, read as 0
+   0x008   ``STATUS``          RO/W1C  0            [0] BUSY (RO), [1] DONE (write 1 to clear)
+   0x00C   ``IRQ_ENABLE``      RW      0            [0] DONE
+   0x010   ``PATTERN``         RW      0            [0] 0 for PRBS13Q, 1 for PRBS31Q
+   0x014   ``SEED``            RW      0x7FFFFFFF   [30:0] generator state before bit 0 of the record
+   0x018   ``SEG_BEATS``       RW      1024         [11:0] body beats of every segment but the last
+   0x01C   ``SEG_COUNT``       RW      12           [15:0] segments in the record
+   0x020   ``ALPHA``           RW      0x120        [5:0] INIT, initial α in 1/64, [8] LMS_EN
+   0x024   ``ALPHA_STATUS``    RO      0            [5:0] α of the broadcast, [23:8] its round
+   0x030   ``COEF0``           RW      0            [7:0] c0, signed Q1.6
+   0x034   ``COEF1``           RW      0x40         [7:0] c1, signed Q1.6 (main cursor)
+   0x038   ``COEF2``           RW      0            [7:0] c2
+   0x03C   ``COEF3``           RW      0            [7:0] c3
+   0x040   ``COEF4``           RW      0            [7:0] c4
+   0x080   ``SNAP_SYMBOLS_LO``  RO     0            [31:0] snapshot of ``SYMBOLS``, bits 31:0
+   0x084   ``SNAP_SYMBOLS_HI``  RO     0            [15:0] bits 47:32
+   0x088   ``SNAP_ERRORS_LO``  RO      0            [31:0]
+   0x08C   ``SNAP_ERRORS_HI``  RO      0            [15:0]
+   0x090   ``SNAP_DROPS``      RO      0            [31:0]
+   0x0C0   ``SNAP_CONF_LO``    RO      0            snapshot of ``CONF[e][d]`` bits 31:0 at
+                                                    0x0C0 + 8(4e+d)
+   0x0C4   ``SNAP_CONF_HI``    RO      0            bits 47:32 at 0x0C4 + 8(4e+d)
+   ======  ==================  ======  ===========  =================================================
+
+3.2 Commands
+------------
+
+The commands below are given by writing 1 to their bit. Bits written as 0 do
+nothing.
+
+.. table:: Commands
+
+   =============  ===============================================================================
+   Command        Effect
+   =============  ===============================================================================
+   START          If ``BUSY`` is 0: copies the settings, clears the counters and ``DONE``, sets
+                  ``BUSY`` and starts the record. If ``BUSY`` is 1 it is ignored and the running
+                  record continues. With ``SEG_COUNT`` of 0 the record is done at once.
+   CLEAR          Clears ``SYMBOLS``, ``ERRORS``, ``CONF`` and ``DROPS``. A running record
+                  continues.
+   SNAPSHOT       Copies every counter into the snapshot registers in one ``clk`` cycle.
+   DONE clear     Writing 1 to ``STATUS.DONE`` clears the record-done flag.
+   =============  ===============================================================================
+
+When one write carries several commands, they act in one ``clk`` cycle. The
+snapshot then holds the counters as they were before the clear of CLEAR or
+START in that cycle.
+
+3.3 Snapshot
+------------
+
+The 48-bit counters are read through the snapshot registers, which change
+only on SNAPSHOT and at record end (section 8.2 of the block specification).
+The low and high words of one snapshot therefore always belong together,
+whatever the order and spacing of the two reads. A snapshot is taken
+automatically before ``DONE`` is set, so the final counts of a record are read
+without a command.
+
+4. Requests that meet
+=====================
+
+The outcome of every case in which two requests meet on one register or
+resource is listed below.
+
+.. table:: Outcomes where requests meet
+
+   ====================================================  =====================================================
+   Case                                                  Outcome
+   ====================================================  =====================================================
+   A write and a read of one register accepted in the    The read returns the value before the write.
+   same ``axi_clk`` cycle
+   START while ``BUSY``                                  Ignored. The running record and its settings are
+                                                         unchanged.
+   CLEAR while counting                                  The counters are zero after the clearing cycle. A
+                                                         result that reaches the counters in the same cycle
+                                                         is lost, and later results count.
+   SNAPSHOT while counting                               The snapshot holds the counters of one ``clk``
+                                                         cycle. Results after it count in the live counters.
+   Snapshot read of a 48-bit counter                     Low and high words come from the same snapshot.
+   DONE clear in the cycle the record completes          The flag is set. Completion wins over the clear.
+   An event arriving at a full queue                     The event is dropped and ``DROPS`` counts it, even
+                                                         if the queue sends a word in the same cycle.
+   Events of several tiles in one cycle                  Each enters its own queue. The order of the stream
+                                                         between tiles is free.
+   Settings written while ``BUSY``                       Stored, used by the next START.
+   An AXI access in the first cycle after a reset ends   Waits for the ready outputs, then served.
+   ``axi_rst_n`` during a record                         The record completes. ``DONE`` is pending after the
+                                                         reset, and ``irq`` follows once ``IRQ_ENABLE`` is
+                                                         written again.
+   ``rst_n`` during a record                             The record is abandoned. ``BUSY`` and ``DONE`` are
+                                                         0 after the reset.
+   ====================================================  =====================================================

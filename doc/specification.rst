@@ -1,0 +1,694 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Allspice-MLSE block specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Allspice-MLSE block specification
+=====================================
+
+1. Design
+=========
+
+Allspice-MLSE is the compliance decoder of a sampling-oscilloscope acquisition
+ASIC. After a capture, it decodes the stored PAM4 record against the known test
+pattern with a maximum-likelihood sequence estimator and counts symbol errors.
+
+The block is built as two hardened levels on ASAP7. The tile level
+(``mlse_tile``) is one decoder, laid out once and placed twelve times. The top
+level (``mlse_top``) holds the tile instances, the AXI4-Lite register file and
+the logic shared by all tiles. Both levels close at 952 ps (1.0504 GHz) at the
+SS corner (0.63 V, 100 C).
+
+Each tile accepts one beat of two samples per cycle and never stalls while a
+record runs, so twelve tiles sustain 24 symbols per cycle, or 25.2 GSym/s. The
+tile count is the parameter ``TILES`` of ``mlse_top``, planned at 12 and
+accepted from 7 to 12. No SRAM macro is used.
+
+The data flow of one tile is shown below. The top sends each tile the record
+settings, the expected levels of the current round and one pattern seed per
+segment, and collects results, LMS votes and error events.
+
+.. code-block:: text
+
+   sample stream -> segment control -> FFE -> branch metrics -> ACS -> survivors -> checker -> results
+                                        |                                                  ^
+                                        +--------------- reference and LMS vote ----------+
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks. Their names are used in the RTL, the SDC and the
+sign-off limits.
+
+.. table:: Clocks
+
+   ============  ===========  =======  =====================  ==============================================
+   Name          Kind         Period   Uncertainty setup/hold  Domain
+   ============  ===========  =======  =====================  ==============================================
+   ``clk``       input port   952 ps   30 / 8 ps              tiles and all top logic except the register file
+   ``axi_clk``   input port   1904 ps  60 / 60 ps             AXI4-Lite slave, register file, interrupt
+   ============  ===========  =======  =====================  ==============================================
+
+``axi_clk`` is divided by two from the source of ``clk`` outside the block. Its
+rising edges must coincide with every other rising edge of ``clk`` at the
+block's pins. Both clocks are defined on their ports with a common time origin,
+so every path between them is timed as a synchronous path of one ``clk``
+period. No signal between the two domains passes a synchronizer.
+
+2.2 Transfers between the clocks
+--------------------------------
+
+At the 2:1 ratio a one-cycle ``clk`` pulse is missed by ``axi_clk`` in half
+the cases, and a one-cycle ``axi_clk`` strobe is seen by two ``clk`` edges.
+The following two rules therefore hold for every signal between the domains.
+
+* A signal from ``clk`` to ``axi_clk`` is a level that stays set until the AXI
+  side clears it (record done).
+* A command from ``axi_clk`` to ``clk`` (start, clear, snapshot, done clear) is
+  a toggle register in the ``axi_clk`` domain. The ``clk`` side keeps a copy of
+  each toggle and issues exactly one ``clk`` pulse when the toggle differs from
+  its copy.
+
+While either domain is in reset, the ``clk`` side loads its copy from the
+toggle and issues no pulse. The synchronized ``axi_clk`` reset is visible to
+the ``clk`` side no later than the toggle's change at that reset, because the
+toggle register takes its reset one ``axi_clk`` edge after the synchronizer
+output asserts. A reset of one domain alone therefore never creates a command.
+
+Settings and counters that are read across the boundary (record settings,
+counter snapshots) are held stable by the writing side while the reading side
+uses them.
+
+2.3 Resets
+----------
+
+Both resets are asynchronous, active low, at the pins. Each one passes a
+two-stage synchronizer (wrapper ``reset_sync``) in its own domain, and every
+register uses a synchronous reset from that output or from a later
+distribution stage. Data-path registers that are qualified by a valid bit
+carry no reset.
+
+The ``clk`` reset is distributed in the following stages.
+
+.. table:: Stages of the ``clk`` reset
+
+   =====================  ======================================  =============================================
+   Stage                  Register                                Resets
+   =====================  ======================================  =============================================
+   synchronizer output    ``reset_sync`` in ``mlse_top``          holds the AXI ready outputs low
+   hold stages 1 to 4     ``mlse_top``                            the top's ``clk`` logic after stage 4
+   column stage           ``top_fanout``, free-running clock      drives each tile's ``rst_n`` pin
+   tile stage             tile pin register, free-running clock   the whole tile
+   =====================  ======================================  =============================================
+
+The four hold stages delay the reset of the top's ``clk`` logic until the AXI
+ready outputs are low at the ports, so that no AXI transfer is accepted after
+the logic behind it has entered reset. Release follows the same stages. The AXI
+slave keeps its ready outputs low while the ``axi_clk`` reset, the ``clk``
+synchronizer output or the top's copy of the tile stage is asserted.
+
+Every clock gate of both levels is forced open while its domain's reset stage
+is asserted, so gated registers always receive clock edges during reset. The
+reset distribution registers run on the free clock.
+
+The minimum reset lengths are given below. They cover the synchronizer, all
+distribution stages, the clock gates and the clearing of every gated register.
+
+.. table:: Minimum reset lengths
+
+   ===============  ========================  =============================================================
+   Reset            Minimum length            Derivation
+   ===============  ========================  =============================================================
+   ``rst_n``        16 ``clk`` cycles         2 synchronizer + 4 hold + 1 column + 1 tile + 1 clock gate
+                                              + 1 register stage, 10 cycles, rounded up with margin
+   ``axi_rst_n``    8 ``axi_clk`` cycles      2 synchronizer + 1 register stage, rounded up with margin
+   ===============  ========================  =============================================================
+
+What each reset does alone is listed below.
+
+.. table:: Effect of each reset
+
+   =============  ========================================================================================
+   Reset          Effect
+   =============  ========================================================================================
+   ``rst_n``      The ``clk`` domain returns to idle. A running record is abandoned, the counters,
+                  snapshot, record-done flag, LMS state and event queues are cleared, ``event_valid``
+                  and every ``sample_ready`` are low. The AXI registers keep their values. The AXI ready
+                  outputs are low from the third ``axi_clk`` edge after ``rst_n`` falls until at most
+                  24 ``clk`` cycles after it rises.
+   ``axi_rst_n``  The AXI slave and the register file return to their reset values, outstanding
+                  responses are dropped and ``irq`` is low. A running record continues undisturbed with
+                  the settings copied at its start. A record-done flag set before or during the reset is
+                  still pending after it. No command is created.
+   both           Both of the above.
+   =============  ========================================================================================
+
+2.4 Modes
+---------
+
+Two modes are signed off. In ``func``, ``scan_en`` is 0. In ``shift``,
+``scan_en`` is 1 and both clocks run at 5 ns (200 MHz). Capture uses the
+functional clocks and is covered by ``func``. The layout flow's SDC leaves
+``scan_en`` free, because a clock gate whose test enable is held at 1 passes
+no edge in the timer and its registers would get no shift repair. The sign-off
+modes set it by case analysis.
+
+3. Ports
+========
+
+3.1 Top-level ports
+-------------------
+
+The top-level ports are listed below. T is ``TILES`` and C is 12T + 28, the
+number of scan chains (12 in each tile and 28 in the top's own logic). Budgets
+apply in ``func`` and count from the mean clock arrival at the port registers.
+Input ports have a driver of ``BUFx2_ASAP7_75t_L`` and outputs a load of
+5 fF.
+
+.. table:: Top-level ports
+
+   =====================  ===  ======  ==================  =========  ===============
+   Port                   Dir  Width   Edge                Clock      In/out delay
+   =====================  ===  ======  ==================  =========  ===============
+   ``clk``                in   1       north, centre
+   ``rst_n``              in   1       north, centre       async
+   ``axi_clk``            in   1       north, centre
+   ``axi_rst_n``          in   1       north, centre       async
+   ``sample_valid``       in   T       south, tile order   clk        350 ps
+   ``sample_last``        in   T       south, tile order   clk        350 ps
+   ``sample_data``        in   16T     south, tile order   clk        350 ps
+   ``sample_ready``       out  T       south, tile order   clk        350 ps
+   ``s_axi_awvalid``      in   1       north               axi_clk    950 ps
+   ``s_axi_awaddr``       in   12      north               axi_clk    950 ps
+   ``s_axi_awready``      out  1       north               axi_clk    950 ps
+   ``s_axi_wvalid``       in   1       north               axi_clk    950 ps
+   ``s_axi_wdata``        in   32      north               axi_clk    950 ps
+   ``s_axi_wstrb``        in   4       north               axi_clk    950 ps
+   ``s_axi_wready``       out  1       north               axi_clk    950 ps
+   ``s_axi_bvalid``       out  1       north               axi_clk    950 ps
+   ``s_axi_bresp``        out  2       north               axi_clk    950 ps
+   ``s_axi_bready``       in   1       north               axi_clk    950 ps
+   ``s_axi_arvalid``      in   1       north               axi_clk    950 ps
+   ``s_axi_araddr``       in   12      north               axi_clk    950 ps
+   ``s_axi_arready``      out  1       north               axi_clk    950 ps
+   ``s_axi_rvalid``       out  1       north               axi_clk    950 ps
+   ``s_axi_rdata``        out  32      north               axi_clk    950 ps
+   ``s_axi_rresp``        out  2       north               axi_clk    950 ps
+   ``s_axi_rready``       in   1       north               axi_clk    950 ps
+   ``irq``                out  1       north               axi_clk    950 ps
+   ``event_valid``        out  1       east                clk        470 ps
+   ``event_data``         out  32      east                clk        470 ps
+   ``event_ready``        in   1       east                clk        470 ps
+   ``scan_en``            in   1       west                both       shift mode
+   ``scan_in``            in   C       west                both       shift mode
+   ``scan_out``           out  C       west                both       shift mode
+   =====================  ===  ======  ==================  =========  ===============
+
+Tile k takes bit k of ``sample_valid``, ``sample_last`` and ``sample_ready``
+and bits [16k+15:16k] of ``sample_data``. The budgets of ``sample_ready`` and
+``event_ready`` are not in the requirements and are set equal to the other
+ports of their interface, since each belongs to the same neighbour.
+
+3.2 Tile ports
+--------------
+
+Every tile port is in the ``clk`` domain and is registered at the tile's pins.
+The tile SDC sets each input and output delay to half the period (476 ps),
+which leaves the top its share of every path between a top register and a
+tile register.
+
+.. table:: Tile ports
+
+   ====================  ===  =====  =====  ==========================================================
+   Port                  Dir  Width  Edge   Meaning
+   ====================  ===  =====  =====  ==========================================================
+   ``clk``               in   1      north  core clock
+   ``rst_n``             in   1      north  synchronous reset from the top's column stage, active low
+   ``scan_en``           in   1      north  scan shift enable
+   ``scan_in``           in   12     north  scan chain inputs
+   ``scan_out``          out  12     north  scan chain outputs
+   ``sample_valid``      in   1      south  beat valid
+   ``sample_last``       in   1      south  the beat is the segment's guard beat
+   ``sample_data``       in   16     south  two signed 8-bit samples, [7:0] earlier
+   ``sample_ready``      out  1      south  the tile accepts a beat in this cycle
+   ``enable``            in   1      north  record active
+   ``pattern_sel``       in   1      north  0 for PRBS13Q, 1 for PRBS31Q
+   ``coef``              in   40     north  FFE coefficients, c\ :sub:`k` in [8k+7:8k]
+   ``levels``            in   128    north  expected levels, E(s,p) in [8(4s+p)+7 : 8(4s+p)]
+   ``levels_round``      in   2      north  round of the broadcast levels, modulo 4
+   ``levels_valid``      in   1      north  the broadcast holds valid levels
+   ``levels_taken``      out  1      north  one-cycle pulse, the tile took the levels for a segment
+   ``seed``              in   31     north  pattern seed, shared by all tiles
+   ``seed_valid``        in   1      north  one-cycle pulse, load ``seed`` into the next-seed register
+   ``seed_taken``        out  1      north  one-cycle pulse, the next-seed register was emptied
+   ``result_valid``      out  1      north  one decided body beat
+   ``result_expected``   out  4      north  reference symbols, [1:0] earlier
+   ``result_decided``    out  4      north  decided symbols, [1:0] earlier
+   ``vote_valid``        out  1      north  LMS vote of one body beat
+   ``vote``              out  3      north  signed sum of the beat's two symbol votes
+   ``vote_last``         out  1      north  with ``vote_valid``, the segment's last vote
+   ``event_valid``       out  1      north  error event
+   ``event_data``        out  28     north  event word, section 8.3
+   ``segment_done``      out  1      north  one-cycle pulse after the segment's last result
+   ====================  ===  =====  =====  ==========================================================
+
+The ``sample_*`` ports follow the valid/ready rule: a beat is accepted at a
+rising edge of ``clk`` where ``sample_valid`` and ``sample_ready`` are both
+high. ``sample_data`` and ``sample_last`` are read only in that cycle.
+
+4. Record and segment format
+============================
+
+4.1 Record
+----------
+
+A record is a sequence of PAM4 samples x\ :sub:`0`, x\ :sub:`1`, ... taken
+one per symbol, each an 8-bit two's complement number. Sample i of the record
+belongs to symbol i of the test pattern (section 6). The record is cut into
+N segments (register ``SEG_COUNT``). Segment j is sent to tile j mod T, and
+segments rT to rT+T-1 form round r.
+
+4.2 Segment
+-----------
+
+A segment is sent as one stream of beats of two samples each. Let L be the
+nominal body length in symbols, L = 2 ``SEG_BEATS``. Segment j consists of the
+following beats, all taken from the record.
+
+.. table:: Beats of segment j
+
+   ==============  ==================  ==================================  ==========================
+   Part            Beats               Record symbols                      Use
+   ==============  ==================  ==================================  ==========================
+   warm-up         16                  jL to jL+31                         equalized, trellis warm-up
+   body            B (at least 24)     jL+32 to jL+31+2B                   decided and checked
+   guard           1                   jL+32+2B and jL+33+2B                equalized from, never decided
+   ==============  ==================  ==================================  ==========================
+
+Every segment but the last has B = ``SEG_BEATS``. The last segment may be
+longer, because the reader folds a short remainder into it. The guard beat is
+the only beat with ``sample_last`` set. Consecutive segments overlap, since
+the warm-up of segment j+1 repeats the last 32 body symbols of segment j.
+The record therefore holds 32 + (N-1)L + 2B\ :sub:`last` + 2 samples.
+
+Beats within a segment are numbered from 0, so the body is beats 16 to 15+B
+and the guard is beat 16+B. Within each beat, ``sample_data[7:0]`` is the
+earlier sample. The range of ``SEG_BEATS`` is 24 to 4095. A body shorter than
+24 beats, or a segment whose ``sample_last`` arrives in its warm-up, is
+outside the operating range. The tile still ends such a segment and issues
+``segment_done``, but its counts are not defined.
+
+4.3 Segment order and stream skew
+---------------------------------
+
+The streams of different tiles need not run in step. A tile may pause between
+any two beats, and streams may be skewed by any number of cycles. The counts,
+the α sequence and the set of error events never depend on the timing of the
+streams.
+
+5. Signal processing
+====================
+
+5.1 Symbol levels
+-----------------
+
+Symbols take the values 0 to 3. The nominal level of symbol d at the FFE
+output is A(d) = 20d - 30, so the four levels are -30, -10, 10 and 30.
+
+5.2 FFE
+-------
+
+The FFE has five taps c\ :sub:`0` to c\ :sub:`4` with the main cursor on
+c\ :sub:`1`. Each coefficient is an 8-bit two's complement number in Q1.6, so
+c = 64 is a gain of 1.0. For every warm-up and body sample n of a segment, the
+output is
+
+.. math::
+
+   S_n = \sum_{k=0}^{4} c_k \, x_{n+1-k}, \qquad
+   y_n = \mathrm{sat}_7\!\left(\left\lfloor \frac{S_n + 32}{64} \right\rfloor\right)
+
+where sat\ :sub:`7` clamps to the 7-bit range -64 to 63. The division rounds
+half up, as the floor of (S + 32)/64. Here x\ :sub:`n` is sample n of the
+segment, and samples with an index below 0 (before the segment's first
+sample) read as 0. The guard beat supplies x\ :sub:`n+1` for the last body
+sample, which is why it is sent.
+
+5.3 Expected levels
+-------------------
+
+The target is 1 + αD. α is an unsigned 6-bit fraction a/64 with a from 0 to
+63. The expected level for current symbol s and previous symbol p is
+
+.. math::
+
+   E(s,p) = A(s) + \left\lfloor \frac{a \cdot A(p) + 32}{64} \right\rfloor
+
+which lies between -60 and 60. The top computes the 16 values for each round
+and broadcasts them as signed 8-bit numbers.
+
+5.4 Branch metrics
+------------------
+
+For each sample n and each pair (s,p), the branch metric is the squared
+distance saturated to 10 bits.
+
+.. math::
+
+   b_n(s,p) = \min\left(1023,\; (y_n - E(s,p))^2\right)
+
+5.5 Add-compare-select
+----------------------
+
+The trellis state is the last symbol. The ACS takes one radix-16 step per
+beat. In the step of beat t, with samples n\ :sub:`0` = 2t and
+n\ :sub:`1` = 2t+1, a path from state p through intermediate symbol m to state
+s has the branch sum b\ :sub:`n0`\ (m,p) + b\ :sub:`n1`\ (s,m), and its
+predecessor number is 4p + m. The new path metric of state s is
+
+.. math::
+
+   M_t(s) = \min_{p,m} \left( M_{t-1}(p) + b_{n_0}(m,p) + b_{n_1}(s,m) \right)
+
+and the selected predecessor is the lowest predecessor number 4p + m that
+reaches the minimum. All path metrics are 0 before beat 0 of each segment. The
+ACS steps on every warm-up and body beat, and not on the guard beat.
+
+The definition above uses exact integers. The hardware keeps 12-bit path
+metrics modulo 4096 and must select exactly the same predecessor. The
+following decomposition and compare achieve that.
+
+*Pre-selection.* The choice of m does not depend on the path metrics. For
+each (s,p), Q(s,p) is the least pair sum over m (11 bits, at most 2046) and
+m*(s,p) is the lowest m that reaches it. It is computed one stage ahead of the
+recursion. Taking the lowest p among the minima of M(p) + Q(s,p), and then
+m*(s,p), gives the lowest predecessor number of the 16-way compare, because
+predecessor numbers are ordered by p first.
+
+*Spread.* After any step, let s\ :sub:`0` be the best state, reached through
+m\ :sub:`0` from p\ :sub:`0`. Any other state s is reached through the same
+m\ :sub:`0` and p\ :sub:`0` at a cost that differs only in the second branch
+metric, so M(s) - M(s\ :sub:`0`) is at most 1023. The spread of the path
+metrics is therefore at most 1023.
+
+*Compare.* Candidate p beats candidate q (p < q) when
+M(p) + Q(s,p) is at most M(q) + Q(s,q). The hardware forms
+D = (M(p) - M(q)) mod 4096 read as a signed 12-bit number, which equals the
+true difference because it lies within ±1023, and adds Q(s,p) - Q(s,q), which
+lies within ±2046. The 13-bit signed sum lies within ±3069 and is exact, and p
+wins when the sum is at most 0. A plain 12-bit modulo compare of the
+candidates would fail, because candidates can differ by up to 3069.
+
+5.6 Survivors and decisions
+---------------------------
+
+Each state keeps a survivor of the 48 most recent symbols (24 beats) on its
+best path. After the step of beat t, the survivor of state s holds the symbols
+of beats t-23 to t. It is the survivor of the selected predecessor, shifted by
+one beat, followed by m*(s,p) and s.
+
+The best state after step t is the state with the least path metric, with ties
+resolved to the lowest state number, compared exactly as in section 5.5.
+
+The decisions of a segment with body length B are taken as follows.
+
+* After step t, for 39 <= t <= 14+B, the oldest beat of the best state's
+  survivor is the decision for body beat t-23. This covers body beats 16 to
+  B-9.
+* After the last step (t = 15+B), the best state's whole survivor is copied to
+  a tail register and decides body beats B-8 to 15+B, oldest first, one beat
+  per cycle in the following 24 cycles.
+
+Every body symbol is therefore decided exactly once, and no warm-up symbol
+reaches the tail because B is at least 24. Warm-up decisions are not
+reported.
+
+6. Pattern and checker
+======================
+
+6.1 Test patterns
+-----------------
+
+The reference is PRBS13Q or PRBS31Q as defined in IEEE Std 802.3, clause
+120.5.11.2 (test patterns), built from PRBS13 (polynomial
+1 + x + x\ :sup:`2` + x\ :sup:`12` + x\ :sup:`13`) or PRBS31 (polynomial
+1 + x\ :sup:`28` + x\ :sup:`31`) with the Gray mapping of clause 120.5.7.
+The bit sequence follows the recurrence below, where b\ :sub:`k` is bit k.
+
+.. table:: Pattern recurrences
+
+   ==========  =====================================================================
+   Pattern     Recurrence
+   ==========  =====================================================================
+   PRBS13      b\ :sub:`k` = b\ :sub:`k-1` ⊕ b\ :sub:`k-2` ⊕ b\ :sub:`k-12` ⊕ b\ :sub:`k-13`
+   PRBS31      b\ :sub:`k` = b\ :sub:`k-28` ⊕ b\ :sub:`k-31`
+   ==========  =====================================================================
+
+Symbol i uses bits b\ :sub:`2i` (first in time, most significant) and
+b\ :sub:`2i+1`. The Gray mapping is 00 to 0, 01 to 1, 11 to 2 and 10 to 3.
+
+6.2 Seeds
+---------
+
+A seed is the 31-bit generator state that precedes a bit, with bit 0 of the
+seed holding b\ :sub:`k-1` and bit i holding b\ :sub:`k-1-i`. PRBS13 uses seed
+bits 12 to 0 and ignores the rest. Register ``SEED`` holds the state that
+precedes bit 0 of the record. The seed of segment j is the state that precedes
+its first body symbol, record symbol 32 + jL, which is bit 64 + 2jL.
+
+``top_seed`` computes the jump-ahead matrix P = G\ :sup:`2L` over GF(2),
+where G is the generator's one-bit step, by repeated squaring at record start.
+It then forms seed 0 as G\ :sup:`64` applied to ``SEED`` and each further seed
+as P applied to the previous one. Seeds are handed to the tiles in segment
+order. Each tile keeps one next-seed register, so ``top_seed`` works one
+segment ahead.
+
+6.3 Checker
+-----------
+
+The checker runs two generators from the segment's seed. The early generator
+is aligned with the FFE output of the body and feeds the LMS vote
+(section 7). The late generator is aligned with the decisions and gives the
+expected symbol of each decided body symbol. A symbol error is a decided
+symbol that differs from the expected one.
+
+For each decided body beat the tile sends ``result_valid`` with both expected
+and decided symbols. For each decided beat with at least one symbol error it
+also sends an event (section 8.3). After the segment's last result it pulses
+``segment_done``.
+
+7. LMS and rounds
+=================
+
+7.1 Votes
+---------
+
+For each body symbol n after the first, the vote is
+
+.. math::
+
+   v_n = \mathrm{sgn}\left(y_n - E(r_n, r_{n-1})\right) \cdot \mathrm{sgn}\left(A(r_{n-1})\right)
+
+where r is the reference symbol, E uses the segment's levels, sgn(0) = 0, and
+sgn(A(p)) is -1 for p of 0 or 1 and +1 for p of 2 or 3. The first body symbol
+of a segment has no vote. A tile sends one vote per body beat, the sum of its
+two symbols' votes (-2 to 2), and marks the segment's last vote with
+``vote_last``.
+
+7.2 Adaptation of α
+-------------------
+
+V(r) is the sum of all votes of round r. With a\ :sub:`0` = ``ALPHA.INIT``,
+
+.. math::
+
+   a(0) = a(1) = a_0, \qquad a(r) = \mathrm{clamp}_{[0,63]}\left(a(r-1) + \mathrm{sgn}(V(r-2))\right) \text{ for } r \ge 2
+
+when ``ALPHA.LMS_EN`` is 1, and a(r) = a\ :sub:`0` for every r when it is 0.
+Every segment of round r is decoded and voted with a(r). Round r includes the
+segments rT to min(rT+T, N)-1.
+
+7.3 Broadcast
+-------------
+
+The top broadcasts one set of levels at a time, with its round number modulo 4
+and a valid bit. The following rules make the result independent of the skew
+between streams.
+
+* A tile starts a segment of round r only when the broadcast is valid and
+  carries round r. It then latches the levels, pulses ``levels_taken``, and
+  holds ``sample_ready`` low until then.
+* The top replaces the levels of round r by those of round r+1 only after
+  every tile with a segment in round r has pulsed ``levels_taken`` for it, and
+  after a(r+1) is known.
+* The top keeps vote sums for two rounds. Votes of a tile belong to the round
+  of that tile's current segment, which the top tracks by counting the tile's
+  ``vote_last`` marks. Round r is complete when every tile with a segment in
+  round r has sent its ``vote_last``, and a(r+2) is then computed. Rounds are
+  completed in order.
+
+A round in which no tile has a segment needs no ``levels_taken``. With R
+rounds in the record (R = ceil(N/T)), the broadcast therefore holds a(R+1) and
+round R+1 by the time the record is done, and ``ALPHA_STATUS`` shows them.
+
+At the start of a record the broadcast is invalid until the levels of round 0
+are computed. Each tile holds one seed credit, which the top spends with
+``seed_valid`` and the tile returns with ``seed_taken``. While ``enable`` is
+low, a tile clears its segment ordinal and its next-seed register, and accepts
+no beat.
+
+At most two rounds vote at the same time, because a tile in round r+1 needs
+a(r+1), which needs round r-1 complete. Two vote sums are therefore enough.
+
+Inside a tile, a segment-start flag travels down the pipeline with the first
+beat, and each unit switches to the new segment's levels and seed when the
+flag reaches it. The last beats of a segment are never decoded with the next
+segment's levels.
+
+8. Results
+==========
+
+8.1 Counters
+------------
+
+The top counts every checked symbol of all tiles. All counters are 48 bits
+wide and wrap.
+
+.. table:: Counters
+
+   ===============  ==========================================================
+   Counter          Counts
+   ===============  ==========================================================
+   ``SYMBOLS``      checked body symbols
+   ``ERRORS``       symbols whose decision differs from the reference
+   ``CONF[e][d]``   symbols with reference e and decision d (16 counters)
+   ``DROPS``        events dropped at a full queue (32 bits, saturating)
+   ===============  ==========================================================
+
+The counters are cleared by START and by CLEAR. The AXI side reads them
+through snapshot registers, as the Allspice-MLSE interface document describes
+in its section 3.
+
+8.2 Record end
+--------------
+
+The record is done when every one of its N segments has pulsed
+``segment_done`` and the counters hold all its results. The top then takes a
+counter snapshot, sets the record-done flag ``STATUS.DONE`` and clears
+``STATUS.BUSY``. ``irq`` is ``STATUS.DONE`` and ``IRQ_ENABLE.DONE``,
+registered in ``axi_clk``. The flag stays set until software clears it or a new
+START is given.
+
+8.3 Error events
+----------------
+
+A tile sends one event word for each decided body beat with at least one
+symbol error.
+
+.. table:: Tile event word (28 bits)
+
+   ==========  ============================================================
+   Bits        Field
+   ==========  ============================================================
+   [27:24]     expected symbols of the beat, [25:24] earlier
+   [23:20]     decided symbols of the beat, [21:20] earlier
+   [19:12]     the tile's segment ordinal i, modulo 256 (segment iT + k)
+   [11:0]      body beat index, 0 for the first body beat
+   ==========  ============================================================
+
+The top adds the tile number in bits [31:28] of ``event_data``. Each tile has
+an event queue of four entries. An event that finds its queue full at the
+start of the cycle is dropped and counted in ``DROPS``. A round-robin arbiter
+sends one event per cycle on the ``event_*`` stream, which follows the
+valid/ready rule. Events of one tile leave in body order. The order between
+tiles is free. The decoder never waits for ``event_ready``.
+
+9. Timing of operation
+======================
+
+The figures that verification relies on are listed below.
+
+.. table:: Operating figures
+
+   ==========================================  ===============================================
+   Item                                        Figure
+   ==========================================  ===============================================
+   Sustained rate per tile                     1 beat (2 symbols) per ``clk`` cycle
+   Start latency                               every tile with a segment raises
+                                               ``sample_ready`` within 1024 ``clk`` cycles of
+                                               the START command, for any ``SEG_BEATS``
+   Segment change                              no idle cycle between the guard beat of one
+                                               segment and the first beat of the next, when
+                                               seed and levels are ready
+   Guard beat to ``segment_done``              at most 64 ``clk`` cycles
+   Last ``segment_done`` to ``STATUS.DONE``    at most 32 ``clk`` cycles
+   AXI response                                at most 8 ``axi_clk`` cycles after acceptance
+   ==========================================  ===============================================
+
+10. Clocking, scan and power
+============================
+
+10.1 Clock gating
+-----------------
+
+Each tile gates its whole tree at the root with one clock gate (wrapper
+``clock_gate`` around ``ICGx1_ASAP7_75t_L``). The enable is high while a beat
+is held in the input register, while a segment is in progress, while a drain
+counter loaded at the guard beat covers the latency from the pins to the last
+result, tail symbol and ``segment_done``, and while the tile's reset register
+is asserted. Only the port registers and the segment controller stay on the
+free clock.
+
+In the top, the counters and the event merge are gated while their adder
+stages and queues are empty. The distribution registers, the seed unit, the
+LMS unit and the register file are gated on their update strobes. Every gate
+is forced open during its domain's reset.
+
+10.2 Scan
+---------
+
+Scan uses ``SDFHx1_ASAP7_75t_L`` flops, swapped in after the floorplan and
+stitched by location after global placement. Chains hold at most 300 flops,
+never cross a tile's edge or a clock domain, and follow the bit-sliced columns
+in order. The tile has 12 chains and the top 28. The clock gates' test enable
+takes ``scan_en``.
+
+10.3 Power
+----------
+
+The clock runs between captures, which is most of the analyzer's time.
+Standard-cell power with the clock running and no record must be at most 15%
+of the power of the sustained workload, at each level.
+
+11. Floorplan
+=============
+
+The die is a rectangle of about 1.3:1. The twelve tiles stand in two rows of
+six, all in orientation R0, with plain channels of 6 um between them (at most
+10 um). Tile k sits in column k/2 and row k mod 2, counted from the
+south-west, so the south edge carries the streams in tile order. The top's own
+logic fills a band across the north edge, under the AXI pins.
+
+The outlines below are the plan's first estimates. They are derived again from
+the first placement of each level so that the routed tile lands at 62%
+utilization within one point, and are fixed at RTL freeze.
+
+.. table:: Outline estimates
+
+   ==========  ===================  ========================================================
+   Level       Outline              Basis
+   ==========  ===================  ========================================================
+   tile        53 x 124 um          25,000 cells at 0.13 um2, scan +5%, flow +15%, at 62%
+   top         360 x 285 um         6 tiles and 5 channels wide, 2 rows, a channel and a
+                                    24 um band high
+   ==========  ===================  ========================================================
+
+In each tile, a placement stage places the FFE delay line, the 48 path-metric
+registers and the 384 survivor registers in bit-sliced columns, in bit order,
+one column per state and per delay-line sample, near the tile's centre, and
+fixes them at their sites through routing.
+
+Static IR drop is shared as 1.0% in the tile and 2.0% in the top.
