@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# mlse_tile.toml  Sign-off configuration of the decoder tile
+# ----------------------------------------------------------------------------
+include = "signoff/mlse_tile.limits.toml"
+design  = "designs/mlse_tile.json"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mlse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mlse_tile.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+# The flops become scan flops after the floorplan and are stitched after
+# global placement, so the RTL has the scan ports but not the chains
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow adds the scan flops and chains, and the RTL ties scan_out low"
+
+# ============================================================================
+# Files
+# ============================================================================
+[files]
+synth = "build/mlse_tile/1_synth.v"
+def   = "build/mlse_tile/6_final.def"
+gds   = "build/mlse_tile/6_final.gds"

@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# mlse_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/mlse_top.limits.toml"
+design  = "design.json"
+
+# axi_clk is divided by two from the source of clk outside the block, with
+# rising edges on every other clk edge, and both are timed as synchronous
+related_clocks = [["clk", "axi_clk"]]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mlse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mlse_top.shift.sdc"]
+
+# ============================================================================
+# Decoder tiles
+# ============================================================================
+[[macro]]
+name = "mlse_tile"
+lef  = "build/mlse_tile/views/mlse_tile.lef"
+gds  = "build/mlse_tile/views/mlse_tile.gds"
+lib  = { slow = "build/mlse_tile/views/mlse_tile_SS.lib", typical = "build/mlse_tile/views/mlse_tile_TT.lib", fast = "build/mlse_tile/views/mlse_tile_FF.lib" }
+
+# ============================================================================
+# Reset synchronizers
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-stage reset_sync of its own domain"
+
+# In shift the synchronizer flops are scan flops that take their chain
+# neighbour, so the reset pins reach them through the scan multiplexers
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers take their chain neighbour, not the reset pins"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow adds the scan flops and chains, and the RTL ties scan_out low"
+
+# ============================================================================
+# Files
+# ============================================================================
+[files]
+synth = "build/mlse_top/1_synth.v"
+def   = "build/mlse_top/6_final.def"
+gds   = "build/mlse_top/6_final.gds"
