@@ -29,3 +29,9 @@ layout          = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1)
 # ============================================================================
 SIMULATOR      := poppy
 SIMULATOR_VERSION = $(shell $(SIMULATOR) --version 2>&1)
+
+# ============================================================================
+# Equivalence (eqcheck)
+# ============================================================================
+# $(call equivalence,LEVEL,FILE_LIST,NETLIST,SYNTH_DIR,OUT_DIR)
+equivalence     = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
