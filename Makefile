@@ -132,9 +132,11 @@ $(foreach level,$(TILE) $(TOP),$(eval \
 final-tile: $(BUILD)/$(TILE)/6_final.def $(BUILD)/$(TILE)/6_final.gds $(BUILD)/$(TILE)/6_final.v
 final-top:  $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)/6_final.v
 
-# Placed layouts as DEF, for the early sign-off run
-$(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
-	$(call run_logged,DEF_FROM=$< DEF_TO=$@ $(call layout,scripts/odb_to_def.tcl),$(BUILD)/$*/logs/3_place_def.log)
+# Placed layouts as DEF and netlist, for the early sign-off run and the
+# equivalence proof
+$(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	$(call run_logged,EXPORT_FROM=$< EXPORT_DEF=$(BUILD)/$*/3_place.def EXPORT_VERILOG=$(BUILD)/$*/3_place.v \
+	    $(call layout,scripts/odb_export.tcl),$(BUILD)/$*/logs/3_place_export.log)
 
 # ============================================================================
 # Tile views
@@ -170,6 +172,20 @@ views-tile: $(TILE_VIEW_FILES) $(VIEWS)/$(TILE).v $(VIEWS)/$(TILE).sdc $(views_s
             $(if $(filter final,$(TILE_VIEWS_FROM)),$(VIEWS)/$(TILE).gds)
 
 # ============================================================================
+# Equivalence
+# ============================================================================
+# The last netlist of the flow is proved equal to the RTL in functional mode,
+# with scan_en held at 0 and the scan outputs left out
+EQUIV_NETLIST ?= 1_synth.v
+
+.PHONY: equiv-tile equiv-top
+equiv-tile: $(BUILD)/$(TILE)/$(EQUIV_NETLIST) $(BUILD)/$(TILE)/1_synth.v
+	$(call run_logged,$(call equivalence,$(TILE),rtl/files_tile.f,$<,$(BUILD)/$(TILE)/synth,$(BUILD)/$(TILE)/equiv),$(BUILD)/$(TILE)/logs/equiv.log)
+
+equiv-top: $(BUILD)/$(TOP)/$(EQUIV_NETLIST) $(BUILD)/$(TOP)/1_synth.v
+	$(call run_logged,$(call equivalence,$(TOP),rtl/files_top.f,$<,$(BUILD)/$(TOP)/synth,$(BUILD)/$(TOP)/equiv),$(BUILD)/$(TOP)/logs/equiv.log)
+
+# ============================================================================
 # Early sign-off and floorplan checks
 # ============================================================================
 early: early-tile early-top
@@ -190,9 +206,9 @@ check-floorplan: $(BUILD)/$(TILE)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 # placed tile's views.
 ci:
 	$(PYTHON) scripts/design_files.py --check
-	$(MAKE) -j 6 --output-sync=target TILE_VIEWS_FROM=place ci-steps
+	$(MAKE) -j 6 --output-sync=target TILE_VIEWS_FROM=place EQUIV_NETLIST=3_place.v ci-steps
 
-ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan
+ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan equiv-tile equiv-top
 
 # ============================================================================
 # Sign-off

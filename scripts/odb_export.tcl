@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
-# odb_to_def.tcl  Copy of a layout database as DEF
+# odb_export.tcl  DEF and netlist of a layout database
 # ----------------------------------------------------------------------------
 
-read_db $::env(DEF_FROM)
-write_def $::env(DEF_TO)
+read_db $::env(EXPORT_FROM)
+write_def $::env(EXPORT_DEF)
+write_verilog $::env(EXPORT_VERILOG)
