@@ -2,10 +2,12 @@
 # test_model.py  Tests of the reference model
 # ----------------------------------------------------------------------------
 
+import os
 import random
 
 import pytest
 
+import gen_cases
 import mlse_model as model
 from channel import Channel, Random, add_outliers, make_record
 
@@ -434,3 +436,75 @@ def test_random_source_repeats():
     second = Random(42)
     assert [first.next() for _ in range(5)] == [second.next() for _ in range(5)]
     assert Random(43).next() != Random(42).next()
+
+
+# ----------------------------------------------------------------------------
+# Survivors against traceback
+# ----------------------------------------------------------------------------
+
+def traceback_decisions(samples, coef, alpha):
+    # Pointer traceback of depth 23 in place of register exchange
+    body = len(samples) // 2 - 17
+    levels = model.expected_levels(alpha)
+    y = model.ffe(samples, coef, 2 * (16 + body))
+    metrics = [0, 0, 0, 0]
+    pointers = []
+    bests = []
+    for t in range(16 + body):
+        first = [min(1023, (y[2 * t] - e) ** 2) for e in levels]
+        second = [min(1023, (y[2 * t + 1] - e) ** 2) for e in levels]
+        new_metrics = []
+        choices = []
+        for s in range(4):
+            candidates = [(metrics[p] + first[4 * m + p] + second[4 * s + m], 4 * p + m)
+                          for p in range(4) for m in range(4)]
+            value, choice = min(candidates)
+            new_metrics.append(value)
+            choices.append(choice)
+        metrics = new_metrics
+        pointers.append(choices)
+        bests.append(min(range(4), key=lambda s: (metrics[s], s)))
+
+    def path(t, state, depth):
+        beats = []
+        for step in range(t, t - depth, -1):
+            choice = pointers[step][state]
+            beats.append((choice & 3, state))
+            state = choice >> 2
+        return beats[::-1]
+
+    decided = [path(t, bests[t], 24)[0] for t in range(39, 15 + body)]
+    return decided + path(15 + body, bests[-1], 24)
+
+
+def test_survivors_match_traceback():
+    channel = Channel([0.1, 1.0, 0.45, 0.1], 1, 1.5)
+    coef = channel.equalizer(0.4)
+    for sigma, body in ((6.0, 24), (9.0, 61), (12.0, 200)):
+        _, samples = make_record(channel, model.PRBS31, 99, 2 * (17 + body), sigma, int(sigma))
+        add_outliers(samples, 3, 4, Random(body))
+        segment = model.decode_segment(samples, coef, 26, model.PRBS31, 1)
+        assert segment.decided == traceback_decisions(samples, coef, 26)
+
+
+def test_survivors_match_traceback_unmerged():
+    # Near-zero samples on a near 1+D target keep survivors apart for longer
+    # than the decision delay, so one beat of delay changes decisions here.
+    coef = [0, 64, 0, 0, 0]
+    for seed, body in ((1, 24), (2, 100), (3, 200)):
+        random_source = Random(seed)
+        samples = [random_source.below(7) - 3 for _ in range(2 * (17 + body))]
+        segment = model.decode_segment(samples, coef, 60, model.PRBS13, 1)
+        assert segment.decided == traceback_decisions(samples, coef, 60)
+
+
+# ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+
+def test_committed_case_matches_generator():
+    case = next(c for c in gen_cases.CASES if c.name == "few_segments")
+    files = gen_cases.case_files(case, *gen_cases.build(case)[:4])
+    for name, lines in files.items():
+        with open(os.path.join(gen_cases.CASE_FOLDER, name)) as handle:
+            assert handle.read().split("\n")[:-1] == lines
