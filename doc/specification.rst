@@ -288,8 +288,9 @@ following beats, all taken from the record.
    guard           1                   jL+32+2B and jL+33+2B                equalized from, never decided
    ==============  ==================  ==================================  ==========================
 
-Every segment but the last has B = ``SEG_BEATS``. The last segment may be
-longer, because the reader folds a short remainder into it. The guard beat is
+Every segment but the last has B = ``SEG_BEATS``. The last segment may have
+any body of at least 24 beats, longer when the reader folds a short remainder
+into it, or shorter when the record ends early. The guard beat is
 the only beat with ``sample_last`` set. Consecutive segments overlap, since
 the warm-up of segment j+1 repeats the last 32 body symbols of segment j.
 The record therefore holds 32 + (N-1)L + 2B\ :sub:`last` + 2 samples.
@@ -397,10 +398,16 @@ metrics is therefore at most 1023.
 *Compare.* Candidate p beats candidate q (p < q) when
 M(p) + Q(s,p) is at most M(q) + Q(s,q). The hardware forms
 D = (M(p) - M(q)) mod 4096 read as a signed 12-bit number, which equals the
-true difference because it lies within ±1023, and adds Q(s,p) - Q(s,q), which
-lies within ±2046. The 13-bit signed sum lies within ±3069 and is exact, and p
-wins when the sum is at most 0. A plain 12-bit modulo compare of the
-candidates would fail, because candidates can differ by up to 3069.
+true difference because it lies within ±1023, and adds Q(s,p) - Q(s,q). For
+one state s, Q(s,p) - Q(s,q) lies within ±1023, because the pair sum of q
+through its own m*(s,q) bounds Q(s,p) from above at a cost that differs only
+in the first branch metric. The 13-bit signed sum therefore lies within ±2046
+and is exact, and p wins when the sum is at most 0. The Q differences do not
+depend on the path metrics, so they are formed one stage ahead, which leaves
+one 12-bit difference and one 13-bit sum in the recursion. (The plan
+estimated the candidate difference at up to 3069. The bound above shows it is
+at most 2046, so a 12-bit modulo compare of whole candidates would also be
+exact, but it would put a full 12-bit addition ahead of the compare.)
 
 5.6 Survivors and decisions
 ---------------------------
@@ -413,13 +420,15 @@ one beat, followed by m*(s,p) and s.
 The best state after step t is the state with the least path metric, with ties
 resolved to the lowest state number, compared exactly as in section 5.5.
 
-The decisions of a segment with body length B are taken as follows.
+The decisions of a segment with body length B are taken as follows. Beats
+are counted from the segment's first beat, so body beat t is beat t of the
+segment (16 <= t <= 15+B). The body beat index of an event word
+(section 8.3) is t-16.
 
 * After step t, for 39 <= t <= 14+B, the oldest beat of the best state's
-  survivor is the decision for body beat t-23. This covers body beats 16 to
-  B-9.
+  survivor is the decision for beat t-23. This covers beats 16 to B-9.
 * After the last step (t = 15+B), the best state's whole survivor is copied to
-  a tail register and decides body beats B-8 to 15+B, oldest first, one beat
+  a tail register and decides beats B-8 to 15+B, oldest first, one beat
   per cycle in the following 24 cycles.
 
 Every body symbol is therefore decided exactly once, and no warm-up symbol
@@ -486,13 +495,14 @@ also sends an event (section 8.3). After the segment's last result it pulses
 7.1 Votes
 ---------
 
-For each body symbol n after the first, the vote is
+For each body sample n of a segment (segment samples 33 to 31+2B, so every
+body sample after the first), the vote is
 
 .. math::
 
    v_n = \mathrm{sgn}\left(y_n - E(r_n, r_{n-1})\right) \cdot \mathrm{sgn}\left(A(r_{n-1})\right)
 
-where r is the reference symbol, E uses the segment's levels, sgn(0) = 0, and
+where r\ :sub:`n` is the reference symbol of sample n, E uses the segment's levels, sgn(0) = 0, and
 sgn(A(p)) is -1 for p of 0 or 1 and +1 for p of 2 or 3. The first body symbol
 of a segment has no vote. A tile sends one vote per body beat, the sum of its
 two symbols' votes (-2 to 2), and marks the segment's last vote with
@@ -596,7 +606,7 @@ symbol error.
    [27:24]     expected symbols of the beat, [25:24] earlier
    [23:20]     decided symbols of the beat, [21:20] earlier
    [19:12]     the tile's segment ordinal i, modulo 256 (segment iT + k)
-   [11:0]      body beat index, 0 for the first body beat
+   [11:0]      body beat index modulo 4096, 0 for the first body beat
    ==========  ============================================================
 
 The top adds the tile number in bits [31:28] of ``event_data``. Each tile has
