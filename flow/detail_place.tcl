@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl  Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+open_stage 3_3_scan_stitch
+
+# Slew, load and fanout, scan_en's buffer tree among them
+estimate_parasitics -placement
+repair_design
+
+# Legal sites
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Final database, DEF, netlist, parasitics and reports
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+open_stage 6_1_fill propagated
+
+# The database and DEF come before extraction, which drops the router's
+# patches from its own copy
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/6_final.spef
+read_spef  $build/6_final.spef
+
+report_stage  6_final
+report_clocks 6_final
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl  Timing-driven global placement
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+open_stage $place_stage_input
+
+# Fixed cells (taps, bit-sliced columns, tiles) stay where they stand
+global_placement -timing_driven -density $place_density -random_seed 1
+
+save_stage 3_2_global_place

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global routing and repair on routed wires
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+open_stage 4_cts propagated
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+
+# Repair again on the wires of the routes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin $hold_margin
+
+# Cells that repair moved or added get legal sites and new routes
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage  5_1_global_route
+report_clocks 5_1_global_route
+save_stage 5_1_global_route

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# repair_timing.tcl  Setup and hold repair behind the clock tree
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+open_stage 4_1_clock_tree propagated
+
+# Setup is judged at the slow corner and hold at the fast one, both loaded
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage  4_cts
+report_clocks 4_cts
+save_stage 4_cts

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# mlse_tile.tcl  Decoder tile layout settings by stage
+# ----------------------------------------------------------------------------
+
+set flow_sdc    constraints/mlse_tile.flow.sdc
+set views_sdc   constraints/mlse_tile.views.sdc
+
+# The tile holds no blocks
+proc block_libraries {corner} { return {} }
+proc block_lefs {} { return {} }
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Outline in sites (0.054 um) and rows (0.270 um), with the core set in by the
+# margin on every side. See the specification's floorplan section.
+set die_sites       982
+set die_rows        460
+set margin_sites    20
+set margin_rows     4
+
+set tap_distance    25
+
+# ============================================================================
+# Pins
+# ============================================================================
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set south_ports {sample_valid sample_last sample_data sample_ready}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# Rails on M1 and M2, straps on M5 that are also the tile's supply pins
+set rail_width       0.018
+set strap_layer      M5
+set strap_width      0.120
+set strap_spacing    0.072
+set strap_pitch      5.400
+set strap_offset     2.700
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chains      12
+set scan_chain_limit 300
+set scan_excluded    {}
+set scan_band_rows   20
+set scan_out_buffer  BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Bit-sliced columns
+# ============================================================================
+# Each group is one register array: the name pattern gives the column and
+# bit of each register, the columns stand side by side at the pitch, and bit
+# 0 of every column lies on the group's first row. Places count from the
+# core's centre, in sites and rows.
+set bitslice_groups {}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density    0.70
+set place_stage_input 3_1_bitslice
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set clock_wire_layer M5
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew   20
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+set setup_margin     0
+set hold_margin      10
+
+# ============================================================================
+# Routing
+# ============================================================================
+set signal_layers    M2-M5
+set clock_layers     M4-M5
