@@ -66,11 +66,15 @@ set_output_delay {*}$axi_clk_outside -max 950 $axi_outputs
 set_output_delay {*}$axi_clk_outside -min 0   $axi_outputs
 
 # Scan, clk
-# The scan ports have no budget of their own. Half the period at each pin, as
-# at the tile's pins, leaves each side of the block its half of the shift path.
+# The scan ports have no budget of their own. Half the period at each chain
+# pin, as at the tile's pins, leaves each side of the block its half of the
+# shift path. scan_en changes only between shift and capture; it has the
+# whole period for its buffer tree, which must reach every tile's scan_en
+# pin ahead of the tile's own half.
 set scan_delay [expr {$clk_period / 2.0}]
-set_input_delay  {*}$clk_outside $scan_delay [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$clk_outside $scan_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_outside $scan_delay [get_ports {scan_out[*]}]
+set_input_delay  {*}$clk_outside 0 [get_ports scan_en]
 
 # ============================================================================
 # Asynchronous resets

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl  Outline, rows, tracks, taps and pins
+# floorplan.tcl  Outline, rows, tracks, blocks, taps and pins
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -17,7 +17,7 @@ set_wire_values
 read_constraints
 
 # ============================================================================
-# Outline and rows
+# Sites
 # ============================================================================
 set tech [[ord::get_db] getTech]
 set dbu  [$tech getDbUnitsPerMicron]
@@ -30,20 +30,8 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set die_width   [expr {$die_sites * $site_width}]
-set die_height  [expr {$die_rows * $row_height}]
-set core_left   [expr {$margin_sites * $site_width}]
-set core_bottom [expr {$margin_rows * $row_height}]
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom \
-                     [expr {$die_width - $core_left}] [expr {$die_height - $core_bottom}]]
-puts "die [format %.3f $die_width] x [format %.3f $die_height] um"
-
-source $tracks_script
-
 # ============================================================================
-# Blocks, taps and pins
+# Outline, blocks, taps and pins
 # ============================================================================
 source flow/floorplan_$level.tcl
 

@@ -11,7 +11,7 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 # Repair again on the wires of the routes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin $hold_margin
+repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Cells that repair moved or added get legal sites and new routes
 global_route -start_incremental

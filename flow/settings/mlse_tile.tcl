@@ -27,6 +27,7 @@ set tap_distance    25
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set south_ports {sample_valid sample_last sample_data sample_ready}
+set south_width 24.0
 
 # ============================================================================
 # Power grid
@@ -76,6 +77,7 @@ set clock_max_skew   20
 # ============================================================================
 set setup_margin     0
 set hold_margin      10
+set hold_buffer_percent 20
 
 # ============================================================================
 # Routing

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# mlse_top.tcl  Top-level layout settings by stage
+# ----------------------------------------------------------------------------
+
+set flow_sdc    constraints/mlse_top.flow.sdc
+
+# ============================================================================
+# Tile views
+# ============================================================================
+# The top times each tile by the Liberty view of the corner and places it by
+# its abstract
+set tile_views [file join [file dirname $build] mlse_tile views]
+set tile_view_corner(slow) SS
+set tile_view_corner(fast) FF
+
+proc block_libraries {corner} {
+    return [list $::tile_views/mlse_tile_$::tile_view_corner($corner).lib]
+}
+proc block_lefs {} {
+    return [list $::tile_views/mlse_tile.lef]
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Two rows of six tiles from the south-west, the top's own logic in a band
+# along the north edge. Sizes in um; the die is rounded up to whole sites and
+# rows. See the specification's floorplan section.
+set tile_columns      6
+set tile_rows         2
+set tile_index_pattern {g_tile\[([0-9]+)\]}
+set channel           6.0
+set west_margin       5.5
+set east_margin       5.5
+set south_margin      4.32
+set band_height       24.0
+set north_margin      1.08
+set core_margin       1.08
+
+# Tile origins sit on a grid common to the sites (0.054 um) and the M5
+# tracks (0.048 um) in x, and on the rows in y, so that the tiles' pins meet
+# the top's tracks and the rows run on either side of every tile.
+set tile_grid_x       0.432
+set tile_grid_y       0.270
+
+# Rows in the narrow vertical channels would get no tap, so they are dropped
+set tap_distance      25
+set tile_halo         1.08
+set row_min_width     14
+
+# ============================================================================
+# Pins
+# ============================================================================
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set centre_pins     {clk rst_n axi_clk axi_rst_n}
+set north_pins      {s_axi_* irq}
+set east_pins       {event_*}
+set west_pins       {scan_*}
+set centre_width    12.0
+set north_width     140.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# M1 and M2 rails in the rows, M5 straps over the rows, M6 and M7 straps over
+# the whole die joined to each tile's M5 straps, and an M8/M9 mesh that
+# carries the supply pins. Straps of M8 and M9 as wide as these need 1 um
+# between them over their length.
+set rail_width        0.018
+set strap_m5          {width 0.120 spacing 0.072 pitch 10.8 offset 2.7}
+set strap_m6          {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set strap_m7          {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set strap_m8          {width 1.600 spacing 1.000 pitch 43.2 offset 10.8}
+set strap_m9          {width 1.600 spacing 1.000 pitch 43.2 offset 10.8}
+
+# The deck wants 45 nm between V6 cuts, and pdngen's own arrays on M8 and M9
+# break the wires check, so both connections get a wider cut pitch
+set cut_pitch_m6_m7   0.080
+set cut_pitch_m7_m8   0.080
+set cut_pitch_m8_m9   0.114
+
+# ============================================================================
+# Scan
+# ============================================================================
+# The synchronizers' flops keep no scan, so that no chain ends on a first
+# synchronizer stage
+set scan_chain_limit 300
+set scan_excluded    {*reset_sync*}
+set scan_band_rows   20
+set scan_out_buffer  BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density    0.60
+set place_stage_input 2_floorplan
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set clock_wire_layer M5
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew   30
+
+# axi_clk's registers are held within this of the clk registers that they
+# exchange data with, by delay cells at the root of axi_clk's tree
+set axi_clock_match  30
+set axi_clock_delay  BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+set setup_margin     0
+set hold_margin      10
+# The 60 ps hold uncertainty of axi_clk asks a few buffers of every short
+# path in its domain, scan links among them
+set hold_buffer_percent 40
+
+# ============================================================================
+# Routing
+# ============================================================================
+set signal_layers    M2-M7
+set clock_layers     M4-M7
