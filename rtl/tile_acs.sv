@@ -13,8 +13,6 @@ module tile_acs (
   input  logic [3:0][3:0][10:0] in_metric,
   input  logic [3:0][3:0][1:0]  in_symbol,
   input  logic [3:0][5:0][10:0] in_difference,
-  input  logic [3:0][5:0]       in_win,
-  input  logic [3:0][5:0]       in_lose,
   output logic [3:0][11:0]      metric,
   output logic [3:0][3:0]       select,
   output logic [3:0][1:0]       symbol,
@@ -44,15 +42,16 @@ module tile_acs (
 
     // Exact compare of M(low) + Q(s,low) against M(high) + Q(s,high)
     //
-    // in_difference holds K = Q(s,low) - Q(s,high) - 1 when K fits 11 bits,
-    // else in_win or in_lose decides alone. With the metric spread within
-    // 1023, M(low) - M(high) + K then lies within 12 bits, so the modulo sum
-    // read as signed is exact and the low predecessor wins when it is negative.
+    // in_difference holds K = Q(s,low) - Q(s,high) - 1, within -1024 to 1022.
+    // With the metric spread within 1023, M(low) - M(high) + K lies within
+    // 12 bits, so the modulo sum read as signed is exact and the low
+    // predecessor wins when it is negative. Forming the metric difference and
+    // adding K in one three-operand sum leaves a single carry chain.
     for (genvar i = 0; i < 6; i++) begin : g_pair
       logic signed [11:0] total;
 
       assign total    = path_metric[PAIR_LOW[i]] - path_metric[PAIR_HIGH[i]] + {in_difference[s][i][10], in_difference[s][i]};
-      assign beats[i] = in_win[s][i] | (~in_lose[s][i] & (total < 0));
+      assign beats[i] = total < 0;
     end
 
     // One-hot winner, lowest predecessor on ties

@@ -23,9 +23,7 @@ module tile_bmu (
   output logic                  out_decide,
   output logic [3:0][3:0][10:0] out_metric,
   output logic [3:0][3:0][1:0]  out_symbol,
-  output logic [3:0][5:0][10:0] out_difference,
-  output logic [3:0][5:0]       out_win,
-  output logic [3:0][5:0]       out_lose
+  output logic [3:0][5:0][10:0] out_difference
 );
 
   // Predecessor pairs (low, high) in the order of out_difference
@@ -46,7 +44,7 @@ module tile_bmu (
   logic [3:0][3:0][1:0]  symbol;
   logic                  metric_last;
   logic                  metric_decide;
-  logic [3:0][5:0][11:0] difference;
+  logic [3:0][5:0][10:0] difference;
 
   // ==========================================================================
   // Levels of the segment
@@ -153,26 +151,20 @@ module tile_bmu (
   // ==========================================================================
   // Q differences for the compare
   // ==========================================================================
-  // K = Q(s,low) - Q(s,high) - 1 lies within -2047 to 2045. Outside the 11-bit
-  // range the sign of the compare is known from K alone.
+  // K = Q(s,low) - Q(s,high) - 1 lies within -1024 to 1022, since the two Q
+  // values of one state differ by at most one branch metric.
   for (genvar s = 0; s < 4; s++) begin : g_difference_state
     for (genvar i = 0; i < 6; i++) begin : g_pair
-      assign difference[s][i] = {1'b0, metric[s][PAIR_LOW[i]]} + {1'b1, ~metric[s][PAIR_HIGH[i]]};
+      assign difference[s][i] = metric[s][PAIR_LOW[i]] + ~metric[s][PAIR_HIGH[i]];
     end
   end
 
   always_ff @(posedge clk) begin
-    out_metric <= metric;
-    out_symbol <= symbol;
-    out_last   <= metric_last;
-    out_decide <= metric_decide;
-    for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 6; i++) begin
-        out_difference[s][i] <= difference[s][i][10:0];
-        out_win[s][i]        <= difference[s][i][11] & ~difference[s][i][10];
-        out_lose[s][i]       <= ~difference[s][i][11] & difference[s][i][10];
-      end
-    end
+    out_metric     <= metric;
+    out_symbol     <= symbol;
+    out_difference <= difference;
+    out_last       <= metric_last;
+    out_decide     <= metric_decide;
   end
 
   always_ff @(posedge clk) begin
