@@ -55,8 +55,36 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 # Each group is one register array: the name pattern gives the column and
 # bit of each register, the columns stand side by side at the pitch, and bit
 # 0 of every column lies on the group's first row. Places count from the
-# core's centre, in sites and rows.
-set bitslice_groups {}
+# core's centre, in sites (0.054 um) and rows (0.270 um). The data flows
+# north: the delay line feeds the branch metrics, the path metrics sit below
+# their state's survivor column, and each survivor bit takes the same bit
+# of the four columns.
+set bitslice_groups {
+    ffe_delay_line {
+        pattern      {^u_ffe\.delay_line\[([0-9]+)\]\[([0-9]+)\]}
+        columns      5
+        bits         8
+        first_column -212
+        column_pitch 100
+        first_row    -110
+    }
+    path_metric {
+        pattern      {^u_acs\.path_metric\[([0-9]+)\]\[([0-9]+)\]}
+        columns      4
+        bits         12
+        first_column -237
+        column_pitch 150
+        first_row    -66
+    }
+    survivor {
+        pattern      {^u_survivor\.survivor\[([0-9]+)\]\[([0-9]+)\]}
+        columns      4
+        bits         96
+        first_column -237
+        column_pitch 150
+        first_row    -48
+    }
+}
 
 # ============================================================================
 # Placement

@@ -1,0 +1,716 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py  Floorplan, scan and layer targets of a layout
+# ----------------------------------------------------------------------------
+import argparse
+import csv
+import os
+import re
+import sys
+import tkinter
+import tomllib
+
+# ============================================================================
+# Targets
+# ============================================================================
+# Figures of the specification's floorplan, clocking and scan sections
+TILE_UTILIZATION = 62.0          # routed, percent of the core
+UTILIZATION_TOLERANCE = 1.0
+CHANNEL_MAX = 10.0               # um
+CHAIN_MAX = 300
+TILE_CHAINS = 12
+TOP_CHAINS = 28
+TILE_COLUMNS = 6
+TILE_ROWS = 2
+TILE_SUPPLY_LAYER = "M5"
+SOUTH_PORTS_TILE = ("sample_valid", "sample_last", "sample_data", "sample_ready")
+NORTH_CENTRE_TOP = ("clk", "rst_n", "axi_clk", "axi_rst_n")
+
+FILL_PREFIXES = ("FILLER", "DECAP")
+TAP_PREFIXES = ("TAPCELL",)
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+class Miss(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def bus_of(name):
+    match = re.match(r"^(.+)\[([0-9]+)\]$", unescape(name))
+    if match:
+        return match.group(1), int(match.group(2))
+    return unescape(name), None
+
+
+# ============================================================================
+# LEF: sizes and pin directions
+# ============================================================================
+def read_lef(path, masters):
+    macro = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and macro is None:
+                masters["site"] = {"size": None, "pins": {}, "block": False}
+                macro = "site"
+            elif words[0] == "MACRO":
+                macro = words[1]
+                masters[macro] = {"size": None, "pins": {}, "block": False}
+            elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                masters[macro]["block"] = True
+            elif macro and words[0] == "SIZE":
+                masters[macro]["size"] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                masters[macro]["pins"][pin] = "INPUT"
+            elif macro and pin and words[0] == "DIRECTION":
+                masters[macro]["pins"][pin] = words[1]
+            elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] in (macro, "asap7sc7p5t"):
+                macro = None
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+def statements(lines):
+    """Joins the lines of a section into statements ending in ';'."""
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+    if text:
+        raise Miss("unterminated statement in DEF: " + " ".join(text)[:80])
+
+
+def read_def(path):
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
+              "nets": {}, "special_layers": set()}
+    sections = {}
+    with open(path) as source:
+        lines = source.readlines()
+    section = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if section:
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            else:
+                sections[section].append(line)
+            continue
+        if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            section = words[0]
+            sections[section] = []
+        elif words[0] == "UNITS":
+            design["units"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            design["die"] = (min(xs), min(ys), max(xs), max(ys))
+        elif words[0] == "ROW":
+            # ROW name site x y orient DO nx BY ny STEP sx sy
+            x, y = float(words[3]), float(words[4])
+            count_x, count_y = int(words[7]), int(words[9])
+            step_x = float(words[11])
+            design["rows"].append((x, y, count_x, count_y, step_x))
+    for required in ("COMPONENTS", "PINS", "NETS"):
+        if required not in sections:
+            raise Miss(f"DEF has no {required} section")
+    if design["units"] is None or design["die"] is None:
+        raise Miss("DEF has no UNITS or DIEAREA")
+
+    for statement in statements(sections["COMPONENTS"]):
+        words = statement.split()
+        name, master = words[1], words[2]
+        status, location, orient = None, None, None
+        for keyword in ("PLACED", "FIXED", "FIRM", "COVER"):
+            if keyword in words:
+                at = words.index(keyword)
+                status = keyword
+                location = (float(words[at + 2]), float(words[at + 3]))
+                orient = words[at + 5]
+        design["components"][name] = {"master": master, "status": status,
+                                      "location": location, "orient": orient}
+
+    for statement in statements(sections["PINS"]):
+        words = statement.split()
+        name = words[1]
+        entry = {"layer": None, "location": None, "use": "SIGNAL", "direction": None}
+        for at, word in enumerate(words):
+            if word == "LAYER" and entry["layer"] is None:
+                entry["layer"] = words[at + 1]
+            elif word in ("PLACED", "FIXED") and words[at + 1] == "(":
+                entry["location"] = (float(words[at + 2]), float(words[at + 3]))
+            elif word == "USE":
+                entry["use"] = words[at + 1]
+            elif word == "DIRECTION":
+                entry["direction"] = words[at + 1]
+        design["pins"][name] = entry
+
+    for statement in statements(sections["NETS"]):
+        words = statement.split()
+        name = words[1]
+        connections, layers = [], set()
+        wiring = False
+        at = 2
+        while at < len(words):
+            if words[at] == "+":
+                wiring = True
+            if not wiring and words[at] == "(" and at + 3 < len(words) and words[at + 3] == ")":
+                connections.append((words[at + 1], words[at + 2]))
+                at += 4
+                continue
+            if words[at] in ("ROUTED", "NEW", "FIXED") and at + 1 < len(words):
+                layers.add(words[at + 1])
+            at += 1
+        design["nets"][name] = {"connections": connections, "layers": layers}
+
+    for statement in statements(sections.get("SPECIALNETS", [])):
+        words = statement.split()
+        for at, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and at + 1 < len(words):
+                design["special_layers"].add(words[at + 1])
+    return design
+
+
+# ============================================================================
+# Settings of the flow
+# ============================================================================
+def read_settings(root, level, build):
+    tcl = tkinter.Tcl()
+    tcl.eval(f"set ::env(FLOW_HOME) {{{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}}}")
+    tcl.eval(f"set build {{{build}}}")
+    tcl.eval(f"cd {{{root}}}")
+    tcl.eval("source flow/settings/platform.tcl")
+    tcl.eval(f"source flow/settings/{level}.tcl")
+    return tcl
+
+
+def setting(tcl, name):
+    try:
+        return tcl.eval(f"set {name}")
+    except tkinter.TclError as error:
+        raise Miss(f"setting {name}: {error}")
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def figure(self, label, value, ok=True, note=""):
+        mark = "ok  " if ok else "MISS"
+        print(f"{mark} {label:<44} {value}{'  ' + note if note else ''}")
+        if not ok:
+            self.misses += 1
+
+
+def layer_index(layer):
+    if layer not in LAYER_ORDER:
+        raise Miss(f"unknown layer {layer}")
+    return LAYER_ORDER.index(layer)
+
+
+def cell_box(design, masters, name):
+    component = design["components"][name]
+    master = masters.get(component["master"])
+    if master is None or master["size"] is None:
+        raise Miss(f"no LEF size for {component['master']}")
+    if component["location"] is None:
+        raise Miss(f"{unescape(name)} is not placed")
+    units = design["units"]
+    x, y = component["location"][0] / units, component["location"][1] / units
+    width, height = master["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def core_area(design, masters):
+    units = design["units"]
+    height = masters["site"]["size"][1]
+    total = 0.0
+    for x, y, count_x, count_y, step_x in design["rows"]:
+        total += count_x * count_y * step_x / units * height
+    return total
+
+
+def check_utilization(report, design, masters, level, routed):
+    cells = taps = blocks = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master.startswith(FILL_PREFIXES):
+            continue
+        width, height = masters[master]["size"]
+        if masters[master]["block"]:
+            blocks += width * height
+        elif master.startswith(TAP_PREFIXES):
+            taps += width * height
+        else:
+            cells += width * height
+    rows = core_area(design, masters)
+    if rows <= 0:
+        raise Miss("DEF has no rows")
+    if level == "mlse_tile":
+        utilization = 100.0 * (cells + taps) / rows
+        if routed:
+            ok = abs(utilization - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE
+            target = f"target {TILE_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} (routed)"
+        else:
+            ok = utilization <= TILE_UTILIZATION + UTILIZATION_TOLERANCE
+            target = f"at most {TILE_UTILIZATION + UTILIZATION_TOLERANCE:.0f} before routing"
+        report.figure("tile utilization, cells and taps over core", f"{utilization:.2f} %", ok, target)
+        report.figure("cell area", f"{cells:.1f} um2")
+    else:
+        report.figure("top utilization of its rows", f"{100.0 * (cells + taps) / rows:.2f} %")
+        report.figure("top cell area", f"{cells:.1f} um2")
+        report.figure("tile area", f"{blocks:.1f} um2")
+
+
+def check_bitslice(report, design, sites_file):
+    if not os.path.isfile(sites_file):
+        raise Miss(f"missing {sites_file}")
+    units = design["units"]
+    moved = []
+    count = 0
+    with open(sites_file) as sites:
+        for row in csv.DictReader(sites, delimiter="\t"):
+            count += 1
+            component = design["components"].get(row["register"])
+            if component is None:
+                moved.append(f"{unescape(row['register'])} missing")
+                continue
+            x, y = component["location"]
+            expected = (round(float(row["x_um"]) * units), round(float(row["y_um"]) * units))
+            orient = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(row["orient"], row["orient"])
+            if (round(x), round(y)) != expected or component["orient"] != orient \
+                    or component["status"] != "FIXED":
+                moved.append(unescape(row["register"]))
+    if count == 0:
+        raise Miss(f"{sites_file} lists no register")
+    report.figure("bit-sliced registers at their scripted sites", f"{count - len(moved)} of {count}",
+                  not moved, ", ".join(moved[:4]))
+
+
+def edge_of(design, pin):
+    llx, lly, urx, ury = design["die"]
+    location = design["pins"][pin]["location"]
+    if location is None:
+        raise Miss(f"pin {unescape(pin)} is not placed")
+    x, y = location
+    distances = {"south": y - lly, "north": ury - y, "west": x - llx, "east": urx - x}
+    return min(distances, key=distances.get), x / design["units"], y / design["units"]
+
+
+def check_tile_pins(report, design):
+    wrong = []
+    for pin, entry in design["pins"].items():
+        if entry["use"] in ("POWER", "GROUND"):
+            continue
+        bus, _ = bus_of(pin)
+        expected = "south" if bus in SOUTH_PORTS_TILE else "north"
+        edge, _, _ = edge_of(design, pin)
+        if edge != expected:
+            wrong.append(f"{unescape(pin)} on {edge}")
+    count = sum(1 for entry in design["pins"].values() if entry["use"] not in ("POWER", "GROUND"))
+    report.figure("tile pins on their edges", f"{count - len(wrong)} of {count}", not wrong,
+                  ", ".join(wrong[:4]))
+
+    supplies = {entry["layer"] for entry in design["pins"].values() if entry["use"] in ("POWER", "GROUND")}
+    report.figure("tile supply pins", " ".join(sorted(supplies)) or "none",
+                  supplies == {TILE_SUPPLY_LAYER}, f"on {TILE_SUPPLY_LAYER}")
+
+
+def check_top_pins(report, design, tcl):
+    wrong = []
+    llx, lly, urx, ury = [value / design["units"] for value in design["die"]]
+    middle = (llx + urx) / 2
+    centre_width = float(setting(tcl, "centre_width"))
+    streams = {}
+    count = 0
+    for pin, entry in design["pins"].items():
+        if entry["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        bus, bit = bus_of(pin)
+        edge, x, y = edge_of(design, pin)
+        if bus.startswith("sample_"):
+            expected = "south"
+            tile = bit // 16 if bus == "sample_data" else bit
+            streams.setdefault(tile, []).append(x)
+        elif bus.startswith("s_axi_") or bus == "irq":
+            expected = "north"
+        elif bus in NORTH_CENTRE_TOP:
+            expected = "north"
+            if abs(x - middle) > centre_width / 2:
+                wrong.append(f"{bus} {x - middle:+.1f} um from the middle")
+        elif bus.startswith("event_"):
+            expected = "east"
+        elif bus.startswith("scan_"):
+            expected = "west"
+        else:
+            wrong.append(f"{unescape(pin)} has no edge")
+            continue
+        if edge != expected:
+            wrong.append(f"{unescape(pin)} on {edge}")
+    report.figure("top pins on their edges", f"{count - len(wrong)} of {count}", not wrong,
+                  ", ".join(wrong[:4]))
+
+    order = sorted(streams)
+    interleaved = [f"{a}/{b}" for a, b in zip(order, order[1:]) if max(streams[a]) >= min(streams[b])]
+    report.figure("sample streams in tile order", f"{len(order)} tiles", bool(order) and not interleaved,
+                  ", ".join(interleaved[:4]))
+
+
+def check_tiles(report, design, masters, tcl):
+    pattern = setting(tcl, "tile_index_pattern")
+    units = design["units"]
+    tiles = {}
+    for name, component in design["components"].items():
+        if masters.get(component["master"], {}).get("block"):
+            match = re.search(pattern, unescape(name))
+            if not match:
+                raise Miss(f"block {unescape(name)} has no tile index")
+            tiles[int(match.group(1))] = (name, component)
+    report.figure("tiles", str(len(tiles)), len(tiles) == TILE_COLUMNS * TILE_ROWS,
+                  f"{TILE_ROWS} rows of {TILE_COLUMNS}")
+    if not tiles:
+        return []
+
+    rotated = [f"{index} {component['orient']}" for index, (_, component) in tiles.items()
+               if component["orient"] != "N" or component["status"] not in ("FIXED", "FIRM")]
+    report.figure("tiles fixed in orientation R0", f"{len(tiles) - len(rotated)} of {len(tiles)}",
+                  not rotated, ", ".join(rotated[:4]))
+
+    boxes = {index: cell_box(design, masters, name) for index, (name, _) in tiles.items()}
+    misplaced = []
+    for index, box in boxes.items():
+        column, row = index // 2, index % 2
+        for other, other_box in boxes.items():
+            other_column, other_row = other // 2, other % 2
+            if other_column == column and other_row == row + 1 and not other_box[1] > box[1]:
+                misplaced.append(f"{other} not north of {index}")
+            if other_row == row and other_column == column + 1 and not other_box[0] > box[0]:
+                misplaced.append(f"{other} not east of {index}")
+            if other_column == column and abs(other_box[0] - box[0]) > 1e-3:
+                misplaced.append(f"{other} out of column {column}")
+            if other_row == row and abs(other_box[1] - box[1]) > 1e-3:
+                misplaced.append(f"{other} out of row {row}")
+    report.figure("tile k in column k/2, row k mod 2", "", not misplaced, ", ".join(misplaced[:4]))
+
+    gaps = []
+    for index, box in boxes.items():
+        east = boxes.get(index + 2)
+        north = boxes.get(index + 1) if index % 2 == 0 else None
+        if east:
+            gaps.append(east[0] - box[2])
+        if north:
+            gaps.append(north[1] - box[3])
+    if gaps:
+        report.figure("channels between tiles", f"{min(gaps):.3f} to {max(gaps):.3f} um",
+                      0 < min(gaps) and max(gaps) <= CHANNEL_MAX, f"at most {CHANNEL_MAX:.0f} um")
+    return list(boxes.values())
+
+
+def check_keepouts(report, design, masters, tile_boxes, tcl):
+    # Half a nanometre keeps cells that abut the halo out of the count
+    halo = float(setting(tcl, "tile_halo")) - 0.0005
+    inside = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise Miss(f"no LEF for {component['master']}")
+        if master["block"]:
+            continue
+        llx, lly, urx, ury = cell_box(design, masters, name)
+        for tile in tile_boxes:
+            if llx < tile[2] + halo and urx > tile[0] - halo and lly < tile[3] + halo and ury > tile[1] - halo:
+                inside.append(unescape(name))
+                break
+    report.figure("cells clear of the tiles and their halo", f"{len(inside)} inside", not inside,
+                  ", ".join(inside[:4]))
+
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.loads = {}
+        self.driver = {}
+        for net, entry in design["nets"].items():
+            for instance, pin in entry["connections"]:
+                self.net_of[(instance, pin)] = net
+                if instance == "PIN":
+                    direction = design["pins"].get(pin, {}).get("direction")
+                    if direction == "INPUT":
+                        self.driver[net] = (instance, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((instance, pin))
+                    continue
+                component = design["components"].get(instance)
+                if component is None:
+                    raise Miss(f"net {net} names unknown instance {instance}")
+                direction = masters[component["master"]]["pins"].get(pin)
+                if direction is None:
+                    raise Miss(f"{component['master']} has no pin {pin}")
+                if direction == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    def master(self, instance):
+        return self.design["components"][instance]["master"]
+
+    def is_block(self, instance):
+        return self.masters[self.master(instance)]["block"]
+
+    def repeater(self, instance):
+        """A cell with one signal input and one output, such as a buffer."""
+        pins = self.masters[self.master(instance)]["pins"]
+        signal = [pin for pin in pins if pin not in ("VDD", "VSS")]
+        return len(signal) == 2 and not self.is_block(instance)
+
+    def output_pin(self, instance):
+        pins = self.masters[self.master(instance)]["pins"]
+        return next(pin for pin, direction in pins.items() if direction == "OUTPUT")
+
+    def next_links(self, net):
+        """Scan inputs, macro pins and ports that a net reaches through repeaters."""
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.loads.get(current, []):
+                if instance == "PIN":
+                    if bus_of(pin)[0] == "scan_out":
+                        found.append(("PIN", pin))
+                elif pin == "SI" or (self.is_block(instance) and bus_of(pin)[0] == "scan_in"):
+                    found.append((instance, pin))
+                elif self.repeater(instance):
+                    output = self.net_of.get((instance, self.output_pin(instance)))
+                    if output:
+                        pending.append(output)
+        return found
+
+    def clock_root(self, instance):
+        """Port or block pin at the head of a register's clock net, through
+        repeaters and clock gates."""
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(200):
+            if net is None:
+                return None
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            owner, pin = driver
+            if owner == "PIN":
+                return pin
+            master = self.master(owner)
+            if master.startswith("ICG"):
+                net = self.net_of.get((owner, "CLK"))
+            elif self.repeater(owner):
+                inputs = [p for p, d in self.masters[master]["pins"].items()
+                          if d == "INPUT" and p not in ("VDD", "VSS")]
+                net = self.net_of.get((owner, inputs[0]))
+            else:
+                return f"{unescape(owner)}/{pin}"
+        return None
+
+
+def check_scan(report, design, masters, level):
+    netlist = Netlist(design, masters)
+    chains = []
+    problems = []
+    flops_on_chains = set()
+    tile_links = 0
+    for pin in sorted(design["pins"], key=lambda name: bus_of(name)[1] or 0):
+        bus, index = bus_of(pin)
+        if bus != "scan_in":
+            continue
+        net = netlist.net_of.get(("PIN", pin))
+        if net is None:
+            problems.append(f"scan_in[{index}] is open")
+            continue
+        links = netlist.next_links(net)
+        if level == "mlse_top" and len(links) == 1 and links[0][0] != "PIN" \
+                and netlist.is_block(links[0][0]):
+            # A tile's chain: its own scan_out of the same bit must come back
+            # to this chain's scan_out
+            tile, tile_pin = links[0]
+            _, bit = bus_of(tile_pin)
+            back = netlist.net_of.get((tile, f"scan_out[{bit}]"))
+            returns = netlist.next_links(back) if back else []
+            if bus_of(tile_pin)[0] != "scan_in" or returns != [("PIN", f"scan_out[{index}]")]:
+                problems.append(f"scan_in[{index}] enters {unescape(tile)}/{tile_pin} "
+                                f"but does not return to scan_out[{index}]")
+            tile_links += 1
+            continue
+        length, clocks = 0, set()
+        end = None
+        for _ in range(CHAIN_MAX * 10):
+            if len(links) != 1:
+                problems.append(f"scan_in[{index}]: link {length} reaches {len(links)} scan inputs")
+                break
+            instance, link_pin = links[0]
+            if instance == "PIN":
+                end = link_pin
+                break
+            if netlist.is_block(instance):
+                problems.append(f"scan_in[{index}] enters block {unescape(instance)} after {length} flops")
+                break
+            if instance in flops_on_chains:
+                problems.append(f"scan_in[{index}] meets {unescape(instance)} twice")
+                break
+            flops_on_chains.add(instance)
+            length += 1
+            clocks.add(netlist.clock_root(instance))
+            output = netlist.net_of.get((instance, "QN"))
+            links = netlist.next_links(output) if output else []
+        chains.append((index, length, end, clocks))
+
+    expected_chains = TILE_CHAINS if level == "mlse_tile" else TOP_CHAINS
+    report.figure("scan chains of this level", str(len(chains)), len(chains) == expected_chains,
+                  f"{expected_chains} expected")
+    if level == "mlse_top":
+        report.figure("scan chains through tiles", str(tile_links))
+    if chains:
+        lengths = [length for _, length, _, _ in chains]
+        report.figure("scan chain lengths", f"{min(lengths)} to {max(lengths)} flops",
+                      max(lengths) <= CHAIN_MAX and min(lengths) > 0, f"at most {CHAIN_MAX}")
+    ends = [f"scan_in[{index}] ends at {unescape(end) if end else 'nothing'}" for index, _, end, _ in chains
+            if end is None or bus_of(end) != ("scan_out", index)]
+    report.figure("scan chains end at their own scan_out", f"{len(chains) - len(ends)} of {len(chains)}",
+                  not ends, ", ".join(ends[:3]))
+    mixed = [f"scan_in[{index}]: {sorted(str(c) for c in clocks)}" for index, _, _, clocks in chains
+             if len(clocks) != 1 or None in clocks]
+    report.figure("scan chains within one clock domain", f"{len(chains) - len(mixed)} of {len(chains)}",
+                  not mixed, ", ".join(mixed[:2]))
+
+    swapped = [name for name, component in design["components"].items()
+               if component["master"].startswith("SDFH")]
+    unchained = [unescape(name) for name in swapped if name not in flops_on_chains]
+    report.figure("scan flops on a chain", f"{len(swapped) - len(unchained)} of {len(swapped)}",
+                  not unchained, ", ".join(unchained[:3]))
+    for problem in problems:
+        report.figure("scan chain trace", problem, False)
+
+
+# ============================================================================
+# Layers
+# ============================================================================
+def check_layers(report, design, tcl, limits):
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    low, high = setting(tcl, "signal_layers").split("-")
+    report.figure("flow signal layers", f"{low} to {high}", layer_index(high) <= layer_index(top_layer),
+                  f"top layer {top_layer}")
+    clock_low, clock_high = setting(tcl, "clock_layers").split("-")
+    report.figure("flow clock layers", f"{clock_low} to {clock_high}",
+                  layer_index(clock_high) <= layer_index(top_layer))
+
+    pin_layers = {entry["layer"] for entry in design["pins"].values() if entry["use"] not in ("POWER", "GROUND")}
+    report.figure("signal pin layers", " ".join(sorted(pin_layers)),
+                  all(layer_index(layer) <= layer_index(top_layer) for layer in pin_layers))
+
+    wired = set()
+    for entry in design["nets"].values():
+        wired |= entry["layers"]
+    routed = bool(wired)
+    if routed:
+        report.figure("signal wire layers", " ".join(sorted(wired, key=layer_index)),
+                      all(layer_index(layer) <= layer_index(top_layer) for layer in wired))
+    else:
+        report.figure("signal wire layers", "no signal wires yet")
+    supply = design["special_layers"]
+    report.figure("supply wire layers", " ".join(sorted(supply, key=layer_index)) or "none",
+                  bool(supply) and all(layer_index(layer) <= layer_index(supply_layer) for layer in supply),
+                  f"top supply layer {supply_layer}")
+    return routed
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def check_level(root, level, def_file, build):
+    report = Report()
+    print(f"{level}: {def_file}")
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lefs = [f"{flow_home}/platforms/asap7/lef/asap7_tech_1x_201209.lef",
+            f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+            f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+    if level == "mlse_top":
+        lefs.append(os.path.join(os.path.dirname(build), "mlse_tile", "views", "mlse_tile.lef"))
+    for required in lefs + [def_file]:
+        if not os.path.isfile(required):
+            raise Miss(f"missing {required}")
+    masters = {}
+    for lef in lefs:
+        read_lef(lef, masters)
+    with open(os.path.join(root, "signoff", f"{level}.limits.toml"), "rb") as limits_file:
+        limits = tomllib.load(limits_file)
+    tcl = read_settings(root, level, build)
+    design = read_def(def_file)
+    for component in design["components"].values():
+        if component["master"] not in masters:
+            raise Miss(f"no LEF for {component['master']}")
+
+    routed = check_layers(report, design, tcl, limits)
+    check_utilization(report, design, masters, level, routed)
+    if level == "mlse_tile":
+        check_tile_pins(report, design)
+        check_bitslice(report, design, os.path.join(build, "reports", "bitslice_sites.tsv"))
+    else:
+        check_top_pins(report, design, tcl)
+        boxes = check_tiles(report, design, masters, tcl)
+        check_keepouts(report, design, masters, boxes, tcl)
+    check_scan(report, design, masters, level)
+    return report.misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["mlse_tile", "mlse_top"], action="append",
+                        help="default: both")
+    parser.add_argument("--def", dest="def_file", help="default: BUILD/LEVEL/3_place.def")
+    parser.add_argument("--build", default="build", help="folder of the level folders")
+    args = parser.parse_args()
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    levels = args.level or ["mlse_tile", "mlse_top"]
+    if args.def_file and len(levels) != 1:
+        parser.error("--def needs one --level")
+
+    misses = 0
+    for level in levels:
+        build = os.path.join(args.build, level)
+        def_file = args.def_file or os.path.join(build, "3_place.def")
+        try:
+            misses += check_level(root, level, def_file, build)
+        except (Miss, OSError, ValueError, KeyError, IndexError) as error:
+            print(f"MISS {level}: cannot check: {error}")
+            misses += 1
+    print(f"check_floorplan: {misses} misses")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
