@@ -115,7 +115,9 @@ module tile_survivor (
   // Tail
   //
   // The step of the last body beat has also sent its oldest beat as a
-  // regular decision, so the tail holds the remaining 23 beats.
+  // regular decision, so the tail holds the remaining 23 beats. A segment
+  // below the operating range can end while the previous tail is still
+  // leaving; that tail is then cut short and ends with its done flag.
   assign tail_emit = tail_count != 5'd0;
 
   always_ff @(posedge clk) begin
@@ -155,7 +157,7 @@ module tile_survivor (
       out_symbols <= oldest;
       out_first   <= ~segment_decided;
     end
-    out_done <= tail_count == 5'd1;
+    out_done <= (tail_count == 5'd1) | (tail_emit & tail_load);
   end
 
   always_ff @(posedge clk) begin
