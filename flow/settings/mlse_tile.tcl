@@ -14,8 +14,8 @@ proc block_lefs {} { return {} }
 # ============================================================================
 # Outline in sites (0.054 um) and rows (0.270 um), with the core set in by the
 # margin on every side. See the specification's floorplan section.
-set die_sites       982
-set die_rows        460
+set die_sites       782
+set die_rows        356
 set margin_sites    20
 set margin_rows     4
 
