@@ -83,21 +83,8 @@ set chain_ports [lsort -integer $chain_ports]
 puts "scan stitch: [llength $chain_ports] free chain ports"
 
 # ============================================================================
-# Flops by clock domain, in chain order
+# Flops by clock domain
 # ============================================================================
-# The bit-sliced columns come first, column by column in bit order. The
-# other flops follow a serpentine through bands of rows, so that each chain
-# keeps to one part of the level.
-set sliced {}
-if {[file exists $build/reports/bitslice_sites.tsv]} {
-    set sites [open $build/reports/bitslice_sites.tsv r]
-    gets $sites
-    while {[gets $sites line] >= 0} {
-        lappend sliced [lindex [split $line "\t"] 0]
-    }
-    close $sites
-}
-
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $scan_flop && [[$inst findITerm SI] getNet] eq "NULL"} {
@@ -105,39 +92,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-set band [expr {$scan_band_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set domains {}
 foreach clock [all_clocks] {
     set members {}
     foreach cell [all_registers -clock $clock -cells] {
-        set name [get_full_name $cell]
-        set inst [$block findInst $name]
+        set inst [$block findInst [get_full_name $cell]]
         if {$inst ne "NULL" && [dict exists $scan_flops [$inst getName]]} {
             lappend members [$inst getName]
         }
     }
-    if {![llength $members]} {
-        continue
+    if {[llength $members]} {
+        dict set domains [get_name $clock] $members
     }
-    set ordered {}
-    foreach name $sliced {
-        if {$name in $members} {
-            lappend ordered $name
-        }
-    }
-    set rest {}
-    foreach name $members {
-        if {$name ni $ordered} {
-            lassign [[dict get $scan_flops $name] getLocation] x y
-            set row_band [expr {$y / $band}]
-            set key [expr {$row_band % 2 ? -$x : $x}]
-            lappend rest [list $row_band $key $name]
-        }
-    }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rest]] {
-        lappend ordered [lindex $entry 2]
-    }
-    dict set domains [get_name $clock] $ordered
 }
 
 set chained 0
@@ -177,6 +143,76 @@ if {$given > $free} {
     error "scan stitch: $given chains needed, $free chain ports free"
 }
 
+# ============================================================================
+# Chain order
+# ============================================================================
+# The bit-sliced columns come first, column by column in bit order. The other
+# flops are cut into one strip per chain, across the edge that holds the chain
+# ports. Each strip runs away from that edge in its near half and back in its
+# far half, so that a chain starts and ends close to its ports.
+set sliced {}
+if {[file exists $build/reports/bitslice_sites.tsv]} {
+    set sites [open $build/reports/bitslice_sites.tsv r]
+    gets $sites
+    while {[gets $sites line] >= 0} {
+        lappend sliced [lindex [split $line "\t"] 0]
+    }
+    close $sites
+}
+
+set die [$block getDieArea]
+set port_x 0
+set port_y 0
+foreach index $chain_ports {
+    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    incr port_x [$box xCenter]
+    incr port_y [$box yCenter]
+}
+set port_x [expr {$port_x / [llength $chain_ports]}]
+set port_y [expr {$port_y / [llength $chain_ports]}]
+set sides [list west  [expr {$port_x - [$die xMin]}] east  [expr {[$die xMax] - $port_x}] \
+                south [expr {$port_y - [$die yMin]}] north [expr {[$die yMax] - $port_y}]]
+set side [lindex [lsort -integer -stride 2 -index 1 $sides] 0]
+lassign [dict get {west {0 1} east {0 -1} south {1 1} north {1 -1}} $side] run away
+set across [expr {1 - $run}]
+
+proc strip_order {names flops run away across} {
+    set places [lmap name $names {
+        set location [[dict get $flops $name] getLocation]
+        list [lindex $location $across] [expr {$away * [lindex $location $run]}] $name
+    }]
+    set places [lsort -integer -index 0 $places]
+    set half [expr {[llength $places] / 2}]
+    set outward [lsort -integer -index 1 [lrange $places 0 [expr {$half - 1}]]]
+    set inward  [lsort -integer -decreasing -index 1 [lrange $places $half end]]
+    return [lmap place [concat $outward $inward] { lindex $place 2 }]
+}
+
+set orders {}
+dict for {clock members} $domains {
+    set member [dict create {*}[concat {*}[lmap name $members { list $name 1 }]]]
+    set ordered {}
+    foreach name $sliced {
+        if {[dict exists $member $name]} {
+            lappend ordered $name
+            dict unset member $name
+        }
+    }
+    set places {}
+    foreach name [dict keys $member] {
+        lappend places [list [lindex [[dict get $scan_flops $name] getLocation] $across] $name]
+    }
+    set rest [lmap place [lsort -integer -index 0 $places] { lindex $place 1 }]
+    set count [dict get $counts $clock]
+    set total [llength $rest]
+    for {set strip 0} {$strip < $count} {incr strip} {
+        set first [expr {$strip * $total / $count}]
+        set last  [expr {($strip + 1) * $total / $count - 1}]
+        lappend ordered {*}[strip_order [lrange $rest $first $last] $scan_flops $run $away $across]
+    }
+    dict set orders $clock $ordered
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -190,7 +226,7 @@ proc output_net {inst} {
 set report [open $build/reports/scan_chains.tsv w]
 puts $report "chain\tclock\tlength\tfirst\tlast"
 set port_index 0
-dict for {clock members} $domains {
+dict for {clock members} $orders {
     set count [dict get $counts $clock]
     set total [llength $members]
     for {set chain 0} {$chain < $count} {incr chain} {

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set excluded 0
     foreach pattern $scan_excluded {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern [string map {\\ {}} $name]]} {
             set excluded 1
         }
     }

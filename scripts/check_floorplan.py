@@ -699,10 +699,13 @@ def main():
     if args.def_file and len(levels) != 1:
         parser.error("--def needs one --level")
 
+    # Reading the settings moves to the project's root
+    build_root = os.path.abspath(args.build)
+    chosen_def = os.path.abspath(args.def_file) if args.def_file else None
     misses = 0
     for level in levels:
-        build = os.path.join(args.build, level)
-        def_file = args.def_file or os.path.join(build, "3_place.def")
+        build = os.path.join(build_root, level)
+        def_file = chosen_def or os.path.join(build, "3_place.def")
         try:
             misses += check_level(root, level, def_file, build)
         except (Miss, OSError, ValueError, KeyError, IndexError) as error:

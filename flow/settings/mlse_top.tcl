@@ -83,11 +83,10 @@ set cut_pitch_m8_m9   0.114
 # ============================================================================
 # Scan
 # ============================================================================
-# The synchronizers' flops keep no scan, so that no chain ends on a first
-# synchronizer stage
+# The two reset synchronizers' flops keep no scan, so that no chain starts
+# or ends on a synchronizer stage
 set scan_chain_limit 300
-set scan_excluded    {*reset_sync*}
-set scan_band_rows   20
+set scan_excluded    {u_clk_reset.stage* u_axi_reset.stage*}
 set scan_out_buffer  BUFx2_ASAP7_75t_L
 
 # ============================================================================
