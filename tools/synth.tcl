@@ -93,6 +93,10 @@ set_thread_count $threads
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis keeps no margin of its own for what placement and the clock tree
+# lose, so it builds with a late derate 5% beyond the layout's
+set_timing_derate -late 1.10
+
 # An instantiated gate whose enable is held would else be swept away.
 # Registers are passed over by their tag, since they have no cell yet.
 set clock_gates {}
