@@ -79,58 +79,122 @@ $(eval $(call synthesis_rules,$(TILE),tile))
 $(eval $(call synthesis_rules,$(TOP),top))
 
 # ============================================================================
-# Layout stages
+# Layout steps
 # ============================================================================
-# Each stage is flow/STAGE.tcl. It reads the previous stage's output and
-# writes build/LEVEL/N_STAGE.odb. A stage is redone when the content of one
-# of its inputs changes: the previous output, its own script, the flow's
-# shared scripts and settings, the level's constraints and the tile's views.
-STAGES       := floorplan place cts route final
-FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
+# Each step is a script flow/SCRIPT.tcl that reads the previous step's
+# database and writes build/LEVEL/STEP.odb. The stages floorplan, place, cts,
+# route and final end at the steps 2_floorplan, 3_place, 4_cts, 5_route and
+# 6_final. A step is redone when the content of one of its inputs changes:
+# the previous database, its scripts, the flow's shared scripts and settings,
+# the level's constraints and, at the top, the tile's views.
+STEPS_$(TILE) := 2_1_floorplan 2_2_power_grid 2_floorplan \
+                 3_1_bitslice 3_2_global_place 3_3_scan_stitch 3_place \
+                 4_1_clock_tree 4_cts 5_1_global_route 5_route 6_1_fill 6_final
+STEPS_$(TOP)  := 2_1_floorplan 2_2_power_grid 2_floorplan \
+                 3_2_global_place 3_3_scan_stitch 3_place \
+                 4_1_clock_tree 4_cts 5_1_global_route 5_route 6_1_fill 6_final
 
-number_floorplan   := 2
-number_place       := 3
-number_cts         := 4
-number_route       := 5
-number_final       := 6
-previous_floorplan := 1_synth.v
-previous_place     := 2_floorplan.odb
-previous_cts       := 3_place.odb
-previous_route     := 4_cts.odb
-previous_final     := 5_route.odb
+script_2_1_floorplan    := floorplan
+script_2_2_power_grid   := power_grid
+script_2_floorplan      := scan_swap
+script_3_1_bitslice     := bitslice
+script_3_2_global_place := global_place
+script_3_3_scan_stitch  := scan_stitch
+script_3_place          := detail_place
+script_4_1_clock_tree   := clock_tree
+script_4_cts            := repair_timing
+script_5_1_global_route := global_route
+script_5_route          := detail_route
+script_6_1_fill         := fill
+script_6_final          := final
 
-stage_env        = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
+STEP_SCRIPTS := $(sort $(foreach step,$(STEPS_$(TILE)),$(script_$(step))))
+FLOW_FILES    = $(sort $(shell find flow -type f 2>/dev/null))
+FLOW_SHARED   = $(filter-out flow/picture.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
+stage_env     = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
 
-# Every stage of the top reads the tile's views, and its final stage merges
-# the tile's GDS
+other_settings_$(TILE) := flow/settings/$(TOP).tcl
+other_settings_$(TOP)  := flow/settings/$(TILE).tcl
+
+# Every step of the top reads the tile's views
 TILE_VIEW_FILES := $(VIEWS)/$(TILE).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TILE)_%.lib)
-extra_$(TOP)     = $(TILE_VIEW_FILES)
-extra_$(TOP)_final = $(TILE_VIEW_FILES) $(VIEWS)/$(TILE).gds
+views_of_$(TOP)  = $(TILE_VIEW_FILES)
 
-# $(1) level, $(2) short name, $(3) stage
-define stage_rules
-$(BUILD)/$(1)/$(number_$(3))_$(3).inputs: $(BUILD)/$(1)/$(previous_$(3)) $$(or $$(extra_$(1)_$(3)),$$(extra_$(1))) FORCE
+# $(1) level, $(2) step, $(3) previous output
+define step_rules
+$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3) $$(views_of_$(1)) FORCE
 	$(STAMP) $$@ --text "$$(LAYOUT_VERSION)" --text "threads $(THREADS)" \
-	    $(BUILD)/$(1)/$(previous_$(3)) flow/$(3).tcl $$(FLOW_SHARED) \
-	    $$(wildcard constraints/$(1).*) $$(or $$(extra_$(1)_$(3)),$$(extra_$(1)))
+	    $(BUILD)/$(1)/$(3) flow/$(script_$(2)).tcl $$(wildcard flow/$(script_$(2))_$(1).tcl) \
+	    $$(filter-out $$(other_settings_$(1)),$$(FLOW_SHARED)) $$(wildcard constraints/$(1).*) $$(views_of_$(1))
 
-$(BUILD)/$(1)/$(number_$(3))_$(3).odb: $(BUILD)/$(1)/$(number_$(3))_$(3).inputs
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$$(call run_logged,$$(call stage_env,$(1)) $$(call layout,flow/$(3).tcl),$(BUILD)/$(1)/logs/$(number_$(3))_$(3).log)
-
-.PHONY: $(3)-$(2)
-$(3)-$(2): $(BUILD)/$(1)/$(number_$(3))_$(3).odb
+	$$(call run_logged,$$(call stage_env,$(1)) $$(call layout,flow/$(script_$(2)).tcl),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TILE),tile,$(stage))))
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),top,$(stage))))
+# $(1) level: each step follows the one before it, the first follows synthesis
+define level_steps
+$(foreach index,$(shell seq 1 $(words $(STEPS_$(1)))),$(eval $(call step_rules,$(1),$(word $(index),$(STEPS_$(1))),$(if $(filter 1,$(index)),1_synth.v,$(word $(shell expr $(index) - 1),$(STEPS_$(1))).odb))))
+endef
 
-# The final stage also writes DEF, GDS and netlist
+$(eval $(call level_steps,$(TILE)))
+$(eval $(call level_steps,$(TOP)))
+
+# Stage targets
+.PHONY: floorplan-tile floorplan-top place-tile place-top cts-tile cts-top route-tile route-top
+floorplan-tile: $(BUILD)/$(TILE)/2_floorplan.odb
+floorplan-top:  $(BUILD)/$(TOP)/2_floorplan.odb
+place-tile:     $(BUILD)/$(TILE)/3_place.odb
+place-top:      $(BUILD)/$(TOP)/3_place.odb
+cts-tile:       $(BUILD)/$(TILE)/4_cts.odb
+cts-top:        $(BUILD)/$(TOP)/4_cts.odb
+route-tile:     $(BUILD)/$(TILE)/5_route.odb
+route-top:      $(BUILD)/$(TOP)/5_route.odb
+
+# The final step also writes DEF, netlist and parasitics
 $(foreach level,$(TILE) $(TOP),$(eval \
-  $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb ;))
+  $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.spef: $(BUILD)/$(level)/6_final.odb ;))
 
+# ============================================================================
+# GDS
+# ============================================================================
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+GDS_TECH     := $(PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_CELLS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds_lefs_$(TILE)  := $(GDS_LEFS)
+gds_cells_$(TILE) := $(GDS_CELLS)
+gds_lefs_$(TOP)   := $(GDS_LEFS) $(VIEWS)/$(TILE).lef
+gds_cells_$(TOP)  := $(GDS_CELLS) $(VIEWS)/$(TILE).gds
+
+# $(1) level
+define gds_rules
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(gds_lefs_$(1)) $(gds_cells_$(1)) scripts/write_gds.py
+	$$(call run_logged,$(PYTHON) scripts/write_gds.py --def $$< --tech $(GDS_TECH) \
+	    $(addprefix --lef ,$(gds_lefs_$(1))) $(addprefix --gds ,$(gds_cells_$(1))) --out $$@,$(BUILD)/$(1)/logs/6_final_gds.log)
+endef
+
+$(eval $(call gds_rules,$(TILE)))
+$(eval $(call gds_rules,$(TOP)))
+
+.PHONY: final-tile final-top
 final-tile: $(BUILD)/$(TILE)/6_final.def $(BUILD)/$(TILE)/6_final.gds $(BUILD)/$(TILE)/6_final.v
 final-top:  $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)/6_final.v
+
+# ============================================================================
+# Pictures
+# ============================================================================
+PICTURE_STAGE ?= 6_final
+
+.PHONY: picture-tile picture-top
+picture-tile: $(BUILD)/$(TILE)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) $(call stage_env,$(TILE)) openroad -no_init -exit flow/picture.tcl
+
+picture-top: $(BUILD)/$(TOP)/$(PICTURE_STAGE).def $(VIEWS)/$(TILE).lef
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) $(call stage_env,$(TOP)) openroad -no_init -exit flow/picture.tcl
 
 # Placed layouts as DEF and netlist, for the early sign-off run and the
 # equivalence proof
@@ -141,7 +205,7 @@ $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 # ============================================================================
 # Tile views
 # ============================================================================
-views_stage  := $(number_$(TILE_VIEWS_FROM))_$(TILE_VIEWS_FROM)
+views_stage  := $(filter %_$(TILE_VIEWS_FROM),2_floorplan 3_place 4_cts 5_route 6_final)
 views_db     := $(BUILD)/$(TILE)/$(views_stage).odb
 views_routed := $(if $(filter route final,$(TILE_VIEWS_FROM)),1,0)
 views_spef   := $(if $(filter 1,$(views_routed)),$(VIEWS)/$(TILE).spef)

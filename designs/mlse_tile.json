@@ -1,7 +1,14 @@
 {
   "top": "mlse_tile",
   "files": [
-    "rtl/files_tile.f"
+    "rtl/clock_gate.sv",
+    "rtl/tile_segment.sv",
+    "rtl/tile_ffe.sv",
+    "rtl/tile_bmu.sv",
+    "rtl/tile_acs.sv",
+    "rtl/tile_survivor.sv",
+    "rtl/tile_checker.sv",
+    "rtl/mlse_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -19,15 +26,36 @@
   "bench": {
     "top": "mlse_tb",
     "files": [
+      "rtl/reset_sync.sv",
+      "rtl/top_regs.sv",
+      "rtl/top_lms.sv",
+      "rtl/top_seed.sv",
+      "rtl/top_count.sv",
+      "rtl/top_event.sv",
+      "rtl/top_fanout.sv",
+      "rtl/mlse_top.sv",
+      "tb/mlse_tb_pkg.sv",
       "tb/mlse_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=registers",
+      "+test=longest",
+      "+test=short",
+      "+test=skew",
+      "+test=precursor",
+      "+test=events",
+      "+test=reset_clk",
+      "+test=reset_axi",
+      "+test=reset_cross"
     ],
-    "instance": "dut.gen_tile[0].u_tile"
+    "instance": "dut.g_tile[0].u_tile"
   },
   "spec": "doc/specification.rst",
   "model": "model/mlse_model.py",

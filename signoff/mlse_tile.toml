@@ -16,6 +16,18 @@ name = "shift"
 sdc  = ["constraints/mlse_tile.shift.sdc"]
 
 # ============================================================================
+# Ports
+# ============================================================================
+# Every tile pin is registered inside the tile, and each side of a path
+# between a top register and a tile register takes half the period
+[[timing.port]]
+name       = "*"
+input_pct  = [50, 50]
+output_pct = [50, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+# ============================================================================
 # Scan
 # ============================================================================
 # The flops become scan flops after the floorplan and are stitched after

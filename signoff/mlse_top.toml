@@ -46,6 +46,48 @@ modes  = ["shift"]
 reason = "in shift the reset synchronizers take their chain neighbour, not the reset pins"
 
 # ============================================================================
+# Ports
+# ============================================================================
+# Scan chain pins have no budget of their own. Half the period at each of
+# them leaves each side of the block its half of a shift path, and scan_en
+# has the whole period for its buffer tree.
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [50, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [50, 50]
+
+[[timing.port]]
+name       = "scan_en"
+input_ns   = [0.0, 0.0]
+
+# Shift keeps the functional budgets of the interfaces at its own period
+[[timing.port]]
+name       = "sample_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.350]
+output_ns  = [0.0, 0.350]
+
+[[timing.port]]
+name       = "event_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.470]
+output_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name       = "s_axi_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.950]
+output_ns  = [0.0, 0.950]
+
+[[timing.port]]
+name       = "irq"
+modes      = ["shift"]
+output_ns  = [0.0, 0.950]
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
