@@ -21,7 +21,11 @@ Allspice-MLSE block specification.
 
 ``sample_ready`` is low in the following cases.
 
-* The block's ``clk`` reset is asserted anywhere in its distribution.
+* The tile's own reset stage is asserted (section 2.3 of the block
+  specification). ``sample_ready`` is low from at most 12 ``clk`` cycles after
+  ``rst_n`` falls at the pin until the record that follows the reset starts. A
+  beat accepted before that is discarded by the reset, because the tile's
+  logic enters reset only at its own stage.
 * No record is running, or the tile has no further segment in this record.
 * The tile is at a segment boundary and its next seed, or the levels of its
   next round, have not arrived.

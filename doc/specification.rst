@@ -135,8 +135,9 @@ What each reset does alone is listed below.
    Reset          Effect
    =============  ========================================================================================
    ``rst_n``      The ``clk`` domain returns to idle. A running record is abandoned, the counters,
-                  snapshot, record-done flag, LMS state and event queues are cleared, ``event_valid``
-                  and every ``sample_ready`` are low. The AXI registers keep their values. The AXI ready
+                  snapshot, record-done flag, LMS state and event queues are cleared, and
+                  ``event_valid`` is low. Every ``sample_ready`` is low from at most 12 ``clk``
+                  cycles after ``rst_n`` falls. The AXI registers keep their values. The AXI ready
                   outputs are low from the third ``axi_clk`` edge after ``rst_n`` falls until at most
                   24 ``clk`` cycles after it rises.
    ``axi_rst_n``  The AXI slave and the register file return to their reset values, outstanding
