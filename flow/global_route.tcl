@@ -8,9 +8,10 @@ open_stage 4_cts propagated
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 
-# Repair again on the wires of the routes
+# Repair again on the wires of the routes, setup on the cells of failing
+# paths only as behind the clock tree
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Cells that repair moved or added get legal sites and new routes

@@ -5,10 +5,13 @@
 source flow/load.tcl
 open_stage 4_1_clock_tree propagated
 
-# Setup is judged at the slow corner and hold at the fast one, both loaded
+# Setup is judged at the slow corner and hold at the fast one, both loaded.
+# Setup repair changes only the cells of failing paths: sizing every cell for
+# slack and area sped up thousands of short paths, and hold repair then found
+# no room near the register file to pad them.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
