@@ -93,33 +93,32 @@ write during a record takes effect at the next record.
 
 .. table:: Register map
 
-   ======  ==================  ======  ===========  =================================================
-   Offset  Name                Access  Reset        Fields
-   ======  ==================  ======  ===========  =================================================
-   0x000   ``CONFIG``          RO      T            [3:0] number of tiles
-   0x004   ``CTRL``            WO      0            [0] START, [1] CLEAR, [2] SNAPSHOT, read as 0
-   0x008   ``STATUS``          RO/W1C  0            [0] BUSY (RO), [1] DONE (write 1 to clear)
-   0x00C   ``IRQ_ENABLE``      RW      0            [0] DONE
-   0x010   ``PATTERN``         RW      0            [0] 0 for PRBS13Q, 1 for PRBS31Q
-   0x014   ``SEED``            RW      0x7FFFFFFF   [30:0] generator state before bit 0 of the record
-   0x018   ``SEG_BEATS``       RW      1024         [11:0] body beats of every segment but the last
-   0x01C   ``SEG_COUNT``       RW      12           [15:0] segments in the record
-   0x020   ``ALPHA``           RW      0x120        [5:0] INIT, initial α in 1/64, [8] LMS_EN
-   0x024   ``ALPHA_STATUS``    RO      0            [5:0] α of the broadcast, [23:8] its round
-   0x030   ``COEF0``           RW      0            [7:0] c0, signed Q1.6
-   0x034   ``COEF1``           RW      0x40         [7:0] c1, signed Q1.6 (main cursor)
-   0x038   ``COEF2``           RW      0            [7:0] c2
-   0x03C   ``COEF3``           RW      0            [7:0] c3
-   0x040   ``COEF4``           RW      0            [7:0] c4
-   0x080   ``SNAP_SYMBOLS_LO``  RO     0            [31:0] snapshot of ``SYMBOLS``, bits 31:0
-   0x084   ``SNAP_SYMBOLS_HI``  RO     0            [15:0] bits 47:32
-   0x088   ``SNAP_ERRORS_LO``  RO      0            [31:0]
-   0x08C   ``SNAP_ERRORS_HI``  RO      0            [15:0]
-   0x090   ``SNAP_DROPS``      RO      0            [31:0]
-   0x0C0   ``SNAP_CONF_LO``    RO      0            snapshot of ``CONF[e][d]`` bits 31:0 at
-                                                    0x0C0 + 8(4e+d)
-   0x0C4   ``SNAP_CONF_HI``    RO      0            bits 47:32 at 0x0C4 + 8(4e+d)
-   ======  ==================  ======  ===========  =================================================
+   ======  ====================  ======  ==========  ====================================================
+   Offset  Name                  Access  Reset       Fields
+   ======  ====================  ======  ==========  ====================================================
+   0x000   ``CONFIG``            RO      T           [3:0] number of tiles
+   0x004   ``CTRL``              WO      0           [0] START, [1] CLEAR, [2] SNAPSHOT, read as 0
+   0x008   ``STATUS``            RO/W1C  0           [0] BUSY (RO), [1] DONE (write 1 to clear)
+   0x00C   ``IRQ_ENABLE``        RW      0           [0] DONE
+   0x010   ``PATTERN``           RW      0           [0] 0 for PRBS13Q, 1 for PRBS31Q
+   0x014   ``SEED``              RW      0x7FFFFFFF  [30:0] generator state before bit 0 of the record
+   0x018   ``SEG_BEATS``         RW      1024        [11:0] body beats of every segment but the last
+   0x01C   ``SEG_COUNT``         RW      12          [15:0] segments in the record
+   0x020   ``ALPHA``             RW      0x120       [5:0] INIT, initial α in 1/64, [8] LMS_EN
+   0x024   ``ALPHA_STATUS``      RO      0           [5:0] α of the broadcast, [23:8] its round
+   0x030   ``COEF0``             RW      0           [7:0] c0, signed Q1.6
+   0x034   ``COEF1``             RW      0x40        [7:0] c1, signed Q1.6 (main cursor)
+   0x038   ``COEF2``             RW      0           [7:0] c2
+   0x03C   ``COEF3``             RW      0           [7:0] c3
+   0x040   ``COEF4``             RW      0           [7:0] c4
+   0x080   ``SNAP_SYMBOLS_LO``   RO      0           [31:0] snapshot of ``SYMBOLS``, bits 31:0
+   0x084   ``SNAP_SYMBOLS_HI``   RO      0           [15:0] bits 47:32
+   0x088   ``SNAP_ERRORS_LO``    RO      0           [31:0]
+   0x08C   ``SNAP_ERRORS_HI``    RO      0           [15:0]
+   0x090   ``SNAP_DROPS``        RO      0           [31:0]
+   0x0C0   ``SNAP_CONF_LO``      RO      0           ``CONF[e][d]`` bits 31:0 at 0x0C0 + 8(4e+d)
+   0x0C4   ``SNAP_CONF_HI``      RO      0           bits 47:32 at 0x0C4 + 8(4e+d)
+   ======  ====================  ======  ==========  ====================================================
 
 3.2 Commands
 ------------

@@ -45,12 +45,12 @@ sign-off limits.
 
 .. table:: Clocks
 
-   ============  ===========  =======  =====================  ==============================================
+   ============  ===========  =======  ======================  ==============================================
    Name          Kind         Period   Uncertainty setup/hold  Domain
-   ============  ===========  =======  =====================  ==============================================
-   ``clk``       input port   952 ps   30 / 8 ps              tiles and all top logic except the register file
-   ``axi_clk``   input port   1904 ps  60 / 60 ps             AXI4-Lite slave, register file, interrupt
-   ============  ===========  =======  =====================  ==============================================
+   ============  ===========  =======  ======================  ==============================================
+   ``clk``       input port   952 ps   30 / 8 ps               tiles and all top logic except the register file
+   ``axi_clk``   input port   1904 ps  60 / 60 ps              AXI4-Lite slave, register file, interrupt
+   ============  ===========  =======  ======================  ==============================================
 
 ``axi_clk`` is divided by two from the source of ``clk`` outside the block. Its
 rising edges must coincide with every other rising edge of ``clk`` at the
