@@ -23,4 +23,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution [expr {$level eq "mlse_top" ? 0.3 : 0.06}] {*}$options $build/reports/$stage.png
+save_image -resolution [expr {$level eq "mlse_top" ? 0.15 : 0.06}] {*}$options $build/reports/$stage.png
