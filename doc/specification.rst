@@ -683,19 +683,27 @@ six, all in orientation R0, with plain channels of 6 um between them (at most
 south-west, so the south edge carries the streams in tile order. The top's own
 logic fills a band across the north edge, under the AXI pins.
 
-The outlines below are the plan's first estimates. They are derived again from
-the first placement of each level so that the routed tile lands at 62%
-utilization within one point, and are fixed at RTL freeze.
+The plan's first estimates (tile 53 x 124 um, die 360 x 285 um) assumed
+25,000 cells per tile. The first synthesis gave 14,968 cells per tile, so
+both outlines were derived again from the first placement after the scan
+swap, as listed below. The tile core must hold the routed cell area at 62%
+utilization within one point.
 
-.. table:: Outline estimates
+.. table:: Outlines from the first placement
 
-   ==========  ===================  ========================================================
-   Level       Outline              Basis
-   ==========  ===================  ========================================================
-   tile        53 x 124 um          25,000 cells at 0.13 um2, scan +5%, flow +15%, at 62%
-   top         360 x 285 um         6 tiles and 5 channels wide, 2 rows, a channel and a
-                                    24 um band high
-   ==========  ===================  ========================================================
+   ==========  ======================  ===========================================================
+   Level       Outline                 Derivation
+   ==========  ======================  ===========================================================
+   tile        42.228 x 96.120 um      2,338 um2 of cells at global route (taps included) at 62%
+                                       gives a core of 3,770 um2. The width follows from a die of
+                                       1.3:1 with six tiles across and two rows high, 782 sites by
+                                       356 rows.
+   top         295.272 x 227.880 um    six tile pitches of 0.432 um sites, channels of 6.156 um
+                                       across and 6.210 um between rows, a band of 24 um, ratio
+                                       1.30:1
+   ==========  ======================  ===========================================================
+
+The outlines are fixed at RTL freeze.
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
