@@ -3,12 +3,13 @@
 # check_floorplan.py  Floorplan, scan and layer targets of a layout
 # ----------------------------------------------------------------------------
 import argparse
-import csv
 import os
 import re
 import sys
 import tkinter
 import tomllib
+
+import check_bitslice as bitslice
 
 # ============================================================================
 # Targets
@@ -281,29 +282,18 @@ def check_utilization(report, design, masters, level, routed):
         report.figure("tile area", f"{blocks:.1f} um2")
 
 
-def check_bitslice(report, design, sites_file):
-    if not os.path.isfile(sites_file):
-        raise Miss(f"missing {sites_file}")
-    units = design["units"]
-    moved = []
-    count = 0
-    with open(sites_file) as sites:
-        for row in csv.DictReader(sites, delimiter="\t"):
-            count += 1
-            component = design["components"].get(row["register"])
-            if component is None:
-                moved.append(f"{unescape(row['register'])} missing")
-                continue
-            x, y = component["location"]
-            expected = (round(float(row["x_um"]) * units), round(float(row["y_um"]) * units))
-            orient = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(row["orient"], row["orient"])
-            if (round(x), round(y)) != expected or component["orient"] != orient \
-                    or component["status"] != "FIXED":
-                moved.append(unescape(row["register"]))
-    if count == 0:
-        raise Miss(f"{sites_file} lists no register")
-    report.figure("bit-sliced registers at their scripted sites", f"{count - len(moved)} of {count}",
-                  not moved, ", ".join(moved[:4]))
+def check_bitslice(report, root, level, def_file, sites_file):
+    try:
+        sites = bitslice.read_sites(sites_file)
+        units, components = bitslice.read_components(def_file)
+        groups = bitslice.read_groups(root, level)
+    except bitslice.Miss as error:
+        raise Miss(str(error))
+    placement = bitslice.placement_problems(sites, groups, units, components)
+    problems = bitslice.site_list_problems(sites, groups) + [message for _, message in placement]
+    placed = len(sites) - len({name for name, _ in placement if name is not None})
+    report.figure("bit-sliced registers at their scripted sites", f"{placed} of {len(sites)}",
+                  not problems, ", ".join(problems[:4]))
 
 
 def edge_of(design, pin):
@@ -678,7 +668,7 @@ def check_level(root, level, def_file, build):
     check_utilization(report, design, masters, level, routed)
     if level == "mlse_tile":
         check_tile_pins(report, design)
-        check_bitslice(report, design, os.path.join(build, "reports", "bitslice_sites.tsv"))
+        check_bitslice(report, root, level, def_file, os.path.join(build, "reports", "bitslice_sites.tsv"))
     else:
         check_top_pins(report, design, tcl)
         boxes = check_tiles(report, design, masters, tcl)
