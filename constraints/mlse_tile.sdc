@@ -13,13 +13,18 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ============================================================================
 # Ports on clk
 # ============================================================================
+set_load 5 [all_outputs]
+
 # Every pin is registered inside the tile. Half the period at each pin leaves
 # the top its share of every path between a top register and a tile register.
+# The budgets count from the mean clock arrival at the registers, which the
+# reference pin gives once the clock tree is built.
+source /opt/signoff/sdc.tcl
+set outside    [at_mean_arrival clk]
 set port_delay [expr {$clock_period / 2.0}]
 
 # Inputs
-set_input_delay  -clock clk $port_delay [all_inputs -no_clocks]
+set_input_delay  {*}$outside $port_delay [all_inputs -no_clocks]
 
 # Outputs
-set_output_delay -clock clk $port_delay [all_outputs]
-set_load 5 [all_outputs]
+set_output_delay {*}$outside $port_delay [all_outputs]
