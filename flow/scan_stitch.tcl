@@ -253,18 +253,12 @@ dict for {clock members} $orders {
             set net [output_net $flop]
         }
 
-        # Chain output through a buffer of its own, in place of the tie
+        # Chain output in place of the tie; the port buffer follows at
+        # detailed placement
         set out_port [$block findBTerm "scan_out\[$index\]"]
         set tied_net [$out_port getNet]
         $out_port disconnect
-        set out_net [odb::dbNet_create $block "scan_out_$index"]
-        $out_port connect $out_net
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out_net
-        lassign [[lindex $flops end] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        $out_port connect $net
         remove_constant_drivers $tied_net
 
         puts $report "$index\t$clock\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"

@@ -46,7 +46,6 @@ set strap_offset     2.700
 set scan_chains      12
 set scan_chain_limit 300
 set scan_excluded    {}
-set scan_out_buffer  BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Bit-sliced columns

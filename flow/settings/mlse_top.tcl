@@ -87,7 +87,6 @@ set cut_pitch_m8_m9   0.114
 # or ends on a synchronizer stage
 set scan_chain_limit 300
 set scan_excluded    {u_clk_reset.stage* u_axi_reset.stage*}
-set scan_out_buffer  BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Placement

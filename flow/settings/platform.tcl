@@ -52,6 +52,7 @@ set tie_low_cell   TIELOx1_ASAP7_75t_L
 set plain_flop     DFFHQNx1_ASAP7_75t_L
 set scan_flop      SDFHx1_ASAP7_75t_L
 set hold_buffer    BUFx2_ASAP7_75t_L
+set port_buffer    BUFx2_ASAP7_75t_L
 # Filler and decap cells of each flavour, since a gap takes the implant of
 # its neighbours
 set fill_cells {}
