@@ -6,7 +6,7 @@ source flow/load.tcl
 open_stage 4_cts propagated
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
 
 # Repair again on the wires of the routes, setup on the cells of failing
 # paths only as behind the clock tree
