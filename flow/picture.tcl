@@ -17,10 +17,26 @@ if {$level eq "mlse_top"} {
 }
 read_def $build/$stage.def
 
-# Cells and blocks only: metal and supply nets would hide the placement
+# A placed stage shows cells and blocks only, since metal would hide the
+# placement. A routed stage shows its signal wires above M1.
+set routed [expr {$stage eq "5_route" || [string match 6_* $stage]}]
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+if {$routed} {
+    set hidden {M1 V1}
+} else {
+    set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad}
+}
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution [expr {$level eq "mlse_top" ? 0.15 : 0.06}] {*}$options $build/reports/$stage.png
+
+# Microns per pixel
+if {$level eq "mlse_top"} {
+    set resolution 0.15
+} elseif {$routed} {
+    set resolution 0.15
+} else {
+    set resolution 0.06
+}
+save_image -resolution $resolution {*}$options $build/reports/$stage.png
