@@ -77,7 +77,6 @@ module top_event #(
   logic [TILES-1:0] candidates;
   logic [TILES-1:0] grant;
   logic [31:0]      granted_word;
-  logic             load;
 
   assign candidates_above = nonempty & above_last;
   assign candidates       = (|candidates_above) ? candidates_above : nonempty;
@@ -90,9 +89,18 @@ module top_event #(
     end
   end
 
-  // Output register loads when empty or accepted
+  // Output and skid registers
+  // The queues are popped whenever the skid register is empty, so that
+  // event_ready reaches only the output load and the skid flag. A word that
+  // the output cannot take waits in the skid register.
+  logic        skid_valid;
+  logic [31:0] skid_word;
+  logic        push;
+  logic        load;
+
+  assign push = ~skid_valid & (|nonempty);
+  assign pop  = {TILES{push}} & grant;
   assign load = ~event_valid | event_ready;
-  assign pop  = {TILES{load}} & grant;
 
   // ==========================================================================
   // Control
@@ -118,6 +126,7 @@ module top_event #(
   always_ff @(posedge control_clk) begin
     if (reset) begin
       event_valid <= 1'b0;
+      skid_valid  <= 1'b0;
       above_last  <= '0;
       drop_count  <= 4'd0;
       for (int k = 0; k < TILES; k++) begin
@@ -127,9 +136,10 @@ module top_event #(
       end
     end else begin
       if (load) begin
-        event_valid <= |nonempty;
+        event_valid <= skid_valid | push;
       end
-      if (load & (|nonempty)) begin
+      skid_valid <= skid_valid ? ~event_ready : push & ~load;
+      if (push) begin
         above_last <= ~(grant | (grant - TILES'(1)));
       end
 
@@ -144,8 +154,11 @@ module top_event #(
   end
 
   always_ff @(posedge control_clk) begin
+    if (~skid_valid) begin
+      skid_word <= granted_word;
+    end
     if (load) begin
-      event_data <= granted_word;
+      event_data <= skid_valid ? skid_word : granted_word;
     end
   end
 

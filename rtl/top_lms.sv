@@ -48,9 +48,10 @@ module top_lms #(
   // Vote rounds
   // ==========================================================================
   // A tile's votes belong to the round of its current segment. lead[k] counts
-  // the vote_last marks of tile k beyond the oldest incomplete round, so its
-  // votes go to the sum of that round plus lead[k].
+  // the vote_last marks of tile k beyond the oldest incomplete round, and
+  // vote_parity[k] is the parity of the round that its votes go to.
   logic [1:0]                  lead [TILES];
+  logic [TILES-1:0]            vote_parity;
   logic                        round_parity;
   logic [15:0]                 vote_remaining;
   logic [TILES-1:0]            vote_member;
@@ -70,17 +71,25 @@ module top_lms #(
 
   assign round_complete = (vote_remaining != 16'd0) & (&tile_complete);
 
-  // Vote sums per cycle, split by round parity
+  // Vote sums per cycle, split by round parity, as balanced adder trees
+  logic signed [5:0] vote_split [2][TILES];
+
   always_comb begin
-    vote_sum_comb[0] = '0;
-    vote_sum_comb[1] = '0;
     for (int k = 0; k < TILES; k++) begin
-      if (vote_valid[k] & ((round_parity ^ lead[k][0]) == 1'b0)) begin
-        vote_sum_comb[0] = vote_sum_comb[0] + 6'(signed'(vote[k]));
+      vote_split[0][k] = (vote_valid[k] & ~vote_parity[k]) ? 6'(signed'(vote[k])) : 6'sd0;
+      vote_split[1][k] = (vote_valid[k] &  vote_parity[k]) ? 6'(signed'(vote[k])) : 6'sd0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int level = 0; level < 4; level++) begin
+        for (int i = 0; i < (TILES + (2 << level) - 1) / (2 << level); i++) begin
+          if (2 * i + 1 < (TILES + (1 << level) - 1) / (1 << level)) begin
+            vote_split[p][i] = vote_split[p][2 * i] + vote_split[p][2 * i + 1];
+          end else begin
+            vote_split[p][i] = vote_split[p][2 * i];
+          end
+        end
       end
-      if (vote_valid[k] & ((round_parity ^ lead[k][0]) == 1'b1)) begin
-        vote_sum_comb[1] = vote_sum_comb[1] + 6'(signed'(vote[k]));
-      end
+      vote_sum_comb[p] = vote_split[p][0];
     end
   end
 
@@ -92,12 +101,14 @@ module top_lms #(
       complete_parity  <= 1'b0;
       vote_sum[0]      <= '0;
       vote_sum[1]      <= '0;
+      vote_parity      <= '0;
       for (int k = 0; k < TILES; k++) begin
         lead[k] <= 2'd0;
       end
     end else begin
       vote_sum[0] <= vote_sum_comb[0];
       vote_sum[1] <= vote_sum_comb[1];
+      vote_parity <= vote_parity ^ (vote_valid & vote_last);
 
       // Round completion, in order
       complete_pending <= round_complete;

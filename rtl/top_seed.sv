@@ -64,14 +64,14 @@ module top_seed #(
   logic [4:0]  column_index;
   logic [31:0] column_taps;
   logic [3:0]  bit_index;
-  logic [13:0] exponent;
+  logic [15:0] exponent;
   logic        last_square;
   logic        matrix_clk;
   logic        control_clk;
   phase_t      phase;
 
   // Step between segments, 2L = 4 SEG_BEATS bits
-  assign exponent = {seg_beats, 2'b00};
+  assign exponent = {2'b00, seg_beats, 2'b00};
 
   // Column i takes the tap of bit i-1
   assign column_taps = {taps, 1'b0};
@@ -107,7 +107,7 @@ module top_seed #(
   // Sequence and seed hand-out
   // ==========================================================================
   logic [TILES-1:0] credit;
-  logic [3:0]       tile_index;
+  logic [TILES-1:0] tile_select;
   logic [15:0]      segment;
   logic [6:0]       seed_steps;
   logic             hand_out;
@@ -115,7 +115,7 @@ module top_seed #(
   assign hand_out = (phase == READY)
                   & (seed_steps == 7'd0)
                   & (segment < seg_count)
-                  & credit[tile_index]
+                  & (|(credit & tile_select))
                   & ~(|seed_valid);
 
   clock_gate u_control_gate (
@@ -133,7 +133,7 @@ module top_seed #(
       last_square  <= 1'b0;
       seed_steps   <= 7'd0;
       segment      <= 16'd0;
-      tile_index   <= 4'd0;
+      tile_select  <= TILES'(1);
       credit       <= '0;
       seed_valid   <= '0;
     end else if (record_start) begin
@@ -143,7 +143,7 @@ module top_seed #(
       last_square  <= 1'b0;
       seed_steps   <= 7'(SEED_STEPS);
       segment      <= 16'd0;
-      tile_index   <= 4'd0;
+      tile_select  <= TILES'(1);
       credit       <= '1;
       seed_valid   <= '0;
     end else begin
@@ -169,19 +169,12 @@ module top_seed #(
       end
 
       // Seeds in segment order, one credit per tile
-      for (int k = 0; k < TILES; k++) begin
-        seed_valid[k] <= hand_out & (tile_index == 4'(k));
-        if (seed_taken[k]) begin
-          credit[k] <= 1'b1;
-        end
-        if (hand_out & (tile_index == 4'(k))) begin
-          credit[k] <= 1'b0;
-        end
-      end
+      seed_valid <= {TILES{hand_out}} & tile_select;
+      credit     <= (credit | seed_taken) & ~({TILES{hand_out}} & tile_select);
 
       if (|seed_valid) begin
-        segment    <= segment + 16'd1;
-        tile_index <= (tile_index == 4'(TILES - 1)) ? 4'd0 : tile_index + 4'd1;
+        segment     <= segment + 16'd1;
+        tile_select <= {tile_select[TILES-2:0], tile_select[TILES-1]};
       end
     end
   end
