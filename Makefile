@@ -20,8 +20,8 @@ TOP          := mlse_top
 VIEWS        := $(BUILD)/$(TILE)/views
 VIEW_CORNERS := SS TT FF
 
-# The tile's views come from its final layout. CI, which stops after
-# placement, takes them from the placed tile instead.
+# The tile's views come from its final layout. An earlier stage may stand in
+# while the top's layout is tried out (TILE_VIEWS_FROM=place).
 TILE_VIEWS_FROM ?= final
 
 .PHONY: all cases bench bench-tile bench-top design-files ci ci-steps \
@@ -47,11 +47,13 @@ design-files:
 # ============================================================================
 bench: bench-tile bench-top
 
+# Partial runs keep out folders of their own, so that they can run side by
+# side with each other and with a whole run
 bench-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench --out $(BUILD)/signoff/$(TILE).bench
 
 bench-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench
 
 # ============================================================================
 # Synthesis
@@ -239,14 +241,18 @@ views-tile: $(TILE_VIEW_FILES) $(VIEWS)/$(TILE).v $(VIEWS)/$(TILE).sdc $(views_s
 # Equivalence
 # ============================================================================
 # The last netlist of the flow is proved equal to the RTL in functional mode,
-# with scan_en held at 0 and the scan outputs left out
+# with scan_en held at 0 and the scan outputs left out. The reference is read
+# from the sources as they are, so the proof first makes sure that they have
+# not changed since synthesis.
 EQUIV_NETLIST ?= 1_synth.v
 
 .PHONY: equiv-tile equiv-top
 equiv-tile: $(BUILD)/$(TILE)/$(EQUIV_NETLIST) $(BUILD)/$(TILE)/1_synth.v
+	$(STAMP) --verify $(BUILD)/$(TILE)/synth/inputs.sha256
 	$(call run_logged,$(call equivalence,$(TILE),rtl/files_tile.f,$<,$(BUILD)/$(TILE)/synth,$(BUILD)/$(TILE)/equiv),$(BUILD)/$(TILE)/logs/equiv.log)
 
 equiv-top: $(BUILD)/$(TOP)/$(EQUIV_NETLIST) $(BUILD)/$(TOP)/1_synth.v
+	$(STAMP) --verify $(BUILD)/$(TOP)/synth/inputs.sha256
 	$(call run_logged,$(call equivalence,$(TOP),rtl/files_top.f,$<,$(BUILD)/$(TOP)/synth,$(BUILD)/$(TOP)/equiv),$(BUILD)/$(TOP)/logs/equiv.log)
 
 # ============================================================================
@@ -264,15 +270,30 @@ check-floorplan: $(BUILD)/$(TILE)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py
 
 # ============================================================================
+# Routed layouts
+# ============================================================================
+# Placement, macros, supply grid, router rules and slack of the final layout,
+# as sign-off judges them
+ROUTED_CHECKS := placement,macros,grid,routing,slack
+
+.PHONY: routed-tile routed-top
+routed-tile: final-tile
+	$(SIGNOFF) run signoff/$(TILE).toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(TILE).routed
+
+routed-top: final-top views-tile
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(TOP).routed
+
+# ============================================================================
 # CI
 # ============================================================================
 # Both levels' steps run side by side. The top's floorplan waits for the
-# placed tile's views.
+# tile's views, which come from its final layout.
 ci:
 	$(PYTHON) scripts/design_files.py --check
-	$(MAKE) -j 6 --output-sync=target TILE_VIEWS_FROM=place EQUIV_NETLIST=3_place.v ci-steps
+	$(MAKE) -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
-ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan equiv-tile equiv-top
+ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan \
+          routed-tile routed-top equiv-tile equiv-top
 
 # ============================================================================
 # Sign-off

@@ -40,6 +40,21 @@ def digest(path):
     return sha.hexdigest()
 
 
+def verify(stamp):
+    changed = []
+    with open(stamp, encoding="utf-8") as handle:
+        for line in handle:
+            sum_text, name = line.rstrip("\n").split("  ", 1)
+            if sum_text == "text":
+                continue
+            if not os.path.isfile(name) or digest(name) != sum_text:
+                changed.append(name)
+    for name in changed:
+        print(f"stamp: {name} has changed since {stamp} was written", file=sys.stderr)
+    if changed:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("stamp")
@@ -48,7 +63,13 @@ def main():
                         help="a file list whose sources are inputs too")
     parser.add_argument("--text", action="append", default=[],
                         help="a setting or tool version that is an input")
+    parser.add_argument("--verify", action="store_true",
+                        help="write nothing, and fail if a file of the stamp has changed since")
     arguments = parser.parse_intermixed_args()
+
+    if arguments.verify:
+        verify(arguments.stamp)
+        return
 
     names = list(arguments.files)
     for listed in arguments.list:
