@@ -286,11 +286,12 @@ routed-top: final-top views-tile
 # ============================================================================
 # CI
 # ============================================================================
-# Both levels' steps run side by side. The top's floorplan waits for the
-# tile's views, which come from its final layout.
+# Both levels' steps run side by side, and every step runs even after
+# another has failed. The top's floorplan waits for the tile's views, which
+# come from its final layout.
 ci:
 	$(PYTHON) scripts/design_files.py --check
-	$(MAKE) -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
+	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
 ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan \
           routed-tile routed-top equiv-tile equiv-top
