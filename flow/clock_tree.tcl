@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan links within clock leaves
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 detailed_placement
 check_placement
 
