@@ -12,7 +12,7 @@ global_route -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
 # paths only as behind the clock tree
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -few_cells
-repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 # Cells that repair moved or added get legal sites and new routes
 global_route -start_incremental

@@ -70,6 +70,15 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# Hold repair may use the kit's delay cells, which the rule against
+# fractional drive bars everywhere else, because one of them holds as long
+# as several buffers
+proc repair_hold {} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    set_dont_use $::hold_delay_cells
+}
+
 # Timing and area of a stage, setup at the slow corner and hold at the fast
 proc report_stage {name} {
     set report $::build/reports/$name.timing.txt

@@ -12,7 +12,7 @@ open_stage 4_1_clock_tree propagated
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -few_cells
-repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement
 

@@ -53,6 +53,7 @@ set plain_flop     DFFHQNx1_ASAP7_75t_L
 set scan_flop      SDFHx1_ASAP7_75t_L
 set hold_buffer    BUFx2_ASAP7_75t_L
 set port_buffer    BUFx2_ASAP7_75t_L
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Filler and decap cells of each flavour, since a gap takes the implant of
 # its neighbours
 set fill_cells {}
