@@ -61,9 +61,10 @@
       "+test=longest",
       "+test=short",
       "+test=skew",
+      "+test=lag",
       "+test=precursor",
       "+test=events",
-      "+test=reset_clk",
+      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_axi",
       "+test=reset_cross"
     ]

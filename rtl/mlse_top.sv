@@ -101,6 +101,7 @@ module mlse_top #(
   logic [127:0]      levels;
   logic [1:0]        levels_round;
   logic              levels_valid;
+  logic              first_round_seeded;
   logic              levels_update;
   logic              lms_settled;
   logic [30:0]       seed;
@@ -208,6 +209,7 @@ module mlse_top #(
     .seg_count          (seg_count),
     .alpha_init         (alpha_init),
     .lms_enable         (lms_enable),
+    .first_round_seeded (first_round_seeded),
     .vote_valid         (vote_valid),
     .vote               (vote),
     .vote_last          (vote_last),
@@ -227,18 +229,19 @@ module mlse_top #(
   top_seed #(
     .TILES (TILES)
   ) u_seed (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .reset         (clk_reset),
-    .record_active (record_active),
-    .record_start  (record_start),
-    .pattern_sel   (pattern_sel),
-    .record_seed   (record_seed),
-    .seg_beats     (seg_beats),
-    .seg_count     (seg_count),
-    .seed_taken    (seed_taken),
-    .seed          (seed),
-    .seed_valid    (seed_valid)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (clk_reset),
+    .record_active      (record_active),
+    .record_start       (record_start),
+    .pattern_sel        (pattern_sel),
+    .record_seed        (record_seed),
+    .seg_beats          (seg_beats),
+    .seg_count          (seg_count),
+    .seed_taken         (seed_taken),
+    .seed               (seed),
+    .seed_valid         (seed_valid),
+    .first_round_seeded (first_round_seeded)
   );
 
   // ==========================================================================

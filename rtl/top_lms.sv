@@ -15,6 +15,7 @@ module top_lms #(
   input  logic [15:0]      seg_count,
   input  logic [5:0]       alpha_init,
   input  logic             lms_enable,
+  input  logic             first_round_seeded,
 
   // Return stage
   input  logic [TILES-1:0] vote_valid,
@@ -209,7 +210,7 @@ module top_lms #(
   end
 
   assign all_taken   = &(~broadcast_member | taken);
-  assign alpha_pop   = record_active & ~record_start & (queue_count != 2'd0) & (~levels_valid | all_taken);
+  assign alpha_pop   = record_active & ~record_start & (queue_count != 2'd0) & (levels_valid ? all_taken : first_round_seeded);
   assign valid_clear = levels_valid & (~record_active | record_start);
 
   always_ff @(posedge control_clk) begin

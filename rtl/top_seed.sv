@@ -21,7 +21,8 @@ module top_seed #(
   input  logic [TILES-1:0] seed_taken,
 
   output logic [30:0]      seed,
-  output logic [TILES-1:0] seed_valid
+  output logic [TILES-1:0] seed_valid,
+  output logic             first_round_seeded
 );
 
   // ==========================================================================
@@ -176,6 +177,25 @@ module top_seed #(
         segment     <= segment + 16'd1;
         tile_select <= {tile_select[TILES-2:0], tile_select[TILES-1]};
       end
+    end
+  end
+
+  // First round handed out
+  //
+  // The first levels are held back until every tile of round 0 holds its
+  // seed, so that all streams start in the same cycle. Tiles served one
+  // after another would otherwise start two cycles apart each, which costs
+  // the sustained rate about one percent over a record.
+  logic first_round_done;
+
+  assign first_round_done = (seg_count == 16'd0)
+                          | ((phase == READY) & ~(|seed_valid) & ((segment >= 16'(TILES)) | (segment >= seg_count)));
+
+  always_ff @(posedge control_clk) begin
+    if (reset | ~record_active | record_start) begin
+      first_round_seeded <= 1'b0;
+    end else if (first_round_done) begin
+      first_round_seeded <= 1'b1;
     end
   end
 
