@@ -50,10 +50,10 @@ bench: bench-tile bench-top
 # Partial runs keep out folders of their own, so that they can run side by
 # side with each other and with a whole run
 bench-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench --out $(BUILD)/signoff/$(TILE).bench
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).bench
 
 bench-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
 
 # ============================================================================
 # Synthesis

@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of runs
+.. ----------------------------------------------------------------------------
+
+======
+Runs
+======
+
+1. Table
+========
+
+Each run that decided something is listed below, with the commit it ran on.
+Slacks are in ps at SS (setup) and FF (hold) with 5% derates, from the flow's
+own reports unless the stage is sign-off. Area is standard-cell area. A dash
+means the figure does not apply to the stage.
+
+.. table:: Runs
+
+   ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
+   No.  Level       Commit   Stage reached       WNS     TNS    Hold   Overflow  DRC    Area um2   Record
+   ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
+   1    tile        4eef912  synthesis           -40.6   -483   -      -         -      2,066      first synthesis
+   2    top         54ac6df  synthesis           -12     -      -      -         -      -          first synthesis
+   3    tile        b255b32  placement           +23.8   0      +15.4  -         -      2,289      first placement
+   4    top         b255b32  placement           +5.3    0      -52.3  -         -      -          first placement
+   5    tile        b255b32  global route        +24.2   0      +10.0  0         -      2,338      first placement
+   6    top         b255b32  global route        +28.6   0      +10.0  0         -      -          first placement
+   7    tile        037c131  sign-off (routed)   +44.4   0      +7.7   0         0      2,314      first sign-off of the tile
+   8    top         8246d97  bench               -       -      -      -         -      -          sustained symbol rate
+   ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
