@@ -26,35 +26,35 @@ added the cases C1 to C5, which are listed in section 2.
                    checked, ``segment_done`` and the           ``segment_done`` follows the last result.
                    interrupt never came, and gated registers
                    kept their power-up state through reset.
-   R2    high      A one-cycle ``clk`` pulse is missed by      ``clk`` to ``axi_clk`` carries levels held  command and event run on both
+   R2    high      A one-cycle ``clk`` pulse is missed by      ``clk`` to ``axi_clk`` carries levels held  ``+test=registers`` (commands on both
                    ``axi_clk`` in half the cases, and a        until cleared. ``axi_clk`` to ``clk``       ``axi_clk`` phases
                    one-cycle ``axi_clk`` strobe is seen        commands are toggles turned into exactly
                    twice by ``clk``.                           one pulse.
-   R3    high      With ``rst_n`` alone asserted, a START      The AXI ready outputs are low while either  reset runs (each reset alone and both, in
-                   accepted with OKAY reaches logic in reset   domain is in reset, and the ``clk`` logic   mid-traffic, at minimum length, access in
+   R3    high      With ``rst_n`` alone asserted, a START      The AXI ready outputs are low while either  ``+test=reset_clk``, ``+test=reset_axi``,
+                   accepted with OKAY reaches logic in reset   domain is in reset, and the ``clk`` logic   ``+test=reset_cross`` (each reset alone and
                    and is lost.                                enters reset only after they are low.       the first cycle after the reset)
                                                                Minimum ``rst_n`` length 16 cycles.
    R4    high      PRBS31Q seeds take several hundred cycles   Tiles hold ``sample_ready`` low until       record start with both patterns at the
-                   of matrix squaring, but the last tile       settings, levels and first seed are         longest segment
+                   of matrix squaring, but the last tile       settings, levels and first seed are         beats)
                    needed its first seed about 20 cycles       loaded. One next-seed register per tile.
                    after start.                                Start latency at most 1024 cycles.
-   R5    medium    A two-symbol final segment ended while the  Minimum body of 24 beats. The reader folds  shortest segment after a full one, and a
-                   previous tail was still being emitted.      shorter remainders into the last segment.   record of fewer segments than tiles
-   R6    medium    Levels taken at each tile's own segment     Round r uses α(r) from the votes up to      skewed and gapped streams against the
-                   start made results depend on stream skew,   round r-2. The broadcast carries the        model's α sequence and counts
+   R5    medium    A two-symbol final segment ended while the  Minimum body of 24 beats. The reader folds  ``+test=short`` (shortest segment after a
+                   previous tail was still being emitted.      shorter remainders into the last segment.   full one, fewer segments than tiles)
+   R6    medium    Levels taken at each tile's own segment     Round r uses α(r) from the votes up to      ``+test=skew`` (skewed and gapped streams
+                   start made results depend on stream skew,   round r-2. The broadcast carries the        against the model's α sequence)
                    and late beats of a segment were decoded    round, and a segment-start flag switches
                    with the next segment's levels.             each unit's levels.
-   R7    medium    With the main cursor after c0, the last     Main cursor on c1 and one guard beat that   strong pre-cursor taps on a clean record
+   R7    medium    With the main cursor after c0, the last     Main cursor on c1 and one guard beat that   ``+test=precursor``
                    body symbols needed samples from beyond     is equalized from and never decided.
                    the segment.
-   R8    high      An outline sized from the synthesized       Outline sized from the area after scan and  first placement of each level, and the
-                   netlist would route at 70% to 80%.          repair, derived again from placement.       utilization check on the routed tile
+   R8    high      An outline sized from the synthesized       Outline sized from the area after scan and  first placement (runs 3 to 6), routed
+                   netlist would route at 70% to 80%.          repair, derived again from placement.       tile at 62.13% (run 7)
    R9    medium    The ``axi_clk`` tree had about 250 ps less  ``axi_clk`` insertion delay built to match  skew check on the routed top, hold at the
                    insertion delay than the ``clk`` registers  the ``clk`` registers it exchanges data     fast corner in both modes
                    it exchanges data with, which needed about  with, within 30 ps.
                    2,000 hold buffers.
-   R10   medium    With ``scan_en`` held at 1 in the flow,     The flow's SDC leaves ``scan_en`` free,     sign-off of ``shift`` at the fast corner
-                   clock gates pass no edge in the timer and   the sign-off modes set it by case           at both levels
+   R10   medium    With ``scan_en`` held at 1 in the flow,     The flow's SDC leaves ``scan_en`` free,     tile sign-off of ``shift`` at the fast
+                   clock gates pass no edge in the timer and   the sign-off modes set it by case           corner (run 7), top not yet signed off
                    shift paths got no hold repair.             analysis.
    R11   medium    About 3,800 top flops kept clocking in      Distribution, seed, LMS and register file   idle-to-full-load power script for tile
                    idle, giving an idle ratio near 50%.        are gated on their update strobes.          and top (not yet run)
@@ -72,20 +72,20 @@ RTL was written.
    ====  ========  ==========================================  ==========================================  ==========================================
    ID    Severity  Failing case                                Fix                                         Covered by
    ====  ========  ==========================================  ==========================================  ==========================================
-   C1    high      A tile that pauses after its last round-0   The broadcast moves on only after every     paused-stream run
+   C1    high      A tile that pauses after its last round-0   The broadcast moves on only after every     ``+test=skew`` (one stream paused 100 cycles)
                    beat finds the round-1 levels replaced by   tile with a segment in the round has
                    round 2 and waits for ever.                 pulsed ``levels_taken``.
-   C2    high      A reset of one domain alone changes a       While either domain is in reset the         single-domain reset run after an odd
-                   command toggle or its copy, which creates   ``clk`` side loads its copies from the      number of commands
+   C2    high      A reset of one domain alone changes a       While either domain is in reset the         ``+test=reset_axi`` and ``+test=reset_clk``
+                   command toggle or its copy, which creates   ``clk`` side loads its copies from the      (odd command counts)
                    a false START or CLEAR.                     toggles and issues no pulse.
-   C3    high      Top registers behind closed clock gates     Every gate is forced open during its        reset of an idle block after a record,
-                   see no edge during a synchronous reset,     domain's reset, and the reset distribution  from a random start state
+   C3    high      Top registers behind closed clock gates     Every gate is forced open during its        ``+test=reset_clk`` (idle block after a
+                   see no edge during a synchronous reset,     domain's reset, and the reset distribution  record, random start state)
                    so old counts survive and tiles may not     runs on the free clock.
                    be reset.
-   C4    medium    Votes of the next segment reach the top     Tiles mark their last vote with             skewed and gapped streams against the
+   C4    medium    Votes of the next segment reach the top     Tiles mark their last vote with             ``+test=skew`` (skewed and gapped streams
                    before ``segment_done``, so rounds mix.     ``vote_last``, and the top keeps one sum    model's α sequence
                                                                for each of two rounds.
-   C5    medium    ``rst_n`` alone resets the ``clk`` logic    AXI ready falls from the synchronizer       write offered while ``rst_n`` is asserted
+   C5    medium    ``rst_n`` alone resets the ``clk`` logic    AXI ready falls from the synchronizer       ``+test=reset_clk`` (writes in each edge around ``rst_n``)
                    one edge before AXI ready falls at the      output, and the ``clk`` logic enters reset
                    port, so a write is accepted and lost.      four stages later.
    ====  ========  ==========================================  ==========================================  ==========================================
