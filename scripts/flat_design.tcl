@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# flat_design.tcl  Top and tiles linked for one mode and corner
+# ----------------------------------------------------------------------------
+# FLAT_TILES=netlist links every tile instance from the tile's final netlist
+# and parasitics. FLAT_TILES=views times each tile by its Liberty view and
+# abstract, as sign-off times the top.
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set tiles  $::env(FLAT_TILES)
+set builds $::env(FLAT_BUILD)
+set build  $builds/mlse_top
+
+source flow/settings/platform.tcl
+source flow/settings/mlse_top.tcl
+
+set top_netlist  $build/6_final.v
+set top_spef     $build/6_final.spef
+set tile_netlist $builds/mlse_tile/6_final.v
+set tile_spef    $builds/mlse_tile/6_final.spef
+set sdc          constraints/mlse_top.$mode.sdc
+
+if {$tiles ni {netlist views}} {
+    error "FLAT_TILES is $tiles, not netlist or views"
+}
+if {$tiles eq "netlist"} {
+    set inputs [list $top_netlist $top_spef $tile_netlist $tile_spef $sdc]
+} else {
+    set inputs [list $top_netlist $top_spef {*}[block_libraries $corner] {*}[block_lefs] $sdc]
+}
+foreach file $inputs {
+    if {![file isfile $file]} {
+        error "missing input $file"
+    }
+}
+
+# ============================================================================
+# One corner
+# ============================================================================
+define_corners $corner
+foreach library [corner_libraries $corner] {
+    read_liberty -corner $corner $library
+}
+
+# ============================================================================
+# Netlists
+# ============================================================================
+# The flat link reads no LEF, so that the tile instances keep their
+# hierarchical pins, which the top's parasitics name. Fill and tap cells
+# then link as empty boxes.
+if {$tiles eq "netlist"} {
+    read_verilog $tile_netlist
+} else {
+    foreach library [block_libraries $corner] {
+        read_liberty -corner $corner $library
+    }
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs [block_lefs]] {
+        read_lef $lef
+    }
+}
+read_verilog $top_netlist
+link_design mlse_top
+
+set tile_instances [get_cells -filter "ref_name == mlse_tile" *]
+if {![llength $tile_instances]} {
+    error "no mlse_tile instance in $top_netlist"
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+read_spef $top_spef
+if {$tiles eq "netlist"} {
+    foreach instance $tile_instances {
+        read_spef -path [get_full_name $instance] $tile_spef
+    }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The tree is built, so the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Completeness
+# ============================================================================
+# A driver that the parasitics miss counts only where its net has a load.
+# The adders' internal carry outputs are left open and are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    error "unparsed parasitic annotation report"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "unparsed line of the parasitic annotation report: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] loaded nets without parasitics, first [lindex $unannotated 0]"
+}
+
+# Every register must be clocked, or its paths would pass unseen
+set clocked {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set register_count [llength [all_registers -clock_pins]]
+if {[dict size $clocked] != $register_count} {
+    error "[expr {$register_count - [dict size $clocked]}] of $register_count registers have no clock"
+}
