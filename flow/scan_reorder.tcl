@@ -16,34 +16,64 @@
 set block [ord::get_db_block]
 
 # Where a net leads in a chain: the SI pins and scan_out ports behind it and
-# its buffers, each with the pin or port on the net itself that leads there
+# its buffers
 proc scan_successors {net} {
     set found {}
-    set queue [list [list $net ""]]
+    set queue [list $net]
     while {[llength $queue]} {
-        lassign [lindex $queue 0] current hop
+        set current [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach port [$current getBTerms] {
             if {[string match scan_out* [$port getName]]} {
-                lappend found [list [expr {$hop eq "" ? $port : $hop}] $port]
+                lappend found $port
             }
         }
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set master [[$iterm getInst] getMaster]
             if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list [expr {$hop eq "" ? $iterm : $hop}] $iterm]
-            } elseif {[string match BUF* [$master getName]]} {
+                lappend found $iterm
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 set output [[[$iterm getInst] findITerm Y] getNet]
                 if {$output ne "NULL"} {
-                    lappend queue [list $output [expr {$hop eq "" ? $iterm : $hop}]]
+                    lappend queue $output
                 }
             }
         }
     }
     return $found
+}
+
+# The pin or port that the chain's last flop drives: the scan_out port, or
+# the input of the buffers that drive it alone. A buffer that also drives
+# logic stays on its net, since moving it would change the logic.
+proc chain_tail {port} {
+    set tail $port
+    set net [$port getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $tail
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$loads != 1} {
+            return $tail
+        }
+        set tail [$driver findITerm A]
+        set net [$tail getNet]
+    }
 }
 
 set sliced {}
@@ -67,13 +97,13 @@ foreach port [$block getBTerms] {
         continue
     }
     set links [scan_successors [$port getNet]]
-    if {[llength $links] != 1 || [[lindex $links 0 1] getName] eq "scan_out\[$index\]"} {
+    if {[llength $links] != 1 || [[lindex $links 0] getName] eq "scan_out\[$index\]"} {
         continue
     }
-    set head_net [[lindex $links 0 1] getNet]
+    set head_net [[lindex $links 0] getNet]
     set flops {}
     while {1} {
-        set target [lindex $links 0 1]
+        set target [lindex $links 0]
         if {[string match scan_out* [$target getName]]} {
             break
         }
@@ -87,7 +117,7 @@ foreach port [$block getBTerms] {
     if {[$target getName] ne "scan_out\[$index\]"} {
         error "scan reorder: chain $index ends at [$target getName]"
     }
-    dict set chains $index [list $head_net [lindex $links 0 0] $flops]
+    dict set chains $index [list $head_net [chain_tail $target] $flops]
 }
 
 # ============================================================================
