@@ -45,4 +45,5 @@ set south_right [expr {$die_width / 2 + $south_width / 2}]
 set_io_pin_constraint -pin_names $south_names -region bottom:$south_left-$south_right
 set_io_pin_constraint -pin_names $south_names -group -order
 set_io_pin_constraint -pin_names $north_names -region top:*
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -29,6 +29,11 @@ set pin_layer_vertical   M5
 set south_ports {sample_valid sample_last sample_data sample_ready}
 set south_width 24.0
 
+# Pins reach this far into the tile, so that the top's vias from M6 land on
+# them whole. At the default length such a via stood partly beyond the pin
+# end, over the tile's obstruction, and the top's router counted a short.
+set pin_length 0.216
+
 # ============================================================================
 # Power grid
 # ============================================================================
