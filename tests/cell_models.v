@@ -6,7 +6,10 @@
 // ============================================================================
 // Clock gate
 // ============================================================================
-// Latch open while CLK is low, as the Liberty state table gives it
+// Latch open while CLK is low, as the Liberty state table gives it. An
+// unknown latch passes no edge, as a gate that powered up closed. A rising
+// edge from an unknown clock would reset the registers behind the gate,
+// which the gate itself may never clock.
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
@@ -20,7 +23,7 @@ module ICGx1_ASAP7_75t_L (
     if (!CLK)
       open <= ENA | SE;
 
-  assign GCLK = CLK & open;
+  assign GCLK = CLK & (open === 1'b1);
 
 endmodule
 
