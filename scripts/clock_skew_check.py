@@ -6,7 +6,8 @@ import argparse
 import os
 import sys
 
-from flat_timing import CORNERS, SESSION_TIMEOUT, CannotRun, read_figures, run_session, session_settings
+from flat_timing import (CORNERS, SESSION_TIMEOUT, CannotRun, print_inputs, read_figures, run_session,
+                         session_settings)
 
 # Design review, finding R9: the axi_clk tree is built to the clk registers
 # that it exchanges data with, within 30 ps
@@ -38,6 +39,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
+    print_inputs(arguments.build)
     results = {}
     problems = []
     for corner in CORNERS:

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 import argparse
 import os
+import time
 import shlex
 import signal
 import subprocess
@@ -76,6 +77,18 @@ def read_figures(path, numbers, texts):
     return figures
 
 
+def print_inputs(build):
+    """The layouts and views that a run reads, with their times."""
+    paths = ["mlse_top/6_final.v", "mlse_top/6_final.spef", "mlse_tile/6_final.v", "mlse_tile/6_final.spef",
+             *(f"mlse_tile/views/mlse_tile_{tag}.lib" for tag in CORNERS.values())]
+    for path in (os.path.join(build, name) for name in paths):
+        if os.path.isfile(path):
+            stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(os.path.getmtime(path)))
+        else:
+            stamp = "missing"
+        print(f"input {path:<42} {stamp}")
+
+
 def session_settings(mode, corner, tiles, build, out):
     return {"FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_TILES": tiles,
             "FLAT_BUILD": build, "FLAT_OUT": out}
@@ -105,6 +118,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
+    print_inputs(arguments.build)
     runs = [(mode, corner, tiles) for mode in MODES for corner in CORNERS for tiles in TILE_MODELS]
     results = {}
     problems = []
