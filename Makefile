@@ -301,12 +301,15 @@ ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-f
 # ============================================================================
 # Every level is built again from the committed sources, tile first, and
 # every check runs even after an earlier one failed.
-own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v
+own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
+            $(BUILD)/$(TILE)/6_final.spef $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FILES)
 	status=0; \
 	for level in $(TILE) $(TOP); do \
 	    $(PYTHON) scripts/netlist_cells.py --max-slvt-pct 25 $(BUILD)/$$level/6_final.v \
 	        > $(BUILD)/$$level/reports/cells_by_unit.txt || status=1; \
 	done; \
+	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \
+	$(PYTHON) scripts/clock_skew_check.py --tool "$(call layout,)" || status=1; \
 	exit $$status
 
 signoff:
