@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# power_ratio.py  Idle-to-workload power ratio of tile and top
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECKS = os.path.join(ROOT, "tools", "checks.sh")
+CELL_MODELS = "tests/cell_models.v"
+BENCH = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb.sv"]
+POWER_SCRIPT = "scripts/power_ratio.tcl"
+OWN_GROUPS = ("Sequential", "Combinational", "Clock")
+WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_start_ns", "workload_end_ns")}
+SAME_STEP_S = 600
+FIGURE = re.compile(r"^FIGURE (\S+) (-?[0-9.]+)$")
+STOP = re.compile(r"^simulation ended: stop at (\d+)$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(command, timeout, label, env=None):
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
+                                env=env)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{label} did not end within {timeout} s")
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
+        raise CheckError(f"{label} failed with exit {result.returncode}")
+    return result.stdout
+
+
+def snapshot(files, folder):
+    """Copies of the layout files, so that a build running meanwhile cannot
+    mix two layouts into one figure."""
+    copies = {}
+    for name, path in files.items():
+        before = os.stat(path)
+        target = os.path.join(folder, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(path, target)
+        after = os.stat(path)
+        if (before.st_mtime_ns, before.st_size) != (after.st_mtime_ns, after.st_size):
+            raise CheckError(f"{path} changed while it was copied")
+        copies[name] = target
+    return copies
+
+
+def bench_figures(log):
+    """FIGURE lines of a bench run, which must end in BENCH PASS."""
+    figures = {}
+    verdict = None
+    with open(log, encoding="utf-8", errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if line.startswith("FIGURE"):
+                match = FIGURE.match(line)
+                if not match:
+                    raise CheckError(f"unparsed line in {log}: {line}")
+                figures[match.group(1)] = float(match.group(2))
+            elif line.startswith("BENCH"):
+                verdict = line
+    if verdict != "BENCH PASS":
+        raise CheckError(f"bench run in {log} ended with {verdict!r}")
+    return figures
+
+
+def read_power(path):
+    """Annotation counts and the power groups in mW."""
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    counts = dict(re.findall(r"^(annotated|unannotated) (\d+)$", text, re.M))
+    start = text.find("{")
+    if len(counts) != 2 or start < 0:
+        raise CheckError(f"{path}: power report not understood")
+    try:
+        groups = json.loads(text[start:])
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path}: power report not understood ({error})")
+    for group in OWN_GROUPS + ("Macro", "Total"):
+        if group not in groups or "total" not in groups[group]:
+            raise CheckError(f"{path}: no group {group} in the power report")
+    power = {group: 1e3 * float(values["total"]) for group, values in groups.items()}
+    return int(counts["annotated"]), int(counts["unannotated"]), power
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle-to-workload power ratio of tile and top")
+    parser.add_argument("--tile-build", default="build/mlse_tile")
+    parser.add_argument("--top-build", default="build/mlse_top")
+    parser.add_argument("--tile-netlist", help="netlist simulated for the tile, default TILE_BUILD/6_final.v")
+    parser.add_argument("--top-netlist", help="netlist simulated for the top, default TOP_BUILD/6_final.v")
+    parser.add_argument("--tile-instance", default="g_tile[0].u_tile", help="tile whose activity counts")
+    parser.add_argument("--work", default="build/scratch_checks/power")
+    parser.add_argument("--limit-pct", type=float, default=15.0, help="the specification's limit")
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--period-ns", default="0.952")
+    parser.add_argument("--whole-run", action="store_true",
+                        help="also give the tile's power over the whole workload run")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool run")
+    arguments = parser.parse_args()
+
+    work = os.path.join(ROOT, arguments.work)
+    levels = {"mlse_tile": arguments.tile_build, "mlse_top": arguments.top_build}
+    scopes = {"mlse_tile": f"mlse_tb/dut/{arguments.tile_instance}", "mlse_top": "mlse_tb/dut"}
+    netlists = [arguments.tile_netlist or f"{arguments.tile_build}/6_final.v",
+                arguments.top_netlist or f"{arguments.top_build}/6_final.v"]
+    failures = []
+    results = {}
+
+    try:
+        for path in netlists + BENCH + [CELL_MODELS, POWER_SCRIPT]:
+            if not os.path.isfile(os.path.join(ROOT, path)):
+                raise CheckError(f"missing {path}")
+        os.makedirs(work, exist_ok=True)
+
+        # Layouts of both levels, copied once
+        files = {}
+        for level, build in levels.items():
+            for suffix in ("odb", "spef"):
+                files[f"{level}/6_final.{suffix}"] = os.path.join(ROOT, build, f"6_final.{suffix}")
+        files["mlse_tile/views/mlse_tile_TT.lib"] = os.path.join(ROOT, arguments.tile_build,
+                                                                 "views", "mlse_tile_TT.lib")
+        for index, path in enumerate(netlists):
+            files[f"netlist_{index}.v"] = os.path.join(ROOT, path)
+        for path in files.values():
+            if not os.path.isfile(path):
+                raise CheckError(f"missing {os.path.relpath(path, ROOT)}")
+        # The final step writes database, netlist and parasitics of a level
+        # within seconds of each other
+        for level, build in levels.items():
+            times = [os.stat(os.path.join(ROOT, build, f"6_final.{suffix}")).st_mtime
+                     for suffix in ("odb", "spef", "v")]
+            if max(times) - min(times) > SAME_STEP_S:
+                raise CheckError(f"{build}/6_final.odb, .spef and .v were written "
+                                 f"{max(times) - min(times):.0f} s apart")
+        copies = snapshot(files, os.path.join(work, "inputs"))
+        for level in levels:
+            levels[level] = os.path.relpath(os.path.join(work, "inputs", level), ROOT)
+        netlists = [copies[f"netlist_{index}.v"] for index in range(len(netlists))]
+
+        # Final netlists of both levels under the testbench
+        models = os.path.join(work, "cells.v")
+        run([CHECKS, "models", models, "TT"], arguments.timeout, "cell models")
+        file_list = os.path.join(work, "files.f")
+        with open(file_list, "w", encoding="utf-8") as handle:
+            for path in [models, CELL_MODELS] + netlists + BENCH:
+                handle.write(os.path.join(ROOT, path) + "\n")
+
+        # Activity of each run over its window, from a second run cut at the
+        # window's end. The first run gives the window and the verdict.
+        activity = {}
+        for test, (start_name, end_name) in WINDOWS.items():
+            plusargs = [f"+test={test}", f"+period_ns={arguments.period_ns}"]
+            log = os.path.join(work, f"{test}.log")
+            print(run([CHECKS, "simulate", log, "mlse_tb", file_list] + plusargs,
+                      arguments.timeout, f"{test} run").strip())
+            figures = bench_figures(log)
+            if start_name not in figures or end_name not in figures:
+                raise CheckError(f"{test} run printed no {start_name} and {end_name}")
+            start_ps = round(1000 * figures[start_name])
+            end_ps = round(1000 * figures[end_name])
+            if end_ps <= start_ps:
+                raise CheckError(f"{test} window from {start_ps} to {end_ps} ps is empty")
+            saif = os.path.join(work, f"{test}.saif")
+            ending = run([CHECKS, "simulate", os.path.join(work, f"{test}_window.log"), "mlse_tb", file_list,
+                          "--activity", saif, "--scope", "mlse_tb.dut", "--from", str(start_ps),
+                          "--until", str(end_ps)] + plusargs, arguments.timeout, f"{test} window run").strip()
+            print(ending)
+            stop = STOP.match(ending)
+            if not stop or int(stop.group(1)) < end_ps - 1000 * float(arguments.period_ns):
+                raise CheckError(f"{test} window run did not reach {end_ps} ps: {ending}")
+            activity[test] = saif
+            print(f"{test} window {start_ps / 1000:.3f} to {end_ps / 1000:.3f} ns, "
+                  f"{(end_ps - start_ps) / (1000 * float(arguments.period_ns)):.0f} cycles")
+        if arguments.whole_run:
+            saif = os.path.join(work, "workload_run.saif")
+            print(run([CHECKS, "simulate", os.path.join(work, "workload_run.log"), "mlse_tb", file_list,
+                       "--activity", saif, "--scope", "mlse_tb.dut", "+test=workload",
+                       f"+period_ns={arguments.period_ns}"], arguments.timeout, "whole workload run").strip())
+            activity["workload_run"] = saif
+
+        # Power of each level at TT in mode func
+        for level, build in levels.items():
+            for test, saif in activity.items():
+                if test == "workload_run" and level != "mlse_tile":
+                    continue
+                out = os.path.join(work, f"{level}_{test}.power")
+                env = dict(os.environ, POWER_LEVEL=level, POWER_BUILD=build, POWER_SAIF=saif,
+                           POWER_SCOPE=scopes[level], POWER_OUT=out)
+                run([CHECKS, "layout", POWER_SCRIPT], arguments.timeout, f"{level} {test} power", env)
+                annotated, unannotated, power = read_power(out)
+                share = 100.0 * annotated / max(1, annotated + unannotated)
+                if share < arguments.min_annotated_pct:
+                    failures.append(f"{level} {test}: activity on {share:.1f}% of pins, "
+                                    f"at least {arguments.min_annotated_pct}%")
+                results[(level, test)] = (power, share)
+    except (CheckError, OSError) as error:
+        print(f"power ratio: cannot run: {error}")
+        print("POWER RATIO FAIL")
+        return 2
+
+    # Standard cells of each level's own; the tiles are macros at the top
+    print()
+    print(f"{'level':<10} {'run':<13} {'sequential':>10} {'comb.':>8} {'clock':>8} {'own mW':>8} "
+          f"{'macro mW':>9} {'pins':>7}")
+    own = {}
+    for (level, test), (power, share) in results.items():
+        own[(level, test)] = sum(power[group] for group in OWN_GROUPS)
+        print(f"{level:<10} {test:<13} {power['Sequential']:>10.3f} {power['Combinational']:>8.3f} "
+              f"{power['Clock']:>8.3f} {own[(level, test)]:>8.3f} {power['Macro']:>9.3f} {share:>6.1f}%")
+    print()
+    print(f"{'level':<10} {'idle mW':>9} {'workload mW':>12} {'ratio':>7} {'limit':>7}")
+    for level in levels:
+        idle = own[(level, "idle")]
+        workload = own[(level, "workload")]
+        if workload <= 0:
+            failures.append(f"{level}: no workload power")
+            continue
+        ratio = 100.0 * idle / workload
+        print(f"{level:<10} {idle:>9.3f} {workload:>12.3f} {ratio:>6.2f}% {arguments.limit_pct:>6.1f}%")
+        print(f"FIGURE {level}_idle_mw {idle:.4f}")
+        print(f"FIGURE {level}_workload_mw {workload:.4f}")
+        print(f"FIGURE {level}_idle_ratio_pct {ratio:.2f}")
+        if ratio > arguments.limit_pct:
+            failures.append(f"{level}: idle power is {ratio:.2f}% of the workload's, "
+                            f"limit {arguments.limit_pct}%")
+    if ("mlse_tile", "workload_run") in own:
+        print(f"FIGURE mlse_tile_workload_run_mw {own[('mlse_tile', 'workload_run')]:.4f}")
+
+    for failure in failures:
+        print(f"MISS {failure}")
+    if failures:
+        print(f"POWER RATIO FAIL: {len(failures)} misses")
+        return 1
+    print("POWER RATIO PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
