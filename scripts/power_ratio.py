@@ -7,6 +7,7 @@ import argparse
 import json
 import os
 import re
+import signal
 import shutil
 import subprocess
 import sys
@@ -28,15 +29,19 @@ class CheckError(Exception):
 
 
 def run(command, timeout, label, env=None):
+    """Runs a tool command; on a time-out its whole process group ends."""
+    process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                               start_new_session=True, env=env)
     try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
-                                env=env)
+        stdout, stderr = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         raise CheckError(f"{label} did not end within {timeout} s")
-    if result.returncode != 0:
-        sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
-        raise CheckError(f"{label} failed with exit {result.returncode}")
-    return result.stdout
+    if process.returncode != 0:
+        sys.stdout.write(stdout[-3000:] + stderr[-3000:])
+        raise CheckError(f"{label} failed with exit {process.returncode}")
+    return stdout
 
 
 def snapshot(files, folder):

@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 
@@ -79,13 +80,17 @@ def main():
 
         # Simulation from X, four states
         log = os.path.join(work, "run.log")
+        process = subprocess.Popen([CHECKS, "simulate", log, "xprop_tb", file_list], cwd=ROOT,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
         try:
-            result = subprocess.run([CHECKS, "simulate", log, "xprop_tb", file_list], cwd=ROOT,
-                                    capture_output=True, text=True, timeout=arguments.timeout)
+            output, _ = process.communicate(timeout=arguments.timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.communicate()
             raise CheckError(f"simulation did not end within {arguments.timeout} s")
-        print(result.stdout.strip())
-        if result.returncode != 0:
+        print(output.strip())
+        if process.returncode != 0:
             raise CheckError(f"simulation failed, log in {arguments.work}/run.log")
         entries = read_log(log)
 
