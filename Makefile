@@ -302,12 +302,21 @@ ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-f
 # Every level is built again from the committed sources, tile first, and
 # every check runs even after an earlier one failed.
 own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
-            $(BUILD)/$(TILE)/6_final.spef $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FILES)
+            $(BUILD)/$(TILE)/6_final.spef $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FILES) \
+            $(BUILD)/$(TILE)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
 	status=0; \
 	for level in $(TILE) $(TOP); do \
 	    $(PYTHON) scripts/netlist_cells.py --max-slvt-pct 25 $(BUILD)/$$level/6_final.v \
 	        > $(BUILD)/$$level/reports/cells_by_unit.txt || status=1; \
 	done; \
+	for level in $(TILE) $(TOP); do \
+	    $(PYTHON) scripts/scan_shift_check.py --level $$level > $(BUILD)/$$level/reports/scan_shift.txt \
+	        || { tail -5 $(BUILD)/$$level/reports/scan_shift.txt; status=1; }; \
+	done; \
+	$(PYTHON) scripts/xprop_check.py > $(BUILD)/$(TOP)/reports/xprop.txt \
+	    || { tail -5 $(BUILD)/$(TOP)/reports/xprop.txt; status=1; }; \
+	$(PYTHON) scripts/power_ratio.py --whole-run > $(BUILD)/$(TOP)/reports/power_ratio.txt \
+	    || { tail -8 $(BUILD)/$(TOP)/reports/power_ratio.txt; status=1; }; \
 	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \
 	$(PYTHON) scripts/clock_skew_check.py --tool "$(call layout,)" || status=1; \
 	exit $$status
