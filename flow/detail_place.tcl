@@ -8,9 +8,9 @@ open_stage 3_3_scan_stitch
 # A buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Slew, load and fanout, scan_en's buffer tree among them
+# Slew, load, fanout and wire length, scan_en's buffer tree among them
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Legal sites
 detailed_placement

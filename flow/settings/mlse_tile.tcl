@@ -93,6 +93,9 @@ set bitslice_groups {
 # Placement
 # ============================================================================
 set place_density    0.70
+
+# No net of the tile is long enough to need a repeater for its length alone
+set max_wire_length  0
 set place_stage_input 3_1_bitslice
 
 # ============================================================================

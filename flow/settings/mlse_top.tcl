@@ -92,6 +92,11 @@ set scan_excluded    {u_clk_reset.stage* u_axi_reset.stage*}
 # Placement
 # ============================================================================
 set place_density    0.60
+
+# The band's broadcast nets to the column registers run up to 135 um. Their
+# placed estimates met the slew limit, but extracted after routing they
+# reached 480 ps at SS, so nets over this length in um get repeaters.
+set max_wire_length  100
 set place_stage_input 2_floorplan
 
 # ============================================================================
