@@ -34,6 +34,9 @@ class Case:
     bursts:      int = 0
     clean:       bool = False
     quiet:       int = 0
+    votes:       tuple = None
+    loud:        int = 0
+    figure:      str = ""
 
 
 CASES = [
@@ -98,7 +101,48 @@ CASES = [
          "the decision delay, so that decisions depend on the exact survivor depth, "
          "decision beat and tail. Most symbols are errors.",
          model.PRBS13, 0x00001357, 64, 24, 60, 0,
-         None, 0.0, noise_seed=12, quiet=3),
+         None, 0.0, noise_seed=12, quiet=3, figure="early"),
+    Case("clamp",
+         "Samples drawn at random from -4 to 4 with no channel, decoded from the top "
+         "of the alpha range down. Alpha starts clamped at 63 and falls by one step "
+         "per round. The four path metrics stay within a few units of each other, so "
+         "the choice of the best state and of every survivor turns on near ties.",
+         model.PRBS31, 0x2468ACE1, 64, 48, 63, 1,
+         None, 0.0, noise_seed=41, quiet=4, figure="apart"),
+    Case("scatter",
+         "Samples drawn at random from -16 to 16 on a strong 1+D target (alpha 56). "
+         "Many branch metrics saturate on one sample of a beat and not on the other, "
+         "so the least pair sum of the pre-selection often ties or nearly ties between "
+         "two intermediate symbols and decides the survivors.",
+         model.PRBS31, 0x13579BDF, 160, 48, 56, 1,
+         None, 0.0, noise_seed=25, quiet=16, figure="ties"),
+    Case("fullscale",
+         "Samples drawn at random over the whole range, so that the FFE output "
+         "saturates on about half of them, decoded near alpha 0. The pre-selection "
+         "then meets pair sums that tie between all four intermediate symbols.",
+         model.PRBS13, 0x00000F0F, 128, 48, 0, 1,
+         None, 0.0, noise_seed=53, quiet=64, figure="ties"),
+    Case("noisy13",
+         "Heavy noise on a PRBS13Q record on all tiles over four rounds, with alpha "
+         "adapting from 20. About one symbol in three is an error.",
+         model.PRBS13, 0x00000F0F, 128, 48, 20, 1,
+         Channel([0.1, 1.0, 0.35], 1, 1.5), 0.3, sigma=16.0, noise_seed=31),
+    Case("restart",
+         "Rounds alternate between constant full-scale samples and samples drawn at "
+         "random from -4 to 4, near the top of the alpha range. A full-scale segment "
+         "leaves its tile with path metrics above a thousand, and a near-zero segment "
+         "keeps its survivors apart, so its decisions hold only if every path metric "
+         "starts again from zero.",
+         model.PRBS31, 0x0BADF00D, 40, 96, 61, 0,
+         None, 0.0, noise_seed=61, quiet=4, loud=127, figure="restart"),
+    Case("votes13",
+         "Clean PRBS13Q record whose samples equal the expected levels of their "
+         "segment's round, so that every vote is 0, except for a bias of one unit on "
+         "every fourth body sample of rounds 0 and 2. Alpha rises by one after round 0 "
+         "and falls back after round 2. A segment decoded with the levels of another "
+         "round, or voted against another reference, moves alpha off this sequence.",
+         model.PRBS13, 0x00001B3D, 24, 48, 22, 1,
+         None, 0.0, clean=True, votes=(1, 0, -1, 0)),
 ]
 
 
@@ -156,6 +200,111 @@ def early_figures(trace):
     return changed
 
 
+def planned_alpha(case, rounds):
+    alpha = [case.alpha_init, case.alpha_init]
+    for r in range(2, rounds + 2):
+        step = case.votes[r - 2] if r - 2 < rounds and case.lms_enable else 0
+        alpha.append(model.saturate(alpha[r - 1] + step, 0, 63))
+    return alpha
+
+
+def exact_record(case, settings):
+    # Each sample sits on the expected level of its segment's round, and the
+    # plan's bias gives every fourth body sample of a round the same vote
+    count = settings.seg_count
+    rounds = -(-count // TILES)
+    alpha = planned_alpha(case, rounds)
+    length = 2 * settings.seg_beats
+    total = settings.record_samples()
+    symbols = model.pattern_symbols(case.pattern, case.seed, total)
+
+    sample_round = [0] * total
+    for j in range(count):
+        start = 32 + j * length
+        for i in range(start, min(total, start + 2 * settings.body_beats(j) + 2)):
+            sample_round[i] = j // TILES
+
+    record = []
+    for i in range(total):
+        previous = symbols[i - 1] if i else 0
+        levels = model.expected_levels(alpha[sample_round[i]])
+        record.append(levels[4 * symbols[i] + previous])
+
+    for j in range(count):
+        sign = case.votes[j // TILES]
+        start = 32 + j * length
+        for i in range(start + 2, start + 2 * settings.body_beats(j), 4):
+            record[i] += sign * (1 if symbols[i - 1] >= 2 else -1)
+    return record, alpha
+
+
+def restart_figures(settings, trace, result):
+    # Least final path metric of the full-scale segments, and the near-zero
+    # segments that decode differently when started from the path metrics
+    # that the tile's previous segment left
+    least = []
+    changed = 0
+    final = {}
+    for j in range(settings.seg_count):
+        metrics = list(final.get(j - TILES, [0, 0, 0, 0]))
+        decided = []
+        survivors = [0, 0, 0, 0]
+        steps = trace[j]
+        for t, (_, first, second) in enumerate(steps):
+            metrics, predecessors = model.acs_step(metrics, first, second)
+            survivors = [((survivors[choice >> 2] << 4) | (choice & 3) | (s << 2)) & ((1 << 96) - 1)
+                         for s, choice in enumerate(predecessors)]
+            if t >= 39:
+                decided.append(survivors[model.best_state(metrics)] >> 92)
+        tail = survivors[model.best_state(metrics)]
+        decided += [(tail >> (4 * age)) & 15 for age in range(22, -1, -1)]
+        decided = [(beat & 3, beat >> 2) for beat in decided]
+        if j // TILES % 2:
+            changed += decided != result.segments[j].decided
+        else:
+            least.append(min(metrics))
+        final[j] = acs_final(trace[j])
+    return min(least), changed
+
+
+def acs_final(steps):
+    metrics = [0, 0, 0, 0]
+    for _, first, second in steps:
+        metrics, _ = model.acs_step(metrics, first, second)
+    return metrics
+
+
+def apart_figures(trace):
+    # Steps whose least path metric is shared, and decided beats on which the
+    # four survivors disagree
+    shared = 0
+    apart = 0
+    for steps in trace.values():
+        metrics = [0, 0, 0, 0]
+        survivors = [[] for _ in range(4)]
+        for t, (_, first, second) in enumerate(steps):
+            metrics, predecessors = model.acs_step(metrics, first, second)
+            survivors = [(survivors[choice >> 2] + [(choice & 3, s)])[-24:]
+                         for s, choice in enumerate(predecessors)]
+            shared += metrics.count(min(metrics)) > 1
+            if t >= 39:
+                apart += len({tuple(path[0]) for path in survivors}) > 1
+    return shared, apart
+
+
+def tie_figures(trace):
+    # Pre-selections whose least pair sum is reached by two or more m
+    ties = 0
+    saturated = 0
+    for _, first, second in trace:
+        saturated += first.count(1023) + second.count(1023)
+        for s in range(4):
+            for p in range(4):
+                sums = [first[4 * m + p] + second[4 * s + m] for m in range(4)]
+                ties += sums.count(min(sums)) > 1
+    return ties, saturated
+
+
 def build(case):
     if case.channel is None:
         coef = [0, 64, 0, 0, 0]
@@ -163,7 +312,21 @@ def build(case):
         coef = case.channel.equalizer(case.target)
     settings = model.Settings(case.pattern, case.seed, case.seg_beats, case.seg_count,
                               case.alpha_init, case.lms_enable, coef, case.last_beats)
-    if case.quiet:
+    planned = None
+    if case.votes:
+        record, planned = exact_record(case, settings)
+    elif case.loud:
+        # Samples jL to jL+L-1 follow the kind of segment j's round, so that
+        # every segment's warm-up is of its own kind
+        random = Random(case.noise_seed)
+        length = 2 * settings.seg_beats
+        record = []
+        for i in range(settings.record_samples()):
+            if min(i // length, settings.seg_count - 1) // TILES % 2 == 0:
+                record.append(case.loud)
+            else:
+                record.append(random.below(2 * case.quiet + 1) - case.quiet)
+    elif case.quiet:
         random = Random(case.noise_seed)
         record = [random.below(2 * case.quiet + 1) - case.quiet
                   for _ in range(settings.record_samples())]
@@ -173,13 +336,26 @@ def build(case):
     if case.bursts:
         add_outliers(record, case.bursts, 6, Random(case.noise_seed + 100), 32)
 
-    trace = {} if case.bursts or case.quiet else None
+    trace = {} if case.bursts or case.quiet or case.loud else None
     result = model.run_record(settings, record, TILES, trace)
 
     notes = {}
-    if case.quiet:
+    if planned is not None:
+        signs = [(v > 0) - (v < 0) for v in result.votes]
+        if result.alpha != planned or signs != list(case.votes[:len(signs)]):
+            raise SystemExit("case %s does not follow its vote plan" % case.name)
+        notes["votes"] = result.votes
+    if case.figure == "early":
         notes["early"] = early_figures(trace)
-    elif trace is not None:
+    elif case.figure == "restart":
+        notes["least"], notes["restart"] = restart_figures(settings, trace, result)
+    elif case.figure == "apart":
+        notes["shared"], notes["apart"] = apart_figures(trace)
+    elif case.figure == "ties":
+        figures = [tie_figures(steps) for steps in trace.values()]
+        notes["ties"] = sum(f[0] for f in figures)
+        notes["saturated"] = sum(f[1] for f in figures)
+    elif case.bursts:
         figures = [window_figures(steps) for steps in trace.values()]
         notes["spread"] = max(f[0] for f in figures)
         notes["window"] = max(f[1] for f in figures)
@@ -310,7 +486,12 @@ def readme(built):
         title = "2.%d %s" % (number, case.name)
         alpha = result.alpha
         lines += [title, "-" * len(title), ""] + textwrap.wrap(case.text, 78) + [""]
-        if case.channel is None:
+        if case.votes:
+            source = [["Record", "expected levels of each round, bias %s by round" % ", ".join("%+d" % v for v in case.votes)]]
+        elif case.loud:
+            source = [["Record", "rounds of samples at %d and of uniform samples from %d to %d, alternating"
+                       % (case.loud, -case.quiet, case.quiet)]]
+        elif case.channel is None:
             source = [["Record", "uniform samples from %d to %d" % (-case.quiet, case.quiet)]]
         else:
             pre = case.channel.taps[:case.channel.main]
@@ -339,6 +520,32 @@ def readme(built):
                 "difference between two candidates of one state is %d, and %d branch"
                 % (notes["window"], notes["saturated"]),
                 "metrics are saturated at 1023.",
+                "",
+            ]
+        if "ties" in notes:
+            lines += [
+                "Over all its ACS steps %d pre-selections have two or more intermediate" % notes["ties"],
+                "symbols at the least pair sum, and %d branch metrics are saturated at 1023." % notes["saturated"],
+                "",
+            ]
+        if "restart" in notes:
+            lines += [
+                "Every full-scale segment ends with path metrics of %d or more. Started from" % notes["least"],
+                "the path metrics that the previous segment of its tile left, instead of",
+                "zeros, %d of the %d near-zero segments would decode differently."
+                % (notes["restart"], settings.seg_count // 2),
+                "",
+            ]
+        if "apart" in notes:
+            lines += [
+                "In %d of its ACS steps two or more states share the least path metric, and" % notes["shared"],
+                "in %d steps the four survivors disagree on the beat that is decided." % notes["apart"],
+                "",
+            ]
+        if "votes" in notes:
+            lines += [
+                "The votes of rounds 0 to %d sum to %s." % (len(notes["votes"]) - 1,
+                                                            ", ".join("%d" % v for v in notes["votes"])),
                 "",
             ]
         if "early" in notes:
