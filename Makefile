@@ -309,6 +309,8 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	    $(PYTHON) scripts/netlist_cells.py --max-slvt-pct 25 $(BUILD)/$$level/6_final.v \
 	        > $(BUILD)/$$level/reports/cells_by_unit.txt || status=1; \
 	done; \
+	$(PYTHON) scripts/check_bitslice.py --level $(TILE) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level $(TILE) --def $(BUILD)/$(TILE)/6_final.def || status=1; \
 	for level in $(TILE) $(TOP); do \
 	    $(PYTHON) scripts/scan_shift_check.py --level $$level > $(BUILD)/$$level/reports/scan_shift.txt \
 	        || { tail -5 $(BUILD)/$$level/reports/scan_shift.txt; status=1; }; \
