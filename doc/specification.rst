@@ -630,7 +630,9 @@ The figures that verification relies on are listed below.
    Sustained rate per tile                     1 beat (2 symbols) per ``clk`` cycle
    Start latency                               every tile with a segment raises
                                                ``sample_ready`` within 1024 ``clk`` cycles of
-                                               the START command, for any ``SEG_BEATS``
+                                               the edge that accepts the START write, for
+                                               any ``SEG_BEATS``, and all tiles of round 0
+                                               raise it in the same cycle
    Segment change                              no idle cycle between the guard beat of one
                                                segment and the first beat of the next, when
                                                seed and levels are ready
@@ -703,7 +705,7 @@ utilization within one point.
                                        1.30:1
    ==========  ======================  ===========================================================
 
-The outlines are fixed at RTL freeze.
+The outlines are fixed at RTL freeze (section 12).
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
@@ -711,3 +713,19 @@ one column per state and per delay-line sample, near the tile's centre, and
 fixes them at their sites through routing.
 
 Static IR drop is shared as 1.0% in the tile and 2.0% in the top.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 8246d97. The outlines below are fixed from then
+on. Every later change of the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
+
+.. table:: Frozen outlines
+
+   ==========  ======================  ============
+   Level       Outline                 Area
+   ==========  ======================  ============
+   tile        42.228 x 96.120 um      4,059 um2
+   top (die)   295.272 x 227.880 um    67,287 um2
+   ==========  ======================  ============
