@@ -27,4 +27,5 @@ means the figure does not apply to the stage.
    6    top         b255b32  global route        +28.6   0      +10.0  0         -      -          first placement
    7    tile        037c131  sign-off (routed)   +44.4   0      +7.7   0         0      2,314      first sign-off of the tile
    8    top         8246d97  bench               -       -      -      -         -      -          sustained symbol rate
+   9    tile        abd6b80  sign-off PASS       +34.6   0      +10.2  0         0      2,321      tile signed off
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
