@@ -143,6 +143,12 @@ CASES = [
          "round, or voted against another reference, moves alpha off this sequence.",
          model.PRBS13, 0x00001B3D, 24, 48, 22, 1,
          None, 0.0, clean=True, votes=(1, 0, -1, 0)),
+    Case("long_noisy",
+         "Longest segment (4095 beats) on all 12 tiles, PRBS31Q with light noise, so "
+         "that about one beat in 170 carries an error and the event words show body "
+         "beat indices in all twelve bits.",
+         model.PRBS31, 0x2468ACE1, 4095, 12, 20, 1,
+         Channel([0.1, 1.0, 0.3], 1, 1.7), 0.3125, sigma=6.0, noise_seed=71),
 ]
 
 
