@@ -12,31 +12,63 @@ AXI4-Lite register file, the LMS update of the 1+αD target, pattern seeds,
 error counters and the error-event stream. It is built as two hardened ASAP7
 levels at 952 ps (1.05 GHz) at the SS corner.
 
-Status: not signed off. The layout picture and the figures below are filled
-in as the levels are laid out.
+<img src="doc/images/mlse_tile_route.png" alt="Routed decoder tile" width="120">
+
+The routed tile, 42.228 x 96.120 um (commit abd6b80).
+
+**Status:** the tile is signed off (SIGNOFF PASS). The top is routed to GDS
+and is not signed off yet. The RTL is frozen at commit 8246d97.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS, tile | 952 ps, slack >= 0 | not yet run | |
-| Core clock at SS, top | 952 ps, slack >= 0 | not yet run | |
-| Sustained symbol rate | >= 25.2 GSym/s | not yet run | |
+The figures below name the run (see `runs/`) and the commit they come from.
+
+| Target | Limit | Tile | Top | Run, commit |
+|---|---|---|---|---|
+| Setup slack at SS, 5% OCV | >= 0 | +34.6 ps | +2.2 ps (flow) | tile run 9 abd6b80; top flow 246da76 |
+| Hold slack at FF | >= 0 | +10.2 ps | +4.3 ps (flow) | as above |
+| Flat hold across the hierarchy | >= 0 | | -2.5 ps | own check, 246da76 |
+| Sustained symbol rate | >= 25.2 GSym/s | 25.21 GSym/s | | bench, 8246d97 |
+| Tile utilization (routed) | 62% +/- 1 | 62.31% | | run 9, abd6b80 |
+| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check, 246da76 |
+| SLVT share | <= 25% | 3.75% | 2.94% | synthesis and final netlists |
+| Idle / full-load power | <= 15% | 5.4% | 16.7% (miss) | own check, 246da76 |
+| Static IR drop | 1% tile, 2% top | 0.22% | not run whole | run 9 |
+| clk to axi_clk register skew | <= 30 ps | | 37.6 ps (miss) | own check, 246da76 |
+| Scan chains | <= 300 flops | 200 | 256 | scan shift check |
+| Mutants caught | 85% / 70% | pass | see pending | bench runs |
 
 ## Closed and open
 
-Open: everything beyond the specification. See `signoff/pending`.
+Closed: specification, interface and review table; reference model and
+cases; RTL of every unit; testbench of twelve runs; synthesis, floorplan,
+bit-sliced placement, scan, clock tree, routing and GDS at both levels; tile
+sign-off; the project's own checks (bit-sliced sites, floorplan, scan shift,
+four-state simulation, flat timing, clock skew, power ratio).
+
+Open items stand in `signoff/pending` with their figures: the top's idle
+power ratio, flat hold into the tiles, and the skew between the clock domains.
+No SDC limits clock-path slew, so no clock-slew script is needed.
+
+The design has about 225,000 placed cells with 12 tiles, against the
+requirements' figure of about 325,000. The tile came out at 15,000 cells
+against an estimate of 25,000, and 12 is the largest tile count accepted, so
+the count stays at 12 (first runs record).
 
 ## Building and testing
 
-The test command is `make ci`. It needs the installed EDA tools described in
-`tools/README.rst` and the machine's `signoff` command, which is the
-project's sign-off and a tool that the project needs.
+The test command is `make ci`. It needs the installed EDA tools, which
+`tools/README.rst` lists with their versions and the step each one runs, and
+the machine's `signoff` command, which is the project's sign-off and a tool
+that the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, synthesis and layout checks that CI runs |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off |
+| `make ci` | bench, coverage and mutants, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level and the project's own checks |
+| `make cases` | the model's test cases |
 
-Documents: `doc/specification.rst`, `doc/interface.rst`,
-`doc/design_review.rst`. Runs: `runs/`.
+Documents: `doc/specification.rst` (the block specification with its
+floorplan and clocking), `doc/interface.rst` (ports and registers),
+`doc/design_review.rst` (review findings and their coverage),
+`tb/README.rst` (testbench runs). Runs: `runs/`.
