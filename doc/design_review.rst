@@ -22,7 +22,7 @@ added the cases C1 to C5, which are listed in section 2.
    ====  ========  ==========================================  ==========================================  ==========================================
    R1    high      The tile's root clock gate closed at the    The gate enable covers the input beat, the  ``+test=workload`` (every symbol counted,
                    guard beat while about 30 cycles of work    segment, a drain counter up to the last     interrupt raised), four-state simulation
-                   were in flight. The last symbols were not   result and the tile's reset register.       from X after reset (not yet run)
+                   were in flight. The last symbols were not   result and the tile's reset register.       from X after reset (own check, passes)
                    checked, ``segment_done`` and the           ``segment_done`` follows the last result.
                    interrupt never came, and gated registers
                    kept their power-up state through reset.
@@ -57,7 +57,7 @@ added the cases C1 to C5, which are listed in section 2.
                    clock gates pass no edge in the timer and   the sign-off modes set it by case           corner (run 7), top not yet signed off
                    shift paths got no hold repair.             analysis.
    R11   medium    About 3,800 top flops kept clocking in      Distribution, seed, LMS and register file   idle-to-full-load power script for tile
-                   idle, giving an idle ratio near 50%.        are gated on their update strobes.          and top (not yet run)
+                   idle, giving an idle ratio near 50%.        are gated on their update strobes.          (tile 5.4%, top 16.7%, open)
    ====  ========  ==========================================  ==========================================  ==========================================
 
 2. Second review
