@@ -2,69 +2,564 @@
 # clock_tree_mlse_top.tcl  Top trees of clk and axi_clk
 # ----------------------------------------------------------------------------
 
-# clk runs from its pin along the band and down each column to the tiles'
-# clk pins. The builder counts each tile's own insertion delay from its
-# timing view, so the tiles' registers and the band's meet at one latency.
+# ============================================================================
+# Gated branches
+# ============================================================================
+# The builder makes the branches behind the clock gates and balances them
+# against the tiles' insertion delay from their timing views. The part in
+# front of the gates and of the free registers keeps running in idle. The
+# builder made it of chains of large buffers that held back the band's
+# registers, so that part is built again below from the band, the columns
+# and delay cells.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ============================================================================
-# axi_clk matched to clk
-# ============================================================================
-# The axi_clk registers are held within axi_clock_match of the clk registers
-# that they exchange data with, so that the paths between the domains need
-# no large hold repair. Delay cells go in at the root of axi_clk's tree until
-# the mean latencies are within half the limit.
-proc mean_latency {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc input_pin {inst} {
+    get_pins -of_objects $inst -filter "direction == input"
+}
+proc db_inst {inst} {
+    $::block findInst [get_full_name $inst]
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {[$box xCenter] / $::dbu}] [expr {[$box yCenter] / $::dbu}]
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Clock pins of the registers of clock "from" that send to clock "to", or of
-# those of "to" that receive from "from"
-proc crossing_registers {from to side} {
-    set pins {}
-    foreach end [find_timing_paths -from [all_registers -clock $from -clock_pins] \
-                     -to [all_registers -clock $to -data_pins] \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        if {$side eq "from"} {
-            lappend pins [get_full_name [get_property $end startpoint]]
+# Rising-edge arrival, late, at the slow corner
+proc late {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# Clock pins behind a net's buffers, and the buffers
+proc clock_sinks {net} {
+    set sinks {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend buffers $inst
+            lassign [clock_sinks [[$inst findITerm Y] getNet]] more_sinks more_buffers
+            lappend sinks {*}$more_sinks
+            lappend buffers {*}$more_buffers
         } else {
-            lappend pins [get_full_name [get_property $end endpoint_clock_pin]]
+            lappend sinks $iterm
         }
     }
-    return [get_pins [lsort -unique $pins]]
+    list $sinks $buffers
 }
 
-set clk_pins [concat [crossing_registers axi_clk clk to] \
-                     [crossing_registers clk axi_clk from]]
-set axi_pins [get_pins -of_objects [all_registers -clock axi_clk -cells] \
-                  -filter "is_register_clock == 1"]
-if {![llength $clk_pins] || ![llength $axi_pins]} {
-    error "axi_clk match: no registers between the clocks"
-}
-
-set root_net [get_nets -of_objects [get_ports axi_clk]]
-set port_box [[[ord::get_db_block] findBTerm axi_clk] getBBox]
-set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
-set root_place [list [expr {double([$port_box xCenter]) / $dbu}] \
-                     [expr {double([$port_box yMin]) / $dbu - 2.0}]]
-for {set step 0} {$step < 40} {incr step} {
-    set gap [expr {[mean_latency $clk_pins] - [mean_latency $axi_pins]}]
-    puts [format "axi_clk match: clk registers %.1f ps later than axi_clk's" $gap]
-    if {$gap <= $axi_clock_match / 2.0} {
-        break
+# Mean latency from a clock gate's clock pin to its registers, 0 at a register
+proc latency_behind {iterm} {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0.0
     }
-    set buffer [insert_buffer -buffer_cell $axi_clock_delay -net $root_net \
-                    -location $root_place -buffer_name axi_clk_delay -net_name axi_clk_root]
-    set root_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-    estimate_parasitics -placement
+    set times {}
+    foreach register [lindex [clock_sinks [[$inst findITerm GCLK] getNet]] 0] {
+        lappend times [late [sta_pin $register]]
+    }
+    expr {[mean $times] - [late [sta_pin $iterm]]}
 }
-if {abs($gap) > $axi_clock_match} {
-    error [format "axi_clk match: %.1f ps apart, more than %s ps" $gap $axi_clock_match]
+
+# ============================================================================
+# Tiles' insertion delay
+# ============================================================================
+# The slow view gives the shortest and longest clock path from the tile's
+# clock pin to its registers, by the slew at the pin. The tiles' registers
+# are taken at the middle of the two, late by the constraints' derate.
+proc view_table {text type} {
+    set table_pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $type]
+    if {![regexp $table_pattern $text -> template values]} {
+        error "free tree: no $type in the tile's view"
+    }
+    set index_pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $index_pattern $text -> index]} {
+        error "free tree: no template $template in the tile's view"
+    }
+    list [split $index ,] [split $values ,]
+}
+proc table_value {table slew} {
+    lassign $table index values
+    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+set channel [open [lindex [block_libraries slow] 0]]
+set view    [read $channel]
+close $channel
+set shortest_path [view_table $view min_clock_tree_path]
+set longest_path  [view_table $view max_clock_tree_path]
+proc tile_insertion {pin} {
+    set slew [get_property $pin slew_max_rise]
+    expr {$::clock_late_derate * ([table_value $::shortest_path $slew] + [table_value $::longest_path $slew]) / 2.0}
+}
+
+# ============================================================================
+# Free part of each tree taken out
+# ============================================================================
+# Every clock pin in front of the gates keeps the latency that its registers
+# lie behind it.
+set behind     {}
+set free_sinks {}
+foreach clock {clk axi_clk} {
+    set root [[$block findBTerm $clock] getNet]
+    lassign [clock_sinks $root] sinks buffers
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            dict set behind [$inst getName] [latency_behind $iterm]
+        }
+    }
+    puts [format "free tree: %s has %d clock pins in front of its gates behind %d buffers" \
+        $clock [llength $sinks] [llength $buffers]]
+
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    dict set free_sinks $clock $sinks
+}
+
+# ============================================================================
+# New free part
+# ============================================================================
+set cell_count 0
+proc new_cell {cell loads location name} {
+    incr ::cell_count
+    set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                  -buffer_name ${name}_$::cell_count -net_name ${name}_$::cell_count]
+    lappend ::free_cells $inst
+    return $inst
+}
+
+# Clock pins of the band grouped by column and by the latency behind them, so
+# that each group meets its registers' time with one delay line
+proc group_sinks {sinks columns} {
+    set by_column {}
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set nearest 0
+        for {set k 1} {$k < [llength $columns]} {incr k} {
+            if {abs($x - [lindex $columns $k]) < abs($x - [lindex $columns $nearest])} {
+                set nearest $k
+            }
+        }
+        dict lappend by_column $nearest [list [dict get $::behind [$inst getName]] $x $iterm]
+    }
+    set groups {}
+    dict for {column items} $by_column {
+        set group {}
+        foreach item [lsort -real -index 0 [lsort -real -index 1 $items]] {
+            lassign $item latency x iterm
+            if {![llength $group] || $latency - $first > $::clock_group_spread
+                || [llength $group] >= $::clock_group_size} {
+                if {[llength $group]} {
+                    lappend groups [list $column $group]
+                }
+                set group {}
+                set first $latency
+            }
+            lappend group $iterm
+        }
+        lappend groups [list $column $group]
+    }
+    return $groups
+}
+
+# A leaf buffer for each group, sized by its clock pins
+proc leaf_cell {pins} {
+    foreach {most cell} $::clock_leaf_cells {
+        if {$pins <= $most} {
+            return $cell
+        }
+    }
+}
+
+# Leaves stand at their column's tap with its line, so that the cells of the
+# line drive only their neighbours, and each leaf drives the wire to its pins
+proc add_leaves {name sinks columns y} {
+    set inputs {}
+    foreach group [group_sinks $sinks $columns] {
+        lassign $group column iterms
+        set pins      {}
+        set latencies {}
+        foreach iterm $iterms {
+            lappend pins [sta_pin $iterm]
+            lappend latencies [dict get $::behind [[$iterm getInst] getName]]
+        }
+        set place [list [lindex $columns $column] $y]
+        set leaf  [new_cell [leaf_cell [llength $pins]] $pins $place ${name}_leaf]
+        set key   [get_full_name $leaf]
+        dict set ::units $key [list $iterms [mean $latencies] [input_pin $leaf] $place]
+        dict lappend ::segments ${name}_$column $key
+        dict lappend inputs $column [input_pin $leaf]
+    }
+    return $inputs
+}
+
+set units      {}
+set segments   {}
+set free_cells {}
+unset_dont_use $clock_delay_cells
+
+# clk: the tiles of each column and the band above it hang on a tap of the
+# column, the taps on a root at the pin
+set tiles {}
+foreach iterm [dict get $free_sinks clk] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        regexp $tile_index_pattern [string map {\\ {}} [$inst getName]] -> index
+        dict set tiles $index $iterm
+    }
+}
+set columns {}
+for {set column 0} {$column < [dict size $tiles] / 2} {incr column} {
+    set box [[dict get $tiles [expr {2 * $column}]] getBBox]
+    lappend columns [expr {double([$box xCenter]) / $dbu}]
+}
+set band_y [expr {double([[[dict get $tiles 1] getBBox] yMax]) / $dbu + 2.0}]
+
+# The upper row's tile sits beside its column tap and the lower one a
+# tile's height away. Each gets a cell in front, a pair of which makes up
+# for the wire between them.
+set tap_loads [add_leaves clk [dict get $free_sinks clk] $columns $band_y]
+set drop_y    [expr {double([[[dict get $tiles 0] getBBox] yMax]) / $dbu + 3.0}]
+set row_cells {}
+foreach index [lsort -integer [dict keys $tiles]] {
+    set iterm  [dict get $tiles $index]
+    set column [expr {$index / 2}]
+    set row    [expr {$index % 2}]
+    set place  [list [lindex $columns $column] [expr {$row ? $band_y : $drop_y}]]
+    set cell   [new_cell [lindex $clock_row_cells 0] [sta_pin $iterm] $place clk_row]
+    dict lappend row_cells $column $cell
+    dict lappend tap_loads $column [input_pin $cell]
+    dict lappend column_tiles $column $iterm
+}
+set taps       {}
+set tap_inputs {}
+dict for {column loads} $tap_loads {
+    set tap [new_cell $clock_root_buffer $loads [list [lindex $columns $column] $band_y] clk_column]
+    dict set taps $column $tap
+    lappend tap_inputs [input_pin $tap]
+}
+set port_box [[$block findBTerm clk] getBBox]
+new_cell $clock_root_buffer $tap_inputs \
+    [list [expr {double([$port_box xCenter]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - 3.0}]] clk_root
+
+# axi_clk: its registers stand around the pin, one leaf for each group
+set port_box    [[$block findBTerm axi_clk] getBBox]
+set axi_x       [expr {double([$port_box xCenter]) / $dbu}]
+set axi_y       [expr {double([$port_box yMin]) / $dbu - 3.0}]
+set leaf_inputs {}
+dict for {column inputs} [add_leaves axi_clk [dict get $free_sinks axi_clk] [list $axi_x] $axi_y] {
+    lappend leaf_inputs {*}$inputs
+}
+new_cell $clock_root_buffer $leaf_inputs [list $axi_x $axi_y] axi_clk_root
+estimate_parasitics -placement
+
+# ============================================================================
+# Tiles balanced
+# ============================================================================
+proc tile_time {iterm} {
+    set pin [sta_pin $iterm]
+    expr {[late $pin] + [tile_insertion $pin]}
+}
+
+# With every tap and every cell in front of a tile at its fastest, the
+# latest tile sets the aim. Each column then gets the tap and the two cells
+# that bring both its tiles nearest that aim; the cell of the upper row
+# makes up for the wire down to the lower row.
+proc swap {inst cell} {
+    [db_inst $inst] swapMaster [[ord::get_db] findMaster $cell]
+}
+dict for {column tap} $taps {
+    swap $tap [lindex $clock_tap_cells end]
+    foreach cell [dict get $row_cells $column] {
+        swap $cell [lindex $clock_row_cells 0]
+    }
+}
+set tile_aim 0.0
+dict for {column tiles_of_column} $column_tiles {
+    foreach iterm $tiles_of_column {
+        set tile_aim [expr {max($tile_aim, [tile_time $iterm])}]
+    }
+}
+dict for {column tap} $taps {
+    lassign [dict get $row_cells $column] lower_cell upper_cell
+    lassign [dict get $column_tiles $column] lower upper
+    set best       {}
+    set best_error 1e9
+    foreach tap_cell $clock_tap_cells {
+        swap $tap $tap_cell
+        foreach lower_cell_master $clock_row_cells {
+            swap $lower_cell $lower_cell_master
+            set lower_error [expr {abs([tile_time $lower] - $tile_aim)}]
+            foreach upper_cell_master $clock_row_cells {
+                swap $upper_cell $upper_cell_master
+                set error [expr {$lower_error + abs([tile_time $upper] - $tile_aim)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best       [list $tap_cell $lower_cell_master $upper_cell_master]
+                }
+            }
+        }
+    }
+    swap $tap        [lindex $best 0]
+    swap $lower_cell [lindex $best 1]
+    swap $upper_cell [lindex $best 2]
+}
+
+# ============================================================================
+# Band delay lines
+# ============================================================================
+# The leaves of a column hang on one line of delay cells behind its tap, in
+# the order of the delay that their registers need to meet the tiles'
+# registers, so that later leaves share the cells of earlier ones. The tiles
+# set the time, which the lines then reach.
+proc unit_time {key} {
+    lassign [dict get $::units $key] iterms latency
+    set times {}
+    foreach iterm $iterms {
+        lappend times [late [sta_pin $iterm]]
+    }
+    expr {[mean $times] + $latency}
+}
+
+set target 0.0
+dict for {column tiles_of_column} $column_tiles {
+    foreach iterm $tiles_of_column {
+        set target [expr {max($target, [tile_time $iterm])}]
+    }
+}
+dict for {key unit} $units {
+    set target [expr {max($target, [unit_time $key])}]
+}
+puts [format "free tree: registers aimed at %.1f ps" $target]
+
+# The shortest line of delay cells nearest a delay, longest cells first
+proc line_for {delay} {
+    set steps [lsort -integer -decreasing [dict values $::clock_delay_steps]]
+    set lines [list {}]
+    for {set length 0} {$length < $::clock_line_cells} {incr length} {
+        set longer {}
+        foreach line $lines {
+            foreach step $steps {
+                if {![llength $line] || $step <= [lindex $line end]} {
+                    lappend longer [concat $line $step]
+                }
+            }
+        }
+        lappend lines {*}$longer
+        set lines [lsort -unique $lines]
+    }
+    set best       {}
+    set best_error $delay
+    foreach line $lines {
+        set error [expr {abs([tcl::mathop::+ 0 {*}$line] - $delay) + 2 * [llength $line]}]
+        if {$error < $best_error} {
+            set best       $line
+            set best_error $error
+        }
+    }
+    if {![llength $best]} {
+        set best [lindex $steps end]
+    }
+    set cells {}
+    foreach step $best {
+        dict for {cell nominal} $::clock_delay_steps {
+            if {$nominal == $step} {
+                lappend cells $cell
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# Each segment's line grows from its tap, leaf by leaf in the order of the
+# delay that they need. Cells go in front of the leaves that are still to
+# be met, each timed before the next.
+proc need {key} {
+    expr {$::target - [unit_time $key]}
+}
+set half_step  [expr {[tcl::mathfunc::min {*}[dict values $clock_delay_steps]] / 2.0}]
+set lines      {}
+set line_order {}
+set own_cells  {}
+dict for {segment keys} $segments {
+    set order {}
+    foreach key $keys {
+        lappend order [list $key [need $key]]
+    }
+    set remaining [lsort -real -index 1 $order]
+    set line {}
+    while {[llength $remaining]} {
+        set key [lindex $remaining 0 0]
+        while {[need $key] > $half_step} {
+            set loads {}
+            foreach item $remaining {
+                lappend loads [lindex [dict get $units [lindex $item 0]] 2]
+            }
+            set cell [lindex [line_for [need $key]] 0]
+            set inst [new_cell $cell $loads [lindex [dict get $units $key] 3] clk_delay]
+            lappend line [$block findInst [get_full_name $inst]]
+            dict lappend own_cells $key [$block findInst [get_full_name $inst]]
+            estimate_parasitics -placement
+            if {[need $key] < 0} {
+                break
+            }
+        }
+        dict lappend line_order $segment $key
+        set remaining [lrange $remaining 1 end]
+    }
+    dict set lines $segment $line
+}
+
+# A cell added further down a line takes the load of the later leaves off
+# it, so that the earlier leaves come sooner, and so do the tiles on the same
+# tap. Rounds then follow in which, in the order of each line, a leaf still
+# early gets cells of its own in front and the last two of its own cells
+# are chosen again, after each column's two tile cells.
+proc trim_leaf {segment key} {
+    while {[need $key] > 2 * $::clock_line_tolerance} {
+        lassign [dict get $::units $key] iterms latency end place
+        set inst [db_inst [new_cell [lindex [line_for [need $key]] 0] $end $place clk_delay]]
+        dict lappend ::own_cells $key $inst
+        dict lappend ::lines $segment $inst
+        estimate_parasitics -placement
+    }
+    if {![dict exists $::own_cells $key]} {
+        return
+    }
+    set cells      [lrange [dict get $::own_cells $key] end-1 end]
+    set firsts     [expr {[llength $cells] > 1 ? $::clock_trim_cells : {{}}}]
+    set best       {}
+    set best_error 1e9
+    foreach first $firsts {
+        if {$first ne ""} {
+            [lindex $cells 0] swapMaster [[ord::get_db] findMaster $first]
+        }
+        foreach last $::clock_trim_cells {
+            [lindex $cells end] swapMaster [[ord::get_db] findMaster $last]
+            set error [expr {abs([need $key])}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best       [list $first $last]
+            }
+        }
+    }
+    if {[llength $cells] > 1} {
+        [lindex $cells 0] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    [lindex $cells end] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+
+proc trim_tiles {column aim} {
+    lassign [dict get $::row_cells $column] lower_cell upper_cell
+    lassign [dict get $::column_tiles $column] lower upper
+    set best       {}
+    set best_error 1e9
+    foreach lower_master $::clock_row_cells {
+        swap $lower_cell $lower_master
+        foreach upper_master $::clock_row_cells {
+            swap $upper_cell $upper_master
+            set error [expr {abs([tile_time $lower] - $aim) + abs([tile_time $upper] - $aim)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best       [list $lower_master $upper_master]
+            }
+        }
+    }
+    swap $lower_cell [lindex $best 0]
+    swap $upper_cell [lindex $best 1]
+}
+
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+    dict for {column tap} $taps {
+        trim_tiles $column $target
+    }
+    dict for {segment keys} $line_order {
+        foreach key $keys {
+            trim_leaf $segment $key
+        }
+    }
+}
+
+set worst_leaf 0.0
+dict for {key unit} $units {
+    set worst_leaf [expr {max($worst_leaf, abs([need $key]))}]
+}
+set worst_tile 0.0
+dict for {column tiles_of_column} $column_tiles {
+    foreach iterm $tiles_of_column {
+        set worst_tile [expr {max($worst_tile, abs([tile_time $iterm] - $target))}]
+    }
+}
+puts [format "free tree: worst leaf %.1f ps and worst tile %.1f ps from the aim" $worst_leaf $worst_tile]
+set_dont_use $clock_delay_cells
+
+# ============================================================================
+# Result
+# ============================================================================
+set report [open $build/reports/clock_free_tree.txt w]
+puts $report [format "%-44s %5s %8s %7s" "leaf or tile" pins time error]
+dict for {segment keys} $segments {
+    set line {}
+    foreach inst [dict get $lines $segment] {
+        lappend line [[$inst getMaster] getName]
+    }
+    puts $report "$segment: $line"
+    foreach key $keys {
+        puts $report [format "%-44s %5d %8.1f %7.1f" $key [llength [lindex [dict get $units $key] 0]] \
+            [unit_time $key] [expr {[unit_time $key] - $target}]]
+    }
+}
+dict for {column tiles_of_column} $column_tiles {
+    foreach iterm $tiles_of_column {
+        puts $report [format "%-44s %5d %8.1f %7.1f" [[$iterm getInst] getName] 1 \
+            [tile_time $iterm] [expr {[tile_time $iterm] - $target}]]
+    }
+}
+set cells {}
+foreach inst $free_cells {
+    dict incr cells [get_property $inst ref_name]
+}
+puts $report "cells [llength $free_cells]: $cells"
+close $report
+puts "free tree: [llength $free_cells] cells, $cells"
+
+foreach inst $free_cells {
+    set_dont_touch $inst
 }

@@ -102,15 +102,46 @@ set place_stage_input 2_floorplan
 # ============================================================================
 # Clock tree
 # ============================================================================
-set clock_wire_layer M5
+# Estimates take clock wires at M7's values. On a routed top they came
+# within 5 ps of the extracted arrivals on average, where M5's were 27 ps late
+# on clk and 8 ps on axi_clk.
+set clock_wire_layer M7
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew   30
 
-# axi_clk's registers are held within this of the clk registers that they
-# exchange data with, by delay cells at the root of axi_clk's tree
-set axi_clock_match  30
-set axi_clock_delay  BUFx2_ASAP7_75t_L
+# Part in front of the clock gates
+# It runs in idle. Column taps are sized to balance the tiles, and so are
+# the cells in front of the tiles of each row. Leaves are sized by their
+# clock pins (most pins, cell), for groups of pins whose registers lie within
+# the spread in ps behind them.
+set clock_tap_cells  {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                      BUFx16f_ASAP7_75t_L}
+set clock_row_cells  {BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                      HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L}
+set clock_leaf_cells {4 BUFx4_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L}
+set clock_group_spread 8
+set clock_group_size 24
+
+# The constraints' late derate, which the tiles' insertion delay from their
+# views takes as the band's cells do
+set clock_late_derate 1.05
+
+# The kit's delay cells make the lines in front of the leaves. One holds as
+# long as three to five buffers for a fifth of a large buffer's energy.
+# Lines grow in steps of their nominal delays at SS in ps, up to a number of
+# cells for each step, and the last two cells in front of each leaf are then
+# chosen again from the trim cells, within the tolerance in ps.
+set clock_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                       HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set clock_delay_steps {HB4xp67_ASAP7_75t_L 95 HB3xp67_ASAP7_75t_L 73 HB2xp67_ASAP7_75t_L 53
+                       HB1xp67_ASAP7_75t_L 34}
+set clock_line_cells  6
+set clock_trim_cells  {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+                       HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
+                       HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L}
+set clock_line_tolerance 5
+set clock_trim_rounds    3
 
 # ============================================================================
 # Timing repair
