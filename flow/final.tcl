@@ -14,6 +14,7 @@ write_verilog $build/6_final.v
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/6_final.spef
 read_spef  $build/6_final.spef
+read_constraints_on_wires [list read_spef $build/6_final.spef]
 
 report_stage  6_final
 report_clocks 6_final

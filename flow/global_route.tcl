@@ -8,10 +8,10 @@ open_stage 4_cts propagated
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
 
-# Repair again on the wires of the routes, setup on the cells of failing
-# paths only as behind the clock tree
+# Repair again on the wires of the routes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -few_cells
+read_constraints_on_wires {estimate_parasitics -global_routing}
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_hold
 
 # Cells that repair moved or added get legal sites and new routes

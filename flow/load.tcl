@@ -65,6 +65,19 @@ proc open_stage {name {clocks ideal}} {
     }
 }
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints look up when they are read. Behind the tree they are read again
+# once a stage's parasitics stand, as sign-off reads them after its own, and
+# the parasitics again after them, since they reset the loads.
+proc read_constraints_on_wires {parasitics} {
+    if {!$::constraints_on_wires} {
+        return
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def

@@ -10,7 +10,8 @@ open_stage 4_1_clock_tree propagated
 # slack and area sped up thousands of short paths, and hold repair then found
 # no room near the register file to pad them.
 estimate_parasitics -placement
-repair_design
+read_constraints_on_wires {estimate_parasitics -placement}
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_hold
 detailed_placement

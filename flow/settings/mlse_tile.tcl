@@ -109,9 +109,17 @@ set clock_max_skew   20
 # ============================================================================
 # Timing repair
 # ============================================================================
+# The tile's layout was made with its constraints read before each stage's
+# parasitics, and without a margin on the slew limit
+set constraints_on_wires 0
+set slew_margin      0
 set setup_margin     0
 set hold_margin      10
 set hold_buffer_percent 20
+
+# On global routes setup repair changes only the cells of failing paths, as
+# behind the clock tree
+set route_setup_options {-few_cells}
 
 # ============================================================================
 # Routing

@@ -146,11 +146,28 @@ set clock_trim_rounds    3
 # ============================================================================
 # Timing repair
 # ============================================================================
-set setup_margin     0
+# The port budgets' reference register changes with the parasitics, and the
+# flow picked one 7 ps later than sign-off's on the scan outputs of the far
+# tiles, so the constraints are read again on each stage's wires
+set constraints_on_wires 1
+
+# Long scan links that met the slew limit on placed estimates missed it by
+# up to 36% on routed wires, so repair behind the tree keeps this share of the
+# limit, in percent, in hand
+set slew_margin      30
+
+# Flat timing with the tiles' netlists read the scan outputs of the far tiles
+# a few ps worse than the views did, so setup repair keeps a margin
+set setup_margin     10
 set hold_margin      10
 # The 60 ps hold uncertainty of axi_clk asks a few buffers of every short
 # path in its domain, scan links among them
 set hold_buffer_percent 40
+
+# On global routes the paths that fail setup are mostly the far tiles' scan
+# outputs to the west edge, which need repeaters that a repair of a few
+# cells at a time did not add, so setup repair there may buffer
+set route_setup_options {}
 
 # ============================================================================
 # Routing
