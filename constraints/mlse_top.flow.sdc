@@ -17,3 +17,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 source constraints/mlse_top.sdc
+
+# Hold into the tiles
+# The tiles' views leave out the derate on each tile's own clock tree, which
+# the flat timing of both levels counts, and routing took up to 12 ps off the
+# hold slack of the long stream inputs into the upper tiles. Hold at the
+# tiles' pins therefore gets 15 ps more than the clock's 8 ps here, so that
+# hold repair pads the paths into the tiles that far.
+set_clock_uncertainty -hold 23 [get_pins -of_objects [get_cells -filter "ref_name == mlse_tile" *] -filter "name == clk"]
