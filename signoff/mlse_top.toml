@@ -97,6 +97,19 @@ stage  = "layout"
 reason = "the layout flow adds the scan flops and chains, and the RTL ties scan_out low"
 
 # ============================================================================
+# AXI bits the register map does not use
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface description's section 2.1 states, so bit 0 of a write response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[31]"]
+reason = "address bits 1 and 0 are ignored because every register is a 32-bit word, and no register has a bit 31 that can be written"
+
+# ============================================================================
 # Files
 # ============================================================================
 [files]
