@@ -28,4 +28,5 @@ means the figure does not apply to the stage.
    7    tile        037c131  sign-off (routed)   +44.4   0      +7.7   0         0      2,314      first sign-off of the tile
    8    top         8246d97  bench               -       -      -      -         -      -          sustained symbol rate
    9    tile        abd6b80  sign-off PASS       +34.6   0      +10.2  0         0      2,321      tile signed off
+   10   top         246da76  sign-off FAIL       +36.7   0      +6.1   0         0      4,993      first sign-off of the top
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
