@@ -16,8 +16,11 @@ levels at 952 ps (1.05 GHz) at the SS corner.
 
 The routed tile, 42.228 x 96.120 um (commit abd6b80).
 
-**Status:** the tile is signed off (SIGNOFF PASS). The top is routed to GDS
-and is not signed off yet. The RTL is frozen at commit 8246d97.
+**Status:** the tile is signed off (SIGNOFF PASS, run 9). The top is routed
+to GDS and is not signed off: its whole run (run 10) passed 27 checks and
+failed on static IR drop, two lists of unused AXI bits (since listed with
+their reasons) and its runs record. The block as a whole is therefore not
+signed off. The RTL is frozen at commit 8246d97.
 
 ## Targets and results
 
@@ -25,18 +28,18 @@ The figures below name the run (see `runs/`) and the commit they come from.
 
 | Target | Limit | Tile | Top | Run, commit |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +34.6 ps | +2.2 ps (flow) | tile run 9 abd6b80; top flow 246da76 |
-| Hold slack at FF | >= 0 | +10.2 ps | +4.3 ps (flow) | as above |
-| Flat hold across the hierarchy | >= 0 | | -2.5 ps | own check, 246da76 |
+| Setup slack at SS, 5% OCV | >= 0 | +34.6 ps | +36.7 ps | sign-off runs 9 (abd6b80) and 10 (246da76) |
+| Hold slack at FF | >= 0 | +10.2 ps | +6.1 ps | as above |
+| Flat timing across the hierarchy | >= 0 | | setup +14.0 ps, hold +9.6 ps | own check, 6a989ee |
 | Sustained symbol rate | >= 25.2 GSym/s | 25.21 GSym/s | | bench, 8246d97 |
 | Tile utilization (routed) | 62% +/- 1 | 62.31% | | run 9, abd6b80 |
 | Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check, 246da76 |
 | SLVT share | <= 25% | 3.75% | 2.94% | synthesis and final netlists |
-| Idle / full-load power | <= 15% | 5.4% | 16.7% (miss) | own check, 246da76 |
-| Static IR drop | 1% tile, 2% top | 0.22% | not run whole | run 9 |
-| clk to axi_clk register skew | <= 30 ps | | 37.6 ps (miss) | own check, 246da76 |
+| Idle / full-load power | <= 15% | 5.4% | 10.8% | own check, 6a989ee |
+| Static IR drop | 1% tile, 2% top | 0.22% | 5.65% (miss) | runs 9 and 10 |
+| clk to axi_clk register skew | <= 30 ps | | 21.7 ps | own check, 6a989ee |
 | Scan chains | <= 300 flops | 200 | 256 | scan shift check |
-| Mutants caught | 85% / 70% | pass | see pending | bench runs |
+| Mutants caught | 85% / 70% | pass | 30/30, 19/20 | bench runs, 6a989ee |
 
 ## Closed and open
 
@@ -46,8 +49,14 @@ bit-sliced placement, scan, clock tree, routing and GDS at both levels; tile
 sign-off; the project's own checks (bit-sliced sites, floorplan, scan shift,
 four-state simulation, flat timing, clock skew, power ratio).
 
-Open items stand in `signoff/pending` with their figures: the top's idle
-power ratio, flat hold into the tiles, and the skew between the clock domains.
+Open items stand in `signoff/pending` with their figures: the top's static
+IR drop of 5.65% against 2%, and the top's runs record. The own checks (flat
+timing, clock skew, power ratio, scan shift, four-state simulation,
+bit-sliced sites, floorplan) pass on the layout of commit 6a989ee, which
+the flow rebuilds. The top's whole sign-off (run 10) ran on the layout of
+commit 246da76, before the top's clock and repair changes that closed the
+power ratio and the skew. `make signoff` has not yet been run from a clean
+checkout end to end.
 No SDC limits clock-path slew, so no clock-slew script is needed.
 
 The design has about 225,000 placed cells with 12 tiles, against the
