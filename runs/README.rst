@@ -29,4 +29,5 @@ means the figure does not apply to the stage.
    8    top         8246d97  bench               -       -      -      -         -      -          sustained symbol rate
    9    tile        abd6b80  sign-off PASS       +34.6   0      +10.2  0         0      2,321      tile signed off
    10   top         246da76  sign-off FAIL       +36.7   0      +6.1   0         0      4,993      first sign-off of the top
+   11   top         6a989ee  CI, own checks      +14.0   0      +9.0   0         0      5,113      own checks pass: ratio 10.8%, skew 21.7 ps, flat hold +9.6 ps
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
