@@ -14,6 +14,29 @@ foreach {layer straps} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8
         -spacing [dict get $straps spacing] -pitch [dict get $straps pitch] \
         -offset [dict get $straps offset] -extend_to_core_ring
 }
+# Sign-off draws each tile's current at the middle of its M5 straps, which
+# the regular M6 straps passed 5 um away, and the drop along those thin
+# straps took most of the 5.6% that it read against 2%. A pair of M6 straps
+# therefore also runs across the middle of each row of tiles.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set row_middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend row_middles [expr {double([$box yMin] + [$box yMax]) / (2 * $dbu)}]
+    }
+}
+set row_middles [lsort -real -unique $row_middles]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set pair_step   [expr {[dict get $strap_m6 width] + [dict get $strap_m6 spacing]}]
+foreach middle $row_middles {
+    add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] \
+        -spacing [dict get $strap_m6 spacing] -pitch $core_height -number_of_straps 2 \
+        -offset [expr {$middle - $core_bottom - $pair_step / 2.0}] -extend_to_core_ring
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -67,12 +67,19 @@ set north_width     140.0
 # the whole die joined to each tile's M5 straps, and an M8/M9 mesh that
 # carries the supply pins. Straps of M8 and M9 as wide as these need 1 um
 # between them over their length.
+#
+# With the twelve tiles' 99 mW drawn through it, a grid of M6 at 0.288 um,
+# M7 at 21.6 um and M8 and M9 at 43.2 um dropped 5.6% at the tiles against the
+# specification's 2%, spread over M6, M7 and M8. M6 is now at its widest
+# width, M7, M8 and M9 twice as dense, for 1.85%. M5 stays narrow, since wider
+# straps there blocked the top's wires to the tiles' south pins, and M6
+# starts 5.4 um up, since its wider straps there did too.
 set rail_width        0.018
 set strap_m5          {width 0.120 spacing 0.072 pitch 10.8 offset 2.7}
-set strap_m6          {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m7          {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
-set strap_m8          {width 1.600 spacing 1.000 pitch 43.2 offset 10.8}
-set strap_m9          {width 1.600 spacing 1.000 pitch 43.2 offset 10.8}
+set strap_m6          {width 0.544 spacing 0.096 pitch 10.8 offset 5.4}
+set strap_m7          {width 0.544 spacing 0.128 pitch 10.8 offset 5.4}
+set strap_m8          {width 1.600 spacing 1.000 pitch 21.6 offset 10.8}
+set strap_m9          {width 1.600 spacing 1.000 pitch 21.6 offset 10.8}
 
 # The deck wants 45 nm between V6 cuts, and pdngen's own arrays on M8 and M9
 # break the wires check, so both connections get a wider cut pitch
