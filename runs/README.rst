@@ -30,4 +30,6 @@ means the figure does not apply to the stage.
    9    tile        abd6b80  sign-off PASS       +34.6   0      +10.2  0         0      2,321      tile signed off
    10   top         246da76  sign-off FAIL       +36.7   0      +6.1   0         0      4,993      first sign-off of the top
    11   top         6a989ee  CI, own checks      +14.0   0      +9.0   0         0      5,113      own checks pass: ratio 10.8%, skew 21.7 ps, flat hold +9.6 ps
+   12   top         98e65a2  flow to GDS         +14.4   0      -0.3   0         0      5,190      top closed, flow's report with +15 ps hold margin
+   13   top         da5c63a  sign-off PASS       +44.4   0      +9.5   0         0      5,190      top signed off
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================

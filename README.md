@@ -16,11 +16,10 @@ levels at 952 ps (1.05 GHz) at the SS corner.
 
 The routed tile, 42.228 x 96.120 um (commit abd6b80).
 
-**Status:** the tile is signed off (SIGNOFF PASS, run 9). The top is routed
-to GDS and is not signed off: its whole run (run 10) passed 27 checks and
-failed on static IR drop, two lists of unused AXI bits (since listed with
-their reasons) and its runs record. The block as a whole is therefore not
-signed off. The RTL is frozen at commit 8246d97.
+**Status:** both levels are signed off. The tile's whole run gave SIGNOFF
+PASS on commit abd6b80 (run 9), and the top's whole run, with the tile's
+views, gave SIGNOFF PASS on commit da5c63a (run 13). The project's own checks
+pass on the same layouts. The RTL is frozen at commit 8246d97.
 
 ## Targets and results
 
@@ -28,36 +27,34 @@ The figures below name the run (see `runs/`) and the commit they come from.
 
 | Target | Limit | Tile | Top | Run, commit |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +34.6 ps | +36.7 ps | sign-off runs 9 (abd6b80) and 10 (246da76) |
-| Hold slack at FF | >= 0 | +10.2 ps | +6.1 ps | as above |
-| Flat timing across the hierarchy | >= 0 | | setup +14.0 ps, hold +9.6 ps | own check, 6a989ee |
-| Sustained symbol rate | >= 25.2 GSym/s | 25.21 GSym/s | | bench, 8246d97 |
-| Tile utilization (routed) | 62% +/- 1 | 62.31% | | run 9, abd6b80 |
-| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check, 246da76 |
-| SLVT share | <= 25% | 3.75% | 2.94% | synthesis and final netlists |
-| Idle / full-load power | <= 15% | 5.4% | 10.8% | own check, 6a989ee |
-| Static IR drop | 1% tile, 2% top | 0.22% | 5.65% (miss) | runs 9 and 10 |
-| clk to axi_clk register skew | <= 30 ps | | 21.7 ps | own check, 6a989ee |
+| Setup slack at SS, 5% OCV | >= 0 | +34.6 ps | +44.4 ps | runs 9 (abd6b80) and 13 (da5c63a) |
+| Hold slack at FF | >= 0 | +10.2 ps | +9.5 ps | as above |
+| Flat timing across the hierarchy | >= 0 | | setup +12.1 ps, hold +9.9 ps | own check, da5c63a |
+| Sustained symbol rate | >= 25.2 GSym/s | | 25.21 GSym/s | run 13 |
+| Tile utilization (routed) | 62% +/- 1 | 62.31% | | run 9 |
+| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check, da5c63a |
+| SLVT share | <= 25% | 5.81% | 6.18% | own check on the final netlists, da5c63a |
+| Idle / full-load power | <= 15% | 5.4% | 11.4% | own check, da5c63a |
+| Static IR drop | 1% tile, 2% top | 0.22% | 1.85% | runs 9 and 13 |
+| clk to axi_clk register skew | <= 30 ps | | 23.3 ps (SS) | own check, da5c63a |
 | Scan chains | <= 300 flops | 200 | 256 | scan shift check |
-| Mutants caught | 85% / 70% | pass | 30/30, 19/20 | bench runs, 6a989ee |
+| Mutants caught (all / control) | 85% / 70% | pass | 100% / 95% | run 13 |
+| Lines / branches covered | 90% / 90% | | 99.7% / 99.4% | run 13 |
 
 ## Closed and open
 
 Closed: specification, interface and review table; reference model and
 cases; RTL of every unit; testbench of twelve runs; synthesis, floorplan,
-bit-sliced placement, scan, clock tree, routing and GDS at both levels; tile
-sign-off; the project's own checks (bit-sliced sites, floorplan, scan shift,
-four-state simulation, flat timing, clock skew, power ratio).
+bit-sliced placement, scan, clock trees, routing and GDS at both levels; the
+sign-off of both levels; the project's own checks (bit-sliced sites,
+floorplan, scan shift, four-state simulation, flat timing, clock skew, power
+ratio). No SDC limits clock-path slew, so no clock-slew script is needed.
 
-Open items stand in `signoff/pending` with their figures: the top's static
-IR drop of 5.65% against 2%, and the top's runs record. The own checks (flat
-timing, clock skew, power ratio, scan shift, four-state simulation,
-bit-sliced sites, floorplan) pass on the layout of commit 6a989ee, which
-the flow rebuilds. The top's whole sign-off (run 10) ran on the layout of
-commit 246da76, before the top's clock and repair changes that closed the
-power ratio and the skew. `make signoff` has not yet been run from a clean
-checkout end to end.
-No SDC limits clock-path slew, so no clock-slew script is needed.
+Open: `signoff/pending` is empty. `make signoff` has not yet been run from a
+clean checkout end to end; the two signed-off runs were made on layouts that
+the committed flow rebuilds, and CI rebuilt the top at da5c63a with the same
+slack. The top's margins are modest (IR drop 1.85% against 2%, skew 23.3 ps
+against 30 ps).
 
 The design has about 225,000 placed cells with 12 tiles, against the
 requirements' figure of about 325,000. The tile came out at 15,000 cells
