@@ -24,7 +24,7 @@ VIEW_CORNERS := SS TT FF
 # while the top's layout is tried out (TILE_VIEWS_FROM=place).
 TILE_VIEWS_FROM ?= final
 
-.PHONY: all cases bench bench-tile bench-top design-files ci ci-steps \
+.PHONY: all cases bench bench-tile bench-top counter-limits design-files ci ci-steps \
         early early-tile early-top check-floorplan own-checks signoff views clean FORCE
 all: views-tile final-top
 
@@ -54,6 +54,13 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
+
+# Counter limits, reached by deposits in a bench of their own
+counter-limits:
+	@mkdir -p $(BUILD)/$(TOP)/reports
+	$(PYTHON) scripts/counter_limits_check.py > $(BUILD)/$(TOP)/reports/counter_limits.txt \
+	    || { tail -5 $(BUILD)/$(TOP)/reports/counter_limits.txt; exit 1; }
+	tail -1 $(BUILD)/$(TOP)/reports/counter_limits.txt
 
 # ============================================================================
 # Synthesis
@@ -360,7 +367,7 @@ ci:
 	$(PYTHON) scripts/design_files.py --check
 	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
-ci-steps: bench-tile bench-top synth-tile synth-top early-tile early-top check-floorplan \
+ci-steps: bench-tile bench-top counter-limits synth-tile synth-top early-tile early-top check-floorplan \
           routed-tile routed-top equiv-tile equiv-top views
 
 # ============================================================================
@@ -385,6 +392,7 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	done; \
 	$(PYTHON) scripts/xprop_check.py > $(BUILD)/$(TOP)/reports/xprop.txt \
 	    || { tail -5 $(BUILD)/$(TOP)/reports/xprop.txt; status=1; }; \
+	$(MAKE) counter-limits || status=1; \
 	$(PYTHON) scripts/power_ratio.py --whole-run > $(BUILD)/$(TOP)/reports/power_ratio.txt \
 	    || { tail -8 $(BUILD)/$(TOP)/reports/power_ratio.txt; status=1; }; \
 	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \

@@ -640,6 +640,29 @@ The figures that verification relies on are listed below.
                                                seed and levels are ready
    Guard beat to ``segment_done``              at most 64 ``clk`` cycles
    Last ``segment_done`` to ``STATUS.DONE``    at most 32 ``clk`` cycles
+   Beat to its error event word                the word of segment beat t is first offered in
+                                               the 13th ``clk`` cycle after the edge that
+                                               accepts beat t+24 of the segment. Where t+24
+                                               lies beyond the guard beat, the guard beat's
+                                               edge counts, with one cycle more for each beat
+                                               beyond it. The word is never offered earlier,
+                                               and is offered exactly then when every other
+                                               event word due in the same or an earlier cycle
+                                               has been accepted or dropped. In a segment
+                                               sent without gaps this is 37 cycles after the
+                                               edge that accepts beat t.
+   Last guard beat to ``STATUS.DONE``          ``DONE`` is set and ``BUSY`` clear from the
+                                               39th ``clk`` cycle after the edge that accepts
+                                               the record's last guard beat
+   Last guard beat to ``irq``                  ``irq`` is high from the first cycle that
+                                               begins at an ``axi_clk`` edge and is the 40th
+                                               or a later ``clk`` cycle after the edge that
+                                               accepts the record's last guard beat
+   Command write to its effect                 a command acts from the 3rd ``clk`` cycle
+                                               after the ``axi_clk`` edge that accepts its
+                                               write, so a DONE clear accepted 36 cycles after
+                                               the last guard beat acts in the cycle in which
+                                               the record completes
    AXI response                                at most 8 ``axi_clk`` cycles after acceptance
    ==========================================  ===============================================
 
