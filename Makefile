@@ -24,7 +24,7 @@ VIEW_CORNERS := SS TT FF
 # while the top's layout is tried out (TILE_VIEWS_FROM=place).
 TILE_VIEWS_FROM ?= final
 
-.PHONY: all cases bench bench-tile bench-top counter-limits design-files ci ci-steps \
+.PHONY: all cases bench bench-tile bench-top counter-limits proof-mutants design-files ci ci-steps \
         early early-tile early-top check-floorplan own-checks signoff views clean FORCE
 all: views-tile final-top
 
@@ -54,6 +54,10 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
+
+# Proofs that the surviving mutants change no output
+proof-mutants:
+	$(PYTHON) scripts/mutant_proofs.py --out $(BUILD)/proofs
 
 # Counter limits, reached by deposits in a bench of their own
 counter-limits:
@@ -367,7 +371,7 @@ ci:
 	$(PYTHON) scripts/design_files.py --check
 	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
-ci-steps: bench-tile bench-top counter-limits synth-tile synth-top early-tile early-top check-floorplan \
+ci-steps: bench-tile bench-top counter-limits proof-mutants synth-tile synth-top early-tile early-top check-floorplan \
           routed-tile routed-top equiv-tile equiv-top views
 
 # ============================================================================
@@ -393,6 +397,7 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	$(PYTHON) scripts/xprop_check.py > $(BUILD)/$(TOP)/reports/xprop.txt \
 	    || { tail -5 $(BUILD)/$(TOP)/reports/xprop.txt; status=1; }; \
 	$(MAKE) counter-limits || status=1; \
+	$(MAKE) proof-mutants || status=1; \
 	$(PYTHON) scripts/power_ratio.py --whole-run > $(BUILD)/$(TOP)/reports/power_ratio.txt \
 	    || { tail -8 $(BUILD)/$(TOP)/reports/power_ratio.txt; status=1; }; \
 	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \
