@@ -41,4 +41,8 @@ means the figure does not apply to the stage.
    20   top         632e296  sign-off PASS       +28.5   0      +7.5   0         0      5,035      as above, flat setup only +2.1 ps
    21   tile        ea2beff  sign-off PASS       +35.4   0      +10.2  0         0      2,320      release 1.0, chains end at their scan_out pins
    22   top         ea2beff  sign-off PASS       +49.9   0      +8.7   0         0      5,014      release 1.0, flat setup +29.0 ps, 3,264 hold cells
+   23   tile        621fd91  bench, mutants      -       -      -      -         -      -          exact latencies in the bench: mutant 7 caught, 30 of 30
+   24   top         621fd91  bench, mutants      -       -      -      -         -      -          as above, top mutants unchanged
+   25   tile        2e07803  sign-off PASS       +35.4   0      +10.2  0         0      2,320      release 1.0.1, new bench, mutant 100 proved
+   26   top         2e07803  sign-off PASS       +49.9   0      +8.7   0         0      5,014      release 1.0.1, layout as release 1.0
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================

@@ -19,14 +19,17 @@ six and its own logic in the band along the north edge (commit ea2beff,
 drawn by `make picture-top`).
 
 **Status:** both levels are signed off at one commit. `make signoff` from a
-clean checkout of commit ea2beff gave SIGNOFF PASS for the tile (run 21) and
-the top (run 22), the project's own checks passed, and the hand-off views
-were built. That commit is release 1.0.
+clean checkout of commit 2e07803 gave SIGNOFF PASS for the tile (run 25) and
+the top (run 26), the project's own checks, the counter-limit test and the
+mutant proof passed, and the hand-off views were built. That commit is
+release 1.0.1.
 
 ## Targets and results
 
-Every figure below comes from the release run on commit ea2beff (runs 21
-and 22 in `runs/`), from sign-off unless the last column names an own check.
+Every figure below comes from the release run on commit 2e07803 (runs 25
+and 26 in `runs/`), from sign-off unless the last column names an own check.
+The layout is that of release 1.0 (commit ea2beff, runs 21 and 22), with the
+same DEF and GDS, so every layout figure is unchanged.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -43,7 +46,7 @@ and 22 in `runs/`), from sign-off unless the last column names an own check.
 | clk to axi_clk register skew | <= 30 ps | | 7.3 ps (SS), 14.7 ps (FF) | own check |
 | Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
 | Scan chains | <= 300 flops | 200 | 256 | scan shift check |
-| Mutants caught (all / control) | 85% / 70% | 100% / 90% | 100% / 95% | sign-off (runs 23 and 24) |
+| Mutants caught (all / control) | 85% / 70% | 100% / 90% | 100% / 95% | sign-off |
 | Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
 
 The block holds 223,148 placed cells: 15,841 in each tile and 33,056 in the
@@ -89,12 +92,20 @@ Open, each with its record in `runs/`:
   against an estimate of 25,000, 12 is the largest tile count accepted, and
   no logic was added to reach a size (first runs record).
 
-## Release 1.0
+## Releases
+
+Release 1.0.1 is commit 2e07803. It changes no design file, constraint or
+layout script against release 1.0, and adds the exact-latency checks of the
+bench, the DONE-clear, `ALPHA_STATUS` and counter-limit cases, and the proof
+of tile mutant 100. From a clean checkout of it, `make signoff` gave SIGNOFF
+PASS for both levels and passed the own checks, the counter-limit test and
+the proof (runs 25 and 26, record 15), and `make ci` passed in 9.7 minutes.
+The commits after it change only documents and records.
 
 Release 1.0 is commit ea2beff. From a clean checkout of it, `make signoff`
 rebuilt both levels from synthesis to GDS, gave SIGNOFF PASS for the tile
 and the top, passed the project's own checks and built the hand-off views
-(runs 21 and 22). The commits after it change only documents and records.
+(runs 21 and 22).
 
 ## Hand-off views
 
