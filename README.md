@@ -87,6 +87,11 @@ Open, each with its record in `runs/`:
   mutant 107, whose changed seed-unit state no port shows in the twelve
   runs. Each has a reading from the RTL (`tb/README.rst`, section 3, and
   `tests/proofs/README.rst`, section 2).
+- The sign-off command's mutant check stopped once in CI on commit 21803b8
+  with "Text file busy" when it started one of its own run scripts, and
+  failed the tile's bench target. It is a fault of the command, not of the
+  design or the bench, and the same target passed in the other CI runs of
+  this release and in the release runs. It has not been seen again.
 - The design has 223,148 placed cells with 12 tiles, against the
   requirements' figure of about 325,000. The tile came out at 15,000 cells
   against an estimate of 25,000, 12 is the largest tile count accepted, and
