@@ -91,7 +91,8 @@ Open, each with its record in `runs/`:
   with "Text file busy" when it started one of its own run scripts, and
   failed the tile's bench target. It is a fault of the command, not of the
   design or the bench, and the same target passed in the other CI runs of
-  this release and in the release runs. It has not been seen again.
+  this release, including the one on commit 89e030d, and in the release
+  runs.
 - The design has 223,148 placed cells with 12 tiles, against the
   requirements' figure of about 325,000. The tile came out at 15,000 cells
   against an estimate of 25,000, 12 is the largest tile count accepted, and
