@@ -24,7 +24,7 @@ VIEW_CORNERS := SS TT FF
 # while the top's layout is tried out (TILE_VIEWS_FROM=place).
 TILE_VIEWS_FROM ?= final
 
-.PHONY: all cases bench bench-tile bench-top counter-limits proof-mutants design-files ci ci-steps \
+.PHONY: all cases bench bench-tile bench-top counter-limits gating-check proof-mutants design-files ci ci-steps \
         early early-tile early-top check-floorplan own-checks signoff views clean FORCE
 all: views-tile final-top
 
@@ -65,6 +65,14 @@ counter-limits:
 	$(PYTHON) scripts/counter_limits_check.py > $(BUILD)/$(TOP)/reports/counter_limits.txt \
 	    || { tail -5 $(BUILD)/$(TOP)/reports/counter_limits.txt; exit 1; }
 	tail -1 $(BUILD)/$(TOP)/reports/counter_limits.txt
+
+# Clock gates closed in the idle stretches of the bench's runs, read from
+# inside the design
+gating-check:
+	@mkdir -p $(BUILD)/$(TOP)/reports
+	$(PYTHON) scripts/gating_check.py > $(BUILD)/$(TOP)/reports/gating.txt \
+	    || { tail -8 $(BUILD)/$(TOP)/reports/gating.txt; exit 1; }
+	tail -1 $(BUILD)/$(TOP)/reports/gating.txt
 
 # ============================================================================
 # Synthesis
@@ -371,7 +379,7 @@ ci:
 	$(PYTHON) scripts/design_files.py --check
 	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
-ci-steps: bench-tile bench-top counter-limits proof-mutants synth-tile synth-top early-tile early-top check-floorplan \
+ci-steps: bench-tile bench-top counter-limits gating-check proof-mutants synth-tile synth-top early-tile early-top check-floorplan \
           routed-tile routed-top equiv-tile equiv-top views
 
 # ============================================================================
@@ -397,6 +405,7 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	$(PYTHON) scripts/xprop_check.py > $(BUILD)/$(TOP)/reports/xprop.txt \
 	    || { tail -5 $(BUILD)/$(TOP)/reports/xprop.txt; status=1; }; \
 	$(MAKE) counter-limits || status=1; \
+	$(MAKE) gating-check || status=1; \
 	$(MAKE) proof-mutants || status=1; \
 	$(PYTHON) scripts/power_ratio.py --whole-run > $(BUILD)/$(TOP)/reports/power_ratio.txt \
 	    || { tail -8 $(BUILD)/$(TOP)/reports/power_ratio.txt; status=1; }; \

@@ -551,7 +551,13 @@ At the start of a record the broadcast is invalid until the levels of round 0
 are computed. Each tile holds one seed credit, which the top spends with
 ``seed_valid`` and the tile returns with ``seed_taken``. While ``enable`` is
 low, a tile clears its segment ordinal and its next-seed register, and accepts
-no beat.
+no beat. The round of a tile's next segment is therefore the number of
+segments that it has started since ``enable`` rose, modulo 4.
+
+A segment that ``enable`` cuts off has no guard beat, so the tile drains its
+pipeline before it starts another. A tile whose segments all ended with their
+guard beats starts the next one as soon as its seed and levels are in place,
+however recently ``enable`` rose. Section 9 gives both figures.
 
 At most two rounds vote at the same time, because a tile in round r+1 needs
 a(r+1), which needs round r-1 complete. Two vote sums are therefore enough.
@@ -664,6 +670,21 @@ The figures that verification relies on are listed below.
                                                the last guard beat acts in the cycle in which
                                                the record completes
    AXI response                                at most 8 ``axi_clk`` cycles after acceptance
+   Seed and levels to ``sample_ready``         at a tile's pins, with ``enable`` high and no
+   (tile)                                      segment cut off in the last 36 cycles,
+                                               ``sample_ready`` is high from the later of the
+                                               3rd ``clk`` cycle after the edge that samples
+                                               the ``seed_valid`` pulse and the 2nd after the
+                                               first edge that samples ``levels_valid`` with
+                                               the round of the next segment. The seed's edge
+                                               may be the first to sample ``enable`` high
+   Cut-off segment to ``sample_ready`` (tile)  after an edge samples ``enable`` low while a
+                                               segment is open at a tile's pins,
+                                               ``sample_ready`` is low up to the 35th ``clk``
+                                               cycle after the later of that edge and the
+                                               edge that accepts the segment's last beat, and
+                                               is high from the 36th when ``enable``, the
+                                               seed and the levels allow it by then
    ==========================================  ===============================================
 
 10. Clocking, scan and power
@@ -677,13 +698,34 @@ Each tile gates its whole tree at the root with one clock gate (wrapper
 is held in the input register, while a segment is in progress, while a drain
 counter loaded at the guard beat covers the latency from the pins to the last
 result, tail symbol and ``segment_done``, and while the tile's reset register
-is asserted. Only the port registers and the segment controller stay on the
-free clock.
+is asserted. A segment that ``enable`` cuts off loads the drain counter too.
+Only the port registers and the segment controller stay on the free clock.
+
+The gate of an idle tile is closed at the times below, which the tile's pins
+define. It stays closed until the cycle after the edge that accepts the next
+beat.
+
+.. table:: Tile gate closed
+
+   =============================================  ==================================================
+   Last event at the tile's pins                  Gate enable low from
+   =============================================  ==================================================
+   edge that accepts a guard beat                 the 34th ``clk`` cycle after that edge
+   edge that samples ``enable`` low while a       the 34th cycle after the later of that edge and
+   segment is open                                the edge that accepts the segment's last beat
+   first edge that samples ``rst_n`` high         the 1st cycle after that edge
+   =============================================  ==================================================
 
 In the top, the counters and the event merge are gated while their adder
 stages and queues are empty. The distribution registers, the seed unit, the
 LMS unit and the register file are gated on their update strobes. Every gate
-is forced open during its domain's reset.
+is forced open during its domain's reset. With no record running and no event
+word offered at ``event_valid``, every gate of the top is closed from the 4th
+``clk`` cycle after the last edge that clears ``STATUS.BUSY`` or accepts an
+AXI address or write data, until the next such acceptance. After the resets,
+every gate of the top is closed from the 6th ``clk`` cycle after the first
+rising edge of ``clk`` at which ``rst_n`` and ``axi_rst_n`` are both high,
+until the first AXI request is accepted.
 
 10.2 Scan
 ---------
