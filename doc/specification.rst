@@ -681,10 +681,10 @@ The figures that verification relies on are listed below.
    Cut-off segment to ``sample_ready`` (tile)  after an edge samples ``enable`` low while a
                                                segment is open at a tile's pins,
                                                ``sample_ready`` is low up to the 35th ``clk``
-                                               cycle after the later of that edge and the
-                                               edge that accepts the segment's last beat, and
-                                               is high from the 36th when ``enable``, the
-                                               seed and the levels allow it by then
+                                               cycle after that edge, and is high from the
+                                               36th when ``enable``, the seed and the levels
+                                               allow it by then. A beat that the next edge
+                                               still accepts belongs to the cut-off segment
    ==========================================  ===============================================
 
 10. Clocking, scan and power
@@ -711,8 +711,8 @@ beat.
    Last event at the tile's pins                  Gate enable low from
    =============================================  ==================================================
    edge that accepts a guard beat                 the 34th ``clk`` cycle after that edge
-   edge that samples ``enable`` low while a       the 34th cycle after the later of that edge and
-   segment is open                                the edge that accepts the segment's last beat
+   edge that samples ``enable`` low while a       the 34th cycle after that edge
+   segment is open
    first edge that samples ``rst_n`` high         the 1st cycle after that edge
    =============================================  ==================================================
 
