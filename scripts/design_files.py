@@ -7,6 +7,8 @@
 The top's design takes rtl/files_top.f. The tile's design takes
 rtl/files_tile.f, and its bench, which runs the tile where it stands in the
 top, takes the rest of the top's list ahead of the bench's own files.
+The ECO's design files, designs/NAME_eco.json, are the same with every RTL
+file taken from the patched copy that make writes under build/eco/source.
 With --check nothing is written, and a design file that differs fails.
 """
 
@@ -19,6 +21,8 @@ import sys
 TOP_DESIGN = "design.json"
 TILE_DESIGN = "designs/mlse_tile.json"
 TOP_LIST = "rtl/files_top.f"
+ECO_SOURCE = "build/eco/source/"
+ECO_DESIGNS = {TOP_DESIGN: "designs/mlse_top_eco.json", TILE_DESIGN: "designs/mlse_tile_eco.json"}
 TILE_LIST = "rtl/files_tile.f"
 
 
@@ -68,13 +72,22 @@ def main():
     tile["bench"]["files"] = rest + bench_own(tile)
     wanted[TILE_DESIGN] = tile
 
+    # ECO designs
+    for path, eco_path in ECO_DESIGNS.items():
+        eco = json.loads(json.dumps(wanted[path]))
+        eco["files"] = [ECO_SOURCE + name if name.startswith("rtl/") else name for name in eco["files"]]
+        eco["bench"]["files"] = [ECO_SOURCE + name if name.startswith("rtl/") else name
+                                 for name in eco["bench"]["files"]]
+        wanted[eco_path] = eco
+
     # Compare or write
     stale = []
     for path, design in wanted.items():
         text = json.dumps(design, indent=2) + "\n"
-        with open(path, encoding="utf-8") as handle:
-            if handle.read() == text:
-                continue
+        if os.path.isfile(path):
+            with open(path, encoding="utf-8") as handle:
+                if handle.read() == text:
+                    continue
         if arguments.check:
             stale.append(path)
         else:

@@ -17,7 +17,6 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKS = os.path.join(ROOT, "tools", "checks.sh")
 HARNESS = "tests/gating_tb.sv"
 CELL_MODELS = "tests/cell_models.v"
-RTL_LIST = "rtl/files_top.f"
 
 # Faults that the check must see, each one text change in one RTL file
 MUTANTS = {
@@ -57,9 +56,11 @@ def bench_runs():
     return bench["files"], runs
 
 
-def source_files(work, mutant):
+def source_files(rtl_list, work, mutant):
     sources = []
-    with open(os.path.join(ROOT, RTL_LIST), encoding="utf-8") as handle:
+    if not os.path.isfile(os.path.join(ROOT, rtl_list)):
+        raise CheckError(f"missing {rtl_list}")
+    with open(os.path.join(ROOT, rtl_list), encoding="utf-8") as handle:
         for line in handle:
             line = line.strip()
             if line and not line.startswith("#"):
@@ -79,7 +80,7 @@ def source_files(work, mutant):
         with open(copy, "w", encoding="utf-8") as handle:
             handle.write(text.replace(old, new))
         if os.path.join(ROOT, target) not in paths:
-            raise CheckError(f"mutant {mutant}: {target} is not in {RTL_LIST}")
+            raise CheckError(f"mutant {mutant}: {target} is not in {rtl_list}")
         paths[paths.index(os.path.join(ROOT, target))] = copy
     return [os.path.join(ROOT, CELL_MODELS)] + paths
 
@@ -131,6 +132,7 @@ def simulate(name, words, file_list, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock gate enables in idle stretches of the bench's runs")
+    parser.add_argument("--files", default="rtl/files_top.f", help="RTL file list of the top")
     parser.add_argument("--work", default="build/scratch_checks/gating")
     parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this fault")
     parser.add_argument("--jobs", type=int, default=4)
@@ -139,7 +141,7 @@ def main():
 
     failures = []
     try:
-        work = os.path.join(ROOT, arguments.work, arguments.mutant or "rtl")
+        work = os.path.join(ROOT, arguments.work, arguments.mutant or "design")
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
         bench_files, runs = bench_runs()
@@ -148,7 +150,7 @@ def main():
                 raise CheckError(f"missing {path}, named by design.json")
         file_list = os.path.join(work, "files.f")
         with open(file_list, "w", encoding="utf-8") as handle:
-            for path in source_files(work, arguments.mutant):
+            for path in source_files(arguments.files, work, arguments.mutant):
                 handle.write(path + "\n")
             for path in bench_files + [HARNESS]:
                 handle.write(os.path.join(ROOT, path) + "\n")
