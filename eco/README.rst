@@ -32,9 +32,21 @@ The synthesized netlist of the patched RTL is not placed. It is the reference
 that the sign-off's equivalence check holds the edited layout to, and the
 sign-off's RTL check holds that layout to the patched RTL. Each level has a
 sign-off configuration of its own (``signoff/mlse_tile_eco.toml`` and
-``signoff/mlse_top_eco.toml``) with the release's settings and limits, a
-``[frozen]`` table that compares the ECO's layout with the released one, and
-the ECO's files.
+``signoff/mlse_top_eco.toml``) with the release's settings and limits and
+the ECO's files. The tile's has a ``[frozen]`` table that compares the ECO's
+layout with the released one. The top's layout is the released file itself,
+which the frozen check refuses to compare with itself, so the top's has none.
+
+   ==========================  ==========================================================
+   Target                      What it runs
+   ==========================  ==========================================================
+   ``bench-tile-eco``          bench, coverage and mutants of the ECO's tile
+   ``ci-eco``                  the ECO's layout, its equivalence proof and its routed and
+                               frozen checks, in CI
+   ``eco-checks``              the project's own checks that the ECO's netlist and RTL
+                               can move
+   ``make signoff``            the released levels, then the ECO's levels, each whole
+   ==========================  ==========================================================
 
 2. ECO 1: beat after a cut-off segment
 ======================================
