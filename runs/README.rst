@@ -45,4 +45,11 @@ means the figure does not apply to the stage.
    24   top         621fd91  bench, mutants      -       -      -      -         -      -          as above, top mutants unchanged
    25   tile        2e07803  sign-off PASS       +35.4   0      +10.2  0         0      2,320      release 1.0.1, new bench, mutant 100 proved
    26   top         2e07803  sign-off PASS       +49.9   0      +8.7   0         0      5,014      release 1.0.1, layout as release 1.0
+   27   top         3a30337  bench, mutants      -       -      -      -         -      -          clock gate check added, top mutants unchanged
+   28   tile        df96eb2  sign-off PASS       +35.4   0      +10.2  0         0      2,320      ECO 1 on the routed tile, recorded
+   29   top         df96eb2  sign-off FAIL       +49.9   0      +8.7   0         0      5,014      ECO 1 tiles, recorded; frozen refuses an unchanged top
+   30   tile        df8ed4f  sign-off OPEN       +35.4   0      +10.2  0         0      2,320      released tile fails the tile bench's cut-off run
+   31   top         df8ed4f  sign-off OPEN       +49.9   0      +8.7   0         0      5,014      released top, levels open on run 30
+   32   tile        df8ed4f  sign-off PASS       +35.4   0      +10.2  0         0      2,320      release 1.0.2, ECO 1, mutant 104 caught
+   33   top         df8ed4f  sign-off PASS       +49.9   0      +8.7   0         0      5,014      release 1.0.2, ECO 1 tiles, make signoff exit 0
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
