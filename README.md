@@ -103,6 +103,10 @@ Open, each with its record in `runs/`:
 - The clock gate check reads the gate enables and `record_active` inside the
   design, so it is a check of its own and does not count for the sign-off's
   mutants or coverage.
+- The tile's own bench is an extra bench of the sign-off, which counts it
+  for coverage and mutants but not in a `--release` run. There, only the
+  block's bench counts, and the tile's control mutants read 18 of 20 with
+  mutant 104 a survivor, above the 14 that the limit asks.
 - Hold repair at global route pads endpoints that already meet the flow's
   margin, which gives about half of the top's 3,264 hold cells (record 10).
 - The tile's empty south-west corner and north-east edge come from its
