@@ -18,7 +18,7 @@ STAMP        := $(PYTHON) scripts/stamp.py
 TILE         := mlse_tile
 TOP          := mlse_top
 
-# Folder of the RTL file lists; an ECO build reads a patched copy
+# Folder of the RTL file lists
 RTL_LISTS    ?= rtl
 VIEWS        := $(BUILD)/$(TILE)/views
 VIEW_CORNERS := SS TT FF
@@ -134,7 +134,7 @@ script_6_final          := final
 
 STEP_SCRIPTS := $(sort $(foreach step,$(STEPS_$(TILE)),$(script_$(step))))
 FLOW_FILES    = $(sort $(shell find flow -type f 2>/dev/null))
-FLOW_SHARED   = $(filter-out flow/picture.tcl flow/eco_%.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
+FLOW_SHARED   = $(filter-out flow/picture.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
 stage_env     = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
 
 other_settings_$(TILE) := flow/settings/$(TOP).tcl
@@ -373,97 +373,6 @@ routed-top: final-top views-tile
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(TOP).routed
 
 # ============================================================================
-# ECO
-# ============================================================================
-# The released RTL and layout scripts stay as they are, so that make still
-# rebuilds release 1.0.1. The patches in eco/ go to a copy of rtl/, which the
-# ECO's synthesis and sign-off read, and flow/eco_tile.tcl edits the released
-# tile's routed database. A second make run under build/eco then takes the
-# ECO's databases as given and writes their final files, GDS and views with
-# the usual rules. The top keeps its released layout and takes the new tile.
-ECO_BUILD   := $(BUILD)/eco
-ECO_SOURCE  := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_make     = $(MAKE) BUILD=$(ECO_BUILD) RTL_LISTS=$(ECO_SOURCE)/rtl \
-                   -o $(ECO_BUILD)/$(TILE)/6_1_fill.odb -o $(ECO_BUILD)/$(TOP)/6_final.odb
-
-$(ECO_SOURCE)/inputs.sha256: FORCE
-	$(STAMP) $@ --list rtl/files_top.f $(ECO_PATCHES)
-
-$(ECO_SOURCE)/rtl/files_top.f: $(ECO_SOURCE)/inputs.sha256
-	rm -rf $(ECO_SOURCE)/rtl
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
-	for list in files_tile.f files_top.f; do sed 's#^rtl/#$(ECO_SOURCE)/rtl/#' rtl/$$list > $(ECO_SOURCE)/rtl/$$list; done
-
-$(ECO_BUILD)/$(TILE)/eco.inputs: $(BUILD)/$(TILE)/6_final.odb FORCE
-	$(STAMP) $@ --text "$(LAYOUT_VERSION)" --text "threads $(THREADS)" \
-	    $(BUILD)/$(TILE)/6_final.odb flow/eco_tile.tcl $(filter-out $(other_settings_$(TILE)),$(FLOW_SHARED)) \
-	    $(wildcard constraints/$(TILE).*)
-
-$(ECO_BUILD)/$(TILE)/6_1_fill.odb: $(ECO_BUILD)/$(TILE)/eco.inputs
-	@mkdir -p $(ECO_BUILD)/$(TILE)/logs $(ECO_BUILD)/$(TILE)/reports
-	$(call run_logged,$(call stage_env,$(TILE)) FLOW_BUILD=$(ECO_BUILD)/$(TILE) ECO_FROM=$(BUILD)/$(TILE)/6_final.odb \
-	    $(call layout,flow/eco_tile.tcl),$(ECO_BUILD)/$(TILE)/logs/eco.log)
-
-# The top's layout is the released one
-$(ECO_BUILD)/$(TOP)/6_final.odb: $(addprefix $(BUILD)/$(TOP)/6_final.,odb def v spef)
-	@mkdir -p $(ECO_BUILD)/$(TOP)/logs $(ECO_BUILD)/$(TOP)/reports
-	cp $(addprefix $(BUILD)/$(TOP)/6_final.,def v spef) $(ECO_BUILD)/$(TOP)/
-	cp $(BUILD)/$(TOP)/6_final.odb $@
-
-.PHONY: eco-source eco-tile eco-top eco-views bench-tile-eco
-eco-source: $(ECO_SOURCE)/rtl/files_top.f
-
-eco-tile: eco-source $(ECO_BUILD)/$(TILE)/6_1_fill.odb
-	$(eco_make) synth-tile final-tile views-tile
-
-eco-top: eco-tile $(ECO_BUILD)/$(TOP)/6_final.odb
-	$(eco_make) final-top
-
-eco-views: eco-top
-	$(eco_make) views
-
-bench-tile-eco: eco-source
-	$(SIGNOFF) run signoff/$(TILE)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE)_eco.bench
-
-# The ECO's layout, equivalence and routed checks run one after another in
-# a recipe of their own, once the released layouts stand, so that no two
-# make runs build the same files
-.PHONY: ci-eco eco-checks
-ci-eco: final-tile final-top views-tile
-	$(MAKE) eco-top
-	$(eco_make) EQUIV_NETLIST=6_final.v equiv-tile
-	$(SIGNOFF) run signoff/$(TILE)_eco.toml --only $(ROUTED_CHECKS),frozen --out $(BUILD)/signoff/$(TILE)_eco.routed
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(ROUTED_CHECKS),frozen --out $(BUILD)/signoff/$(TOP)_eco.routed
-
-# The own checks that the ECO's netlist and RTL can move. Placement,
-# floorplan and the top's clock trees stay those of the release, which the
-# frozen check holds the ECO to.
-eco-checks: eco-top
-	status=0; \
-	$(PYTHON) scripts/netlist_cells.py --max-slvt-pct 25 $(ECO_BUILD)/$(TILE)/6_final.v \
-	    > $(ECO_BUILD)/$(TILE)/reports/cells_by_unit.txt || status=1; \
-	$(PYTHON) scripts/scan_shift_check.py --level $(TILE) --netlist $(ECO_BUILD)/$(TILE)/6_final.v \
-	    --chains $(BUILD)/$(TILE)/reports/scan_chains.tsv --work $(BUILD)/scratch_checks/scan_eco_$(TILE) \
-	    > $(ECO_BUILD)/$(TILE)/reports/scan_shift.txt || { tail -5 $(ECO_BUILD)/$(TILE)/reports/scan_shift.txt; status=1; }; \
-	$(PYTHON) scripts/scan_shift_check.py --level $(TOP) --netlist $(ECO_BUILD)/$(TOP)/6_final.v \
-	    --chains $(BUILD)/$(TOP)/reports/scan_chains.tsv --tile-netlist $(ECO_BUILD)/$(TILE)/6_final.v \
-	    --tile-chains $(BUILD)/$(TILE)/reports/scan_chains.tsv --work $(BUILD)/scratch_checks/scan_eco_$(TOP) \
-	    > $(ECO_BUILD)/$(TOP)/reports/scan_shift.txt || { tail -5 $(ECO_BUILD)/$(TOP)/reports/scan_shift.txt; status=1; }; \
-	$(PYTHON) scripts/xprop_check.py --files $(ECO_SOURCE)/rtl/files_top.f --work $(BUILD)/scratch_checks/xprop_eco \
-	    > $(ECO_BUILD)/$(TOP)/reports/xprop.txt || { tail -5 $(ECO_BUILD)/$(TOP)/reports/xprop.txt; status=1; }; \
-	$(PYTHON) scripts/gating_check.py --files $(ECO_SOURCE)/rtl/files_top.f --work $(BUILD)/scratch_checks/gating_eco \
-	    > $(ECO_BUILD)/$(TOP)/reports/gating.txt || { tail -8 $(ECO_BUILD)/$(TOP)/reports/gating.txt; status=1; }; \
-	$(PYTHON) scripts/power_ratio.py --whole-run --tile-build $(ECO_BUILD)/$(TILE) --top-build $(ECO_BUILD)/$(TOP) \
-	    --work $(BUILD)/scratch_checks/power_eco > $(ECO_BUILD)/$(TOP)/reports/power_ratio.txt \
-	    || { tail -8 $(ECO_BUILD)/$(TOP)/reports/power_ratio.txt; status=1; }; \
-	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" --build $(ECO_BUILD) \
-	    --out $(ECO_BUILD)/$(TOP)/reports/flat_timing || status=1; \
-	exit $$status
-
-# ============================================================================
 # CI
 # ============================================================================
 # Both levels' steps run side by side, and every step runs even after
@@ -473,8 +382,8 @@ ci:
 	$(PYTHON) scripts/design_files.py --check
 	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
-ci-steps: bench-tile bench-top bench-tile-eco counter-limits gating-check proof-mutants synth-tile synth-top early-tile \
-          early-top check-floorplan routed-tile routed-top equiv-tile equiv-top views ci-eco
+ci-steps: bench-tile bench-top counter-limits gating-check proof-mutants synth-tile synth-top early-tile \
+          early-top check-floorplan routed-tile routed-top equiv-tile equiv-top views
 
 # ============================================================================
 # Sign-off
@@ -509,19 +418,15 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 
 signoff:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "make signoff needs a clean checkout"; exit 1; }
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 	status=0; \
 	$(MAKE) final-tile views-tile && $(SIGNOFF) run signoff/$(TILE).toml || status=1; \
 	$(MAKE) final-top && $(SIGNOFF) run signoff/$(TOP).toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) eco-top && $(SIGNOFF) run signoff/$(TILE)_eco.toml || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-views || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 FORCE:

@@ -469,9 +469,7 @@ The following were not checked, or were checked only in part.
 ==================
 
 The views are written by ``make views`` from each level's final layout into
-``build/<level>/handoff/``, as files named after the level. Release 1.0.2
-holds ECO 1 of the tile, and its views are written by ``make eco-views``
-into ``build/eco/<level>/handoff/``, with the same names. The chip needs
+``build/<level>/handoff/``, as files named after the level. The chip needs
 those of ``mlse_top``, whose GDS holds the tiles. They are listed below.
 
 .. table:: Hand-off views

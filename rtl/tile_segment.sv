@@ -167,7 +167,9 @@ module tile_segment (
       ready_seen   <= 1'b0;
     end else begin
       sample_ready <= reset_pin_n & enable & ready_next;
-      ready_seen   <= sample_ready;
+      // A beat still accepted at the edge after enable falls belongs to
+      // the cut-off segment, so it is dropped rather than starting another
+      ready_seen   <= sample_ready & enable;
     end
   end
 

@@ -7,8 +7,6 @@
 The top's design takes rtl/files_top.f. The tile's design takes
 rtl/files_tile.f, and its bench, which runs the tile where it stands in the
 top, takes the rest of the top's list ahead of the bench's own files.
-The ECO's design files, designs/NAME_eco.json, are the same with every RTL
-file taken from the patched copy that make writes under build/eco/source.
 With --check nothing is written, and a design file that differs fails.
 """
 
@@ -21,8 +19,6 @@ import sys
 TOP_DESIGN = "design.json"
 TILE_DESIGN = "designs/mlse_tile.json"
 TOP_LIST = "rtl/files_top.f"
-ECO_SOURCE = "build/eco/source/"
-ECO_DESIGNS = {TOP_DESIGN: "designs/mlse_top_eco.json", TILE_DESIGN: "designs/mlse_tile_eco.json"}
 TILE_LIST = "rtl/files_tile.f"
 
 
@@ -71,14 +67,6 @@ def main():
     rest = [name for name in top_files if name not in tile_files]
     tile["bench"]["files"] = rest + bench_own(tile)
     wanted[TILE_DESIGN] = tile
-
-    # ECO designs
-    for path, eco_path in ECO_DESIGNS.items():
-        eco = json.loads(json.dumps(wanted[path]))
-        eco["files"] = [ECO_SOURCE + name if name.startswith("rtl/") else name for name in eco["files"]]
-        eco["bench"]["files"] = [ECO_SOURCE + name if name.startswith("rtl/") else name
-                                 for name in eco["bench"]["files"]]
-        wanted[eco_path] = eco
 
     # Compare or write
     stale = []

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mlse_tile.settings.toml  Sign-off settings shared by the decoder tile runs
+# mlse_tile.settings.toml  Sign-off settings of the decoder tile
 # ----------------------------------------------------------------------------
 include = "signoff/mlse_tile.limits.toml"
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mlse_tile.toml  Sign-off configuration of the released decoder tile
+# mlse_tile.toml  Sign-off configuration of the decoder tile
 # ----------------------------------------------------------------------------
 include = "signoff/mlse_tile.settings.toml"
 design  = "designs/mlse_tile.json"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mlse_top.settings.toml  Sign-off settings shared by the top-level runs
+# mlse_top.settings.toml  Sign-off settings of the top level
 # ----------------------------------------------------------------------------
 include = "signoff/mlse_top.limits.toml"
 

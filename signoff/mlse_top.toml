@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mlse_top.toml  Sign-off configuration of the released top level
+# mlse_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 include = "signoff/mlse_top.settings.toml"
 design  = "design.json"
