@@ -18,6 +18,10 @@ CHECKS = os.path.join(ROOT, "tools", "checks.sh")
 CELL_MODELS = "tests/cell_models.v"
 BENCH = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb.sv"]
 POWER_SCRIPT = "scripts/power_ratio.tcl"
+BREAKDOWN_SCRIPT = "scripts/power_breakdown.tcl"
+BREAKDOWN_COLUMNS = ("instance", "cell", "class", "unit", "internal_w", "switching_w", "leakage_w", "total_w",
+                     "clock_pin_internal_w")
+BREAKDOWN_CLASSES = ("clock_tree", "clock_gate", "register", "hold", "repair", "logic")
 OWN_GROUPS = ("Sequential", "Combinational", "Clock")
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_start_ns", "workload_end_ns")}
 SAME_STEP_S = 600
@@ -102,6 +106,75 @@ def read_power(path):
     return int(counts["annotated"]), int(counts["unannotated"]), power
 
 
+def read_breakdown(path):
+    """Rows of a power breakdown table, with their figures in mW."""
+    rows = []
+    with open(path, encoding="utf-8") as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if tuple(header) != BREAKDOWN_COLUMNS:
+            raise CheckError(f"{path}: header not understood")
+        for number, line in enumerate(handle, 2):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(BREAKDOWN_COLUMNS) or words[2] not in BREAKDOWN_CLASSES:
+                raise CheckError(f"{path} line {number} not understood")
+            row = dict(zip(BREAKDOWN_COLUMNS, words))
+            try:
+                for column in BREAKDOWN_COLUMNS[4:]:
+                    row[column] = 1e3 * float(row[column])
+            except ValueError:
+                raise CheckError(f"{path} line {number} not understood")
+            rows.append(row)
+    if not rows:
+        raise CheckError(f"{path} holds no cell")
+    return rows
+
+
+def print_breakdown(level, rows, reported, failures):
+    """Workload power of a level's own cells by cause: dynamic power by part,
+    leakage of all cells on a line of its own."""
+    parts = {}
+
+    def add(part, dynamic, cells):
+        entry = parts.setdefault(part, [0 if cells is not None else None, 0.0])
+        if cells is not None:
+            entry[0] += cells
+        entry[1] += dynamic
+
+    for row in rows:
+        dynamic = row["internal_w"] + row["switching_w"]
+        kind = row["class"]
+        if kind == "register":
+            clock_pin = row["clock_pin_internal_w"]
+            add("clock network: register clock pins", clock_pin, None)
+            add("registers: data and outputs", dynamic - clock_pin, 1)
+        elif kind == "clock_tree":
+            add("clock network: tree cells and clock wires", dynamic, 1)
+        elif kind == "clock_gate":
+            add("clock network: clock gates", dynamic, 1)
+        elif kind == "hold":
+            add("hold cells", dynamic, 1)
+        elif kind == "repair":
+            add("repair and port buffers", dynamic, 1)
+        else:
+            add(f"logic: {row['unit']}", dynamic, 1)
+    leakage = sum(row["leakage_w"] for row in rows)
+    total = sum(row["total_w"] for row in rows)
+    print()
+    print(f"{level}: workload power of its own cells by cause, mW at TT")
+    print(f"{'part':<44} {'cells':>7} {'mW':>8} {'share':>7}")
+    order = sorted(parts.items(), key=lambda item: (not item[0].startswith("clock"), -item[1][1]))
+    for part, (cells, dynamic) in order:
+        count = "" if cells is None else cells
+        print(f"{part:<44} {count:>7} {dynamic:>8.3f} {100.0 * dynamic / total:>6.1f}%")
+    print(f"{'leakage, all cells':<44} {len(rows):>7} {leakage:>8.3f} {100.0 * leakage / total:>6.1f}%")
+    clock = sum(dynamic for part, (_, dynamic) in parts.items() if part.startswith("clock"))
+    print(f"{'clock network together':<44} {'':>7} {clock:>8.3f} {100.0 * clock / total:>6.1f}%")
+    print(f"{'total':<44} {len(rows):>7} {total:>8.3f}")
+    print(f"FIGURE {level}_breakdown_total_mw {total:.4f}")
+    if abs(total - reported) > 0.001 * max(reported, 1e-9):
+        failures.append(f"{level}: breakdown sums to {total:.4f} mW, the power report to {reported:.4f} mW")
+
+
 def tile_instances(netlist):
     """Tile instances of the top's netlist, by tile number."""
     with open(netlist, encoding="utf-8") as handle:
@@ -167,6 +240,8 @@ def main():
     parser.add_argument("--period-ns", default="0.952")
     parser.add_argument("--whole-run", action="store_true",
                         help="also give the tile's power over the whole workload run")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="also split the workload power of the tile and of the top's own cells by cause")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool run")
     arguments = parser.parse_args()
     began = time.monotonic()
@@ -297,6 +372,14 @@ def main():
                 results[(level, test)] = (power, share)
             if instance and test in WINDOWS:
                 tile_results[(instance, test)] = (power, share)
+        breakdowns = {}
+        if arguments.breakdown:
+            for level in levels:
+                out = os.path.join(work, f"{level}_breakdown.tsv")
+                env = dict(os.environ, POWER_LEVEL=level, POWER_BUILD=levels[level], POWER_SAIF=activity["workload"],
+                           POWER_SCOPE=scopes[level], POWER_OUT=out)
+                run([CHECKS, "layout", BREAKDOWN_SCRIPT], arguments.timeout, f"{level} power breakdown", env)
+                breakdowns[level] = read_breakdown(out)
     except (CheckError, OSError) as error:
         print(f"power ratio: cannot run: {error}")
         print("POWER RATIO FAIL")
@@ -375,6 +458,8 @@ def main():
     print(f"{'figure':<24} {'idle mW':>9} {'workload mW':>12} {'ratio':>7} {'limit':>7}")
     for label, idle, workload in figures.values():
         ratio_line(label, idle, workload, arguments.limit_pct, failures)
+    for level, rows in breakdowns.items():
+        print_breakdown(level, rows, own[(level, "workload")], failures)
     print(f"run time {time.monotonic() - began:.0f} s")
 
     for failure in failures:
