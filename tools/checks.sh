@@ -22,7 +22,7 @@ models)
     corner=$2
     lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
     lib_words=()
-    for flavour in LVT SLVT; do
+    for flavour in LVT SLVT RVT; do
         lib_words+=(--lib "$lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz")
         lib_words+=(--lib "$lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz")
         lib_words+=(--lib "$lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz")

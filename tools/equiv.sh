@@ -32,7 +32,7 @@ fi
 # Libraries
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libraries=()
-for flavour in LVT SLVT; do
+for flavour in LVT SLVT RVT; do
     libraries+=("$lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz")
     libraries+=("$lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz")
     libraries+=("$lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz")
