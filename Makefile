@@ -231,13 +231,17 @@ $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 # ============================================================================
 views_stage  := $(filter %_$(TILE_VIEWS_FROM),2_floorplan 3_place 4_cts 5_route 6_final)
 views_db     := $(BUILD)/$(TILE)/$(views_stage).odb
-views_routed := $(if $(filter route final,$(TILE_VIEWS_FROM)),1,0)
+# Only the final layout has extracted parasitics; earlier stages' views take
+# placed estimates
+views_routed := $(if $(filter final,$(TILE_VIEWS_FROM)),1,0)
 views_spef   := $(if $(filter 1,$(views_routed)),$(VIEWS)/$(TILE).spef)
-views_env     = FLOW_LEVEL=$(TILE) VIEWS_DB=$(views_db) VIEWS_DIR=$(VIEWS) VIEWS_ROUTED=$(views_routed)
+views_final_spef := $(if $(filter 1,$(views_routed)),$(BUILD)/$(TILE)/6_final.spef)
+views_env     = FLOW_LEVEL=$(TILE) VIEWS_DB=$(views_db) VIEWS_DIR=$(VIEWS) VIEWS_ROUTED=$(views_routed) \
+                VIEWS_SPEF=$(views_final_spef)
 
-$(VIEWS)/abstract.inputs: $(views_db) FORCE
+$(VIEWS)/abstract.inputs: $(views_db) $(views_final_spef) FORCE
 	$(STAMP) $@ --text "$(LAYOUT_VERSION)" --text "from $(views_stage)" \
-	    $(views_db) scripts/write_views.tcl constraints/$(TILE).func.sdc constraints/$(TILE).sdc
+	    $(views_db) $(views_final_spef) scripts/write_views.tcl constraints/$(TILE).func.sdc constraints/$(TILE).sdc
 
 $(VIEWS)/$(TILE).lef: $(VIEWS)/abstract.inputs
 	$(call run_logged,$(views_env) VIEWS_PART=abstract $(call layout,scripts/write_views.tcl),$(VIEWS)/abstract.log)

@@ -11,8 +11,9 @@ write_db      $build/6_final.odb
 write_def     $build/6_final.def
 write_verilog $build/6_final.v
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/6_final.spef
+# Parasitics as sign-off extracts them (flow/extract.tcl)
+exec env FLOW_LEVEL=$level EXTRACT_DEF=$build/6_final.def EXTRACT_SPEF=$build/6_final.spef \
+    openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl >& $build/logs/6_final_extract.log
 read_spef  $build/6_final.spef
 read_constraints_on_wires [list read_spef $build/6_final.spef]
 

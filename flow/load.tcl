@@ -85,10 +85,11 @@ proc save_stage {name} {
 
 # Hold repair may use the kit's delay cells, which the rule against
 # fractional drive bars everywhere else, because one of them holds as long
-# as several buffers
+# as several buffers. It pads only the ends that miss the margin: padding
+# ends that already met it gave about half of the top's hold cells.
 proc repair_hold {} {
     unset_dont_use $::hold_delay_cells
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -hold_missed_only
     set_dont_use $::hold_delay_cells
 }
 

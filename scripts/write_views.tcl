@@ -41,9 +41,10 @@ if {$part eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
     write_verilog $views/$level.v
 
+    # A routed level's parasitics are those of its final step, extracted as
+    # sign-off extracts them (flow/extract.tcl)
     if {$routed} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $views/$level.spef
+        file copy -force $::env(VIEWS_SPEF) $views/$level.spef
     }
 
     set ::clock_tree_built $routed
