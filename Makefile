@@ -113,10 +113,10 @@ $(eval $(call synthesis_rules,$(TOP),top))
 # the level's constraints and, at the top, the tile's views.
 STEPS_$(TILE) := 2_1_floorplan 2_2_power_grid 2_floorplan \
                  3_1_bitslice 3_2_global_place 3_3_scan_stitch 3_place \
-                 4_1_clock_tree 4_cts 5_1_global_route 5_route 6_1_fill 6_final
+                 4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 STEPS_$(TOP)  := 2_1_floorplan 2_2_power_grid 2_floorplan \
                  3_2_global_place 3_3_scan_stitch 3_place \
-                 4_1_clock_tree 4_cts 5_1_global_route 5_route 6_1_fill 6_final
+                 4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 
 script_2_1_floorplan    := floorplan
 script_2_2_power_grid   := power_grid
@@ -129,6 +129,7 @@ script_4_1_clock_tree   := clock_tree
 script_4_cts            := repair_timing
 script_5_1_global_route := global_route
 script_5_route          := detail_route
+script_5_2_route_repair := route_repair
 script_6_1_fill         := fill
 script_6_final          := final
 
@@ -186,9 +187,11 @@ PLATFORM     := $(FLOW_HOME)/platforms/asap7
 GDS_TECH     := $(PLATFORM)/KLayout/asap7.lyt
 GDS_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_CELLS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
-                $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+                $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 gds_lefs_$(TILE)  := $(GDS_LEFS)
 gds_cells_$(TILE) := $(GDS_CELLS)
 gds_lefs_$(TOP)   := $(GDS_LEFS) $(VIEWS)/$(TILE).lef

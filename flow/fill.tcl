@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
-open_stage 5_route propagated
+open_stage 5_2_route_repair propagated
 
 filler_placement $fill_cells
 global_connect

@@ -647,7 +647,8 @@ def check_level(root, level, def_file, build):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [f"{flow_home}/platforms/asap7/lef/asap7_tech_1x_201209.lef",
             f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-            f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+            f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+            f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
     if level == "mlse_top":
         lefs.append(os.path.join(os.path.dirname(build), "mlse_tile", "views", "mlse_tile.lef"))
     for required in lefs + [def_file]:

@@ -50,8 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^hold[0-9]+$} [$inst getName]]} {
         continue
     }
+    # The power recovery may have made it RVT
     set master [[$inst getMaster] getName]
-    if {$master ni $hold_delay_cells && ![string match BUF* $master]} {
+    regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} lvt_master
+    if {$lvt_master ni $hold_delay_cells && ![string match BUF* $master]} {
         error "hold cells: [$inst getName] is a $master, neither a buffer nor a delay cell"
     }
     lappend hold_cells [$inst getName]

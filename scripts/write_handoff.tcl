@@ -15,7 +15,7 @@ set lib_dir  $platform/lib/NLDM
 # Cells and block views of one corner
 proc read_corner {tag {scene ""}} {
     set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
-    foreach flavour {LVT SLVT} {
+    foreach flavour {LVT SLVT RVT} {
         read_liberty {*}$options $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
         read_liberty {*}$options $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
         read_liberty {*}$options $::lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz

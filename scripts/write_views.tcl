@@ -22,7 +22,7 @@ if {$part eq "abstract"} {
     set corner $part
 }
 set lib_dir $platform/lib/NLDM
-foreach flavour {LVT SLVT} {
+foreach flavour {LVT SLVT RVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz

@@ -89,3 +89,33 @@ endmodule
 
 module TAPCELL_WITH_FILLER_ASAP7_75t_SL;
 endmodule
+
+module FILLERxp5_ASAP7_75t_R;
+endmodule
+
+module FILLER_ASAP7_75t_R;
+endmodule
+
+module DECAPx1_ASAP7_75t_R;
+endmodule
+
+module DECAPx2_ASAP7_75t_R;
+endmodule
+
+module DECAPx2b_ASAP7_75t_R;
+endmodule
+
+module DECAPx4_ASAP7_75t_R;
+endmodule
+
+module DECAPx6_ASAP7_75t_R;
+endmodule
+
+module DECAPx10_ASAP7_75t_R;
+endmodule
+
+module TAPCELL_ASAP7_75t_R;
+endmodule
+
+module TAPCELL_WITH_FILLER_ASAP7_75t_R;
+endmodule

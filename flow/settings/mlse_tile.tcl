@@ -106,6 +106,14 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew   20
 
+# Slew aimed at on the registers' clock pins, in ps. At the tree builder's
+# own aim the routed tile's tree had 126 cells and drew 1.37 mW over the
+# sustained workload. At 60 ps it had 71 cells and drew 1.11 mW, but the
+# tile's insertion delay rose by about 20 ps and the top's tree, which is
+# balanced to it, needed 2,067 hold cells; at 50 ps it has 66 cells and the
+# top 1,559 (run record 19).
+set clock_max_slew   50
+
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -116,6 +124,21 @@ set slew_margin      0
 set setup_margin     0
 set hold_margin      10
 set hold_buffer_percent 20
+
+# Power recovery on routed wires, timed on the parasitics that sign-off
+# extracts: cells on paths with more setup slack than the margin, in ps,
+# become RVT, in rounds at falling thresholds
+set route_recover_margin     10
+set route_recover_thresholds {200 150 120 100 80 65 50 40 30 25 20 15}
+
+# Hold on routed wires, with the parasitics that sign-off extracts, is
+# repaired again at the ends under this margin in ps
+set route_hold_margin        3
+
+# Setup on routed wires is repaired again on the paths under this margin in
+# ps, changing a few cells at a time
+set route_setup_margin       0
+set route_recover_skip_blocks 0
 
 # On global routes setup repair changes only the cells of failing paths, as
 # behind the clock tree

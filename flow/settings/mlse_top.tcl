@@ -181,10 +181,33 @@ set slew_margin      30
 # Flat timing with the tiles' netlists read the scan outputs of the far tiles
 # a few ps worse than the views did, so setup repair keeps a margin
 set setup_margin     10
-set hold_margin      10
+
+# Hold repair in front of routing pads only the ends that miss. The ends
+# that routing then takes under the routed margin (route_hold_margin) get
+# their cells on the routed wires, so no margin is kept here (run records 18
+# and 19).
+set hold_margin      0
+
 # The 60 ps hold uncertainty of axi_clk asks a few buffers of every short
 # path in its domain, scan links among them
 set hold_buffer_percent 40
+
+# Power recovery on routed wires, timed on the parasitics that sign-off
+# extracts: cells on paths with more setup slack than the margin, in ps,
+# become RVT, in rounds at falling thresholds
+set route_recover_margin     15
+set route_recover_thresholds {200 120 80 50 30 20}
+
+# Hold on routed wires, with the parasitics that sign-off extracts, is
+# repaired again at the ends under this margin in ps
+set route_hold_margin        5
+
+# Setup on routed wires is repaired again on the paths under this margin in
+# ps, changing a few cells at a time
+set route_setup_margin       0
+# Paths to and from the tiles' pins keep their cells, since flat timing
+# reads them with the tiles' netlists some ps worse than the views
+set route_recover_skip_blocks 1
 
 # On global routes the paths that fail setup are mostly the far tiles' scan
 # outputs to the west edge, which need repeaters that a repair of a few

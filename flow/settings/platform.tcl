@@ -11,17 +11,20 @@ set lib_dir      $platform_dir/lib/NLDM
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set cell_gds  [list \
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set rc_script    $platform_dir/setRC.tcl
 set rc_rules     $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
-# LVT is the main flavour, SLVT serves late paths
-set flavours {LVT SLVT}
+# LVT is the main flavour, SLVT serves late paths, and the power recovery on
+# routed wires takes RVT where a path has slack to spare
+set flavours {LVT SLVT RVT}
 
 # ============================================================================
 # Corners
@@ -57,15 +60,18 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # Filler and decap cells of each flavour, since a gap takes the implant of
 # its neighbours
 set fill_cells {}
-foreach tag {L SL} {
+foreach tag {L SL R} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$tag
     }
 }
 
 # Fractional-drive cells stay barred as in synthesis. Repairs add no flops,
-# latches or clock gates; scan flops come only from the scan swap.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DH* DL* SDF* ICG* TIE*}
+# latches or clock gates; scan flops come only from the scan swap. RVT cells
+# come only from the power recovery on routed wires: left free, the repairs
+# from placement on chose some 8,000 of them in the tile, and the top then
+# missed setup by 60 ps on its scan outputs.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DH* DL* SDF* ICG* TIE* *_ASAP7_75t_R}
 
 # M8 and M9 carry no resistance in the platform's values, which stops the
 # drop analysis. These are the extraction rules' figures, in kohm per um.

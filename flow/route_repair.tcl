@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# route_repair.tcl  Power recovery and hold repair on routed wires
+# ----------------------------------------------------------------------------
+# Both are timed on the parasitics that sign-off extracts (flow/extract.tcl).
+#
+# The setup slack that routing leaves goes to power first
+# (flow/vt_recover.tcl). An RVT cell has the footprint and pins of its LVT
+# twin, so the swap needs no new routes.
+#
+# Setup and hold are then repaired again where they miss their margins. On
+# the top's global routes, the stream inputs into the tiles read 10 ps more
+# hold slack on the mean than on the routed wires, and up to 21 ps more, so a
+# few ends that global routing passed miss on the routed layout. The cells
+# that this adds, and those that legalisation moves, get new routes.
+
+source flow/load.tcl
+open_stage 5_route propagated
+
+proc read_routed_parasitics {name} {
+    set spef $::build/$name.spef
+    exec env FLOW_LEVEL=$::level FLOW_BUILD=$::build EXTRACT_DEF=$::build/$name.def EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -threads $::threads -exit flow/extract.tcl >& $::build/logs/${name}_extract.log
+    read_spef $spef
+    read_constraints_on_wires [list read_spef $spef]
+}
+read_routed_parasitics 5_route
+
+# ============================================================================
+# Power
+# ============================================================================
+if {$route_recover_margin ne ""} {
+    source flow/vt_recover.tcl
+    vt_recover $route_recover_margin $route_recover_thresholds {} $route_recover_skip_blocks
+}
+
+# ============================================================================
+# Hold
+# ============================================================================
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+# Setup first, on the few paths that routing took under the margin
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+
+# Nets of new, moved and resized cells lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+        lappend changed $inst
+    }
+}
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "route repair: [llength $changed] cells new, moved or resized, [dict size $nets] nets routed again"
+
+if {[dict size $nets]} {
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build/reports/5_2_route_repair_drc.rpt
+}
+
+save_stage 5_2_route_repair
+read_routed_parasitics 5_2_route_repair
+report_stage 5_2_route_repair

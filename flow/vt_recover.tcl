@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# vt_recover.tcl  Power recovery by threshold voltage
+# ----------------------------------------------------------------------------
+# The layout tool's own power recovery changed no cell on the tile. This
+# swaps LVT cells for their RVT twins, which draw less internal power at the
+# same footprint, on paths with setup slack to spare. Each round swaps every
+# cell whose worst slack at the slow corner lies above a threshold, times the
+# design again, and takes back every swapped cell that then lies on a path
+# under the margin, until none does. The thresholds fall round by round.
+# Clock tree cells and clock gates keep their flavour, so that the tree's
+# balance stays as built.
+
+# Slack step in ps of each take-back pass, and the passes after which every
+# cell under the margin is taken back at once
+set vt_take_back_step   4
+set vt_take_back_passes 40
+
+proc vt_twin {master_name} {
+    if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin]} {
+        return $twin
+    }
+    return ""
+}
+
+# Worst setup slack in ps over the signal pins of an instance
+proc vt_instance_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Cells on paths from the level's inputs and to its outputs, which the other
+# level's budget shares, and with skip_blocks on paths to and from the pins
+# of blocks, which flat timing reads with the blocks' own netlists. The
+# clocks and scan_en, which reaches every register, are left out.
+proc vt_port_cells {skip_blocks} {
+    set starts {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ne "scan_en"} {
+            lappend starts $port
+        }
+    }
+    set ends [all_outputs]
+    if {$skip_blocks} {
+        foreach sta_inst [get_cells *] {
+            if {![[[sta::sta_to_db_inst $sta_inst] getMaster] isBlock]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $sta_inst] {
+                set name [get_property $pin lib_pin_name]
+                if {[get_property $pin direction] eq "input" && $name ni {clk scan_en}} {
+                    lappend ends $pin
+                } elseif {[get_property $pin direction] eq "output"} {
+                    lappend starts $pin
+                }
+            }
+        }
+    }
+    set cells [dict create]
+    foreach cell [concat [get_fanout -from $starts -only_cells] [get_fanin -to $ends -only_cells]] {
+        # The top instance stands for the ports
+        if {[get_full_name $cell] ne ""} {
+            dict set cells [[sta::sta_to_db_inst $cell] getName] 1
+        }
+    }
+    return $cells
+}
+
+proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
+    set block [ord::get_db_block]
+    set port_cells [vt_port_cells $skip_blocks]
+    puts "vt recovery: [dict size $port_cells] cells on port paths keep their flavour"
+    # Cells on clock nets keep their flavour
+    set clock_cells [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                if {![string match {*DFF*} [[$inst getMaster] getName]]
+                    && ![string match {*SDF*} [[$inst getMaster] getName]]} {
+                    dict set clock_cells [$inst getName] 1
+                }
+            }
+        }
+    }
+    # Timer instance of each database instance. Names hold brackets, which
+    # get_cells would take as a pattern.
+    set sta_of [dict create]
+    foreach sta_inst [get_cells *] {
+        dict set sta_of [[sta::sta_to_db_inst $sta_inst] getName] $sta_inst
+    }
+    set swapped [dict create]
+    foreach threshold $thresholds {
+        # Swap every cell above the threshold
+        set round {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $clock_cells $name] || [dict exists $port_cells $name]
+                || [regexp {^(ICG|FILLER|DECAP|TAPCELL|TIE)} $master]} {
+                continue
+            }
+            set twin [vt_twin $master]
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+                continue
+            }
+            if {![dict exists $sta_of $name]} {
+                error "vt recovery: no timer instance of $name"
+            }
+            if {[vt_instance_slack [dict get $sta_of $name]] > $threshold} {
+                lappend round [list $name $master $twin]
+            }
+        }
+        foreach entry $round {
+            lassign $entry name master twin
+            replace_cell $name $twin
+        }
+        {*}$parasitics
+        # Take back swapped cells on paths under the margin, the worst first:
+        # those within a step of the worst slack, so that a path under the
+        # margin gives back only as many cells as it needs
+        set taken_back 0
+        set passes 0
+        while {1} {
+            set under {}
+            set worst 1e30
+            foreach entry $round {
+                lassign $entry name master twin
+                if {[[[$block findInst $name] getMaster] getName] ne $twin} {
+                    continue
+                }
+                set slack [vt_instance_slack [dict get $sta_of $name]]
+                if {$slack < $margin} {
+                    lappend under [list $entry $slack]
+                    set worst [expr {min($worst, $slack)}]
+                }
+            }
+            if {![llength $under]} {
+                break
+            }
+            incr passes
+            set back {}
+            foreach item $under {
+                lassign $item entry slack
+                if {$passes > $::vt_take_back_passes || $slack < $worst + $::vt_take_back_step} {
+                    lappend back $entry
+                }
+            }
+            foreach entry $back {
+                lassign $entry name master twin
+                replace_cell $name $master
+            }
+            incr taken_back [llength $back]
+            {*}$parasitics
+        }
+        foreach entry $round {
+            lassign $entry name master twin
+            if {[[[$block findInst $name] getMaster] getName] eq $twin} {
+                dict set swapped $name $twin
+            }
+        }
+        puts "vt recovery: threshold $threshold ps, [llength $round] swapped, $taken_back taken back,\
+              [dict size $swapped] RVT in all, worst setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
+    }
+    return [dict size $swapped]
+}
