@@ -94,7 +94,10 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "unparsed parasitic annotation report"
 }
+# OpenROAD's extraction, which the flow's final step and sign-off both run,
+# writes no net that a port drives; those nets are counted and named here.
 set unannotated {}
+set port_nets {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
@@ -102,6 +105,10 @@ foreach line [split $annotation \n] {
     }
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
+        if {[llength [get_ports -quiet $name]] == 1 && [get_property [get_ports $name] direction] eq "input"} {
+            lappend port_nets $name
+            continue
+        }
         error "unparsed line of the parasitic annotation report: $line"
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -111,6 +118,10 @@ foreach line [split $annotation \n] {
 }
 if {[llength $unannotated]} {
     error "[llength $unannotated] loaded nets without parasitics, first [lindex $unannotated 0]"
+}
+if {[llength $port_nets]} {
+    puts "note: [llength $port_nets] nets driven by input ports have no parasitics, as in sign-off's\
+          extraction, first [lindex $port_nets 0]"
 }
 
 # Every register must be clocked, or its paths would pass unseen
