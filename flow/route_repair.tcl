@@ -7,7 +7,7 @@
 # (flow/vt_recover.tcl). An RVT cell has the footprint and pins of its LVT
 # twin, so the swap needs no new routes.
 #
-# Setup and hold are then repaired again where they miss their margins. On
+# Slew, setup and hold are then repaired again where they miss. On
 # the top's global routes, the stream inputs into the tiles read 10 ps more
 # hold slack on the mean than on the routed wires, and up to 21 ps more, so a
 # few ends that global routing passed miss on the routed layout. The cells
@@ -44,7 +44,48 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-# Setup first, on the few paths that routing took under the margin
+# The slew limit first, which a long scan link broke on the routed top: a
+# buffer halfway along the wire to each load pin over the limit. The layout
+# tool's repair_design, tried here, resized 1,244 cells for 129 misses that
+# its estimates saw on new wires, and took 21.7 ps of setup. Then setup, on
+# the few paths that routing took under the margin.
+set slew_buffer BUFx4_ASAP7_75t_L
+proc repair_routed_slew {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set inserted 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        regsub -all {[][$]} $pin {\\&} pattern
+        set load [get_pins $pattern]
+        if {[llength $load] != 1 || [get_property $load direction] ne "input"} {
+            puts "route repair: slew at $pin left to sign-off, not a single input pin"
+            continue
+        }
+        set load_inst [sta::sta_to_db_inst [$load instance]]
+        set driver {}
+        foreach iterm [[[$load_inst findITerm [get_property $load lib_pin_name]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            puts "route repair: slew at $pin left to sign-off, no driving cell"
+            continue
+        }
+        lassign [$driver getLocation] x0 y0
+        lassign [$load_inst getLocation] x1 y1
+        set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::slew_buffer -load_pins $load -location [list $x $y] -buffer_name slew_fix
+        incr inserted
+    }
+    puts "route repair: [llength [regexp -all -inline {\(VIOLATED\)} $text]] slew misses, $inserted buffers inserted"
+}
+repair_routed_slew
 repair_timing -setup -setup_margin $route_setup_margin -few_cells
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent

@@ -8,7 +8,9 @@
 # design again, and takes back every swapped cell that then lies on a path
 # under the margin, until none does. The thresholds fall round by round.
 # Clock tree cells and clock gates keep their flavour, so that the tree's
-# balance stays as built.
+# balance stays as built. So do XOR and XNOR cells: the kit's RVT Liberty at
+# FF has arcs for them that its SS Liberty lacks, and in a session with both
+# corners the timer passes those arcs by (STA-1122).
 
 # Slack step in ps of each take-back pass, and the passes after which every
 # cell under the margin is taken back at once
@@ -74,6 +76,48 @@ proc vt_port_cells {skip_blocks} {
     return $cells
 }
 
+# Swapped cells that drive a pin over its slew or capacitance limit: an RVT
+# twin drives less, and a register with a heavy load broke the slew limit
+proc vt_limit_culprits {originals} {
+    set block [ord::get_db_block]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set culprits [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            continue
+        }
+        regsub -all {[][]} [string range $pin 0 [expr {$slash - 1}]] {\\&} inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "vt recovery: no instance for the pin $pin of the limit report"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "vt recovery: no pin $pin for the limit report"
+        }
+        set drivers {}
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $inst
+        } elseif {[$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers [$other getInst]
+                }
+            }
+        }
+        foreach driver $drivers {
+            if {[dict exists $originals [$driver getName]]} {
+                dict set culprits [$driver getName] 1
+            }
+        }
+    }
+    return [dict keys $culprits]
+}
+
 proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
     set block [ord::get_db_block]
     set port_cells [vt_port_cells $skip_blocks]
@@ -98,6 +142,8 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
         dict set sta_of [[sta::sta_to_db_inst $sta_inst] getName] $sta_inst
     }
     set swapped [dict create]
+    set originals [dict create]
+    set limit_backs 0
     foreach threshold $thresholds {
         # Swap every cell above the threshold
         set round {}
@@ -105,7 +151,7 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
             set name [$inst getName]
             set master [[$inst getMaster] getName]
             if {[dict exists $clock_cells $name] || [dict exists $port_cells $name]
-                || [regexp {^(ICG|FILLER|DECAP|TAPCELL|TIE)} $master]} {
+                || [regexp {^(ICG|FILLER|DECAP|TAPCELL|TIE|XOR|XNOR)} $master]} {
                 continue
             }
             set twin [vt_twin $master]
@@ -122,6 +168,7 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
         foreach entry $round {
             lassign $entry name master twin
             replace_cell $name $twin
+            dict set originals $name $master
         }
         {*}$parasitics
         # Take back swapped cells on paths under the margin, the worst first:
@@ -144,7 +191,20 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
                 }
             }
             if {![llength $under]} {
-                break
+                # Then every swapped cell that now breaks a slew or
+                # capacitance limit
+                set culprits [vt_limit_culprits $originals]
+                if {![llength $culprits]} {
+                    break
+                }
+                foreach name $culprits {
+                    replace_cell $name [dict get $originals $name]
+                    dict unset originals $name
+                    dict unset swapped $name
+                }
+                incr limit_backs [llength $culprits]
+                {*}$parasitics
+                continue
             }
             incr passes
             set back {}
@@ -157,6 +217,7 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
             foreach entry $back {
                 lassign $entry name master twin
                 replace_cell $name $master
+                dict unset originals $name
             }
             incr taken_back [llength $back]
             {*}$parasitics
@@ -168,7 +229,8 @@ proc vt_recover {margin thresholds parasitics {skip_blocks 0}} {
             }
         }
         puts "vt recovery: threshold $threshold ps, [llength $round] swapped, $taken_back taken back,\
-              [dict size $swapped] RVT in all, worst setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
+              $limit_backs taken back for slew or load in all, [dict size $swapped] RVT in all,\
+              worst setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
     }
     return [dict size $swapped]
 }
