@@ -17,9 +17,15 @@ function, the registers and the port protocols are given in the Allspice-MLSE
 block specification and the Allspice-MLSE interface.
 
 Both levels were signed off at commit ea2beff, the tile in run 21 and the
-top, with the tile's views, in run 22. Each figure below names the run whose
-layout it was read from or measured on. The release run gives the figures of
-the delivered layout.
+top, with the tile's views, in run 22, and laid out and signed off again for
+release 1.1 at commit be757bc, the tile in run 38 and the top in run 39.
+Release 1.1 kept the floorplan, pins, supply grid, scan chains and
+constraints, so the figures of sections 2, 3 and 7 still hold. Each figure
+below names the run whose layout it was read from or measured on; the clock
+insertion and port-register tables of section 5 name release 1.0's runs and
+were not taken again for release 1.1, whose tile tree is built to another
+slew aim. Release 1.1 places RVT cells as well as LVT and SLVT, and its GDS
+holds the kit's RVT cell layouts.
 
 2. Outline and placement
 ========================
@@ -178,7 +184,10 @@ below.
    ==========  ======  ==================  ==================  ========================
    tile        1.0%    0.31% (2.2 mV)      0.33% (2.3 mV)      run 21, 12.07 mW
    top         2.0%    1.40% (9.8 mV)      1.54% (10.8 mV)     run 22, 151.3 mW
-   both        3.0%    1.71%               1.87%               sum
+   both        3.0%    1.71%               1.87%               sum, release 1.0
+   tile        1.0%    at most 0.50%                           run 38, 11.28 mW
+   top         2.0%    at most 1.47%                           run 39, 142.07 mW
+   both        3.0%    at most 1.97%                           sum, release 1.1
    ==========  ======  ==================  ==================  ========================
 
 5. Clocks
@@ -300,7 +309,7 @@ block specification, section 2.3, and the Allspice-MLSE interface, section
 7.1 Chains
 ----------
 
-Scan uses muxed flops (``SDFHx1_ASAP7_75t_L``) with one ``scan_en`` for the
+Scan uses muxed flops (``SDFHx1``, LVT or RVT) with one ``scan_en`` for the
 whole block. The block has 172 chains, 12 in each tile and 28 in the top's
 own logic. Each chain stays within one tile or within the top, and within
 one clock. Every scan flop drives its successor from QN, so a chain of odd
@@ -393,7 +402,8 @@ power over the workload run's window of back-to-back segments on all tiles,
 both at TT in the functional mode. Activity comes from a
 simulation without cell delays, so glitch power is left out. The table
 holds the figures that the project's power ratio check gave on the layouts
-of runs 21 and 22, with each tile annotated with its own activity.
+of runs 21 and 22 (release 1.0) and of runs 38 and 39 (release 1.1), with
+each tile annotated with its own activity.
 
 .. table:: Standard-cell power at TT (runs 21 and 22)
 
@@ -403,11 +413,15 @@ of runs 21 and 22, with each tile annotated with its own activity.
    one tile (``g_tile[0]``)           0.664 mW    12.22 mW        5.4%     15%
    top's own cells                    0.797 mW    6.89 mW         11.6%    15%
    block, top and twelve tiles        8.77 mW     154.0 mW        5.7%     15%
+   one tile, release 1.1              0.655 mW    11.28 mW        5.8%     15%
+   top's own cells, release 1.1       0.797 mW    7.13 mW         11.2%    15%
+   block, release 1.1                 8.66 mW     142.9 mW        6.1%     15%
    =================================  ==========  ==============  =======  =======
 
 The block's row adds the twelve tiles, each at its own activity (12.18 to
-12.38 mW sustained). Over the same window, sign-off gave 151.3 mW at TT
-(run 22), with each tile at the 12.07 mW of its own run.
+12.38 mW sustained in release 1.0). Over the same window, sign-off gave
+151.3 mW at TT (run 22), with each tile at the 12.07 mW of its own run, and
+142.07 mW for release 1.1 (run 39), with each tile at 11.28 mW.
 
 10. Verification
 ================

@@ -52,4 +52,10 @@ means the figure does not apply to the stage.
    31   top         df8ed4f  sign-off OPEN       +49.9   0      +8.7   0         0      5,014      released top, levels open on run 30
    32   tile        df8ed4f  sign-off PASS       +35.4   0      +10.2  0         0      2,320      release 1.0.2, ECO 1, mutant 104 caught
    33   top         df8ed4f  sign-off PASS       +49.9   0      +8.7   0         0      5,014      release 1.0.2, ECO 1 tiles, make signoff exit 0
+   34   tile        bb567cd  flow to GDS         +40.4   0      +11.4  0         0      2,334      ECO 1 in the RTL, release flow: power reference
+   35   top         bb567cd  flow to GDS         -1.9    -1.9   +0.2   0         0      -          as above, flow's own report
+   36   top         60d4ae0  sign-off slack      +53.8   0      -0.1   0         0      -          flow reads sign-off's hold (-0.1 ps both), 1,627 hold cells
+   37   top         ddd812e  sign-off FAIL       +15.2   0      +4.1   0         0      4,868      clean clone: 142.0 mW; RVT registers break the slew limit
+   38   tile        be757bc  sign-off PASS       +7.8    0      +7.3   0         0      2,300      release 1.1 layout, recorded, 11.28 mW
+   39   top         be757bc  sign-off PASS       +15.3   0      +4.7   0         0      4,890      release 1.1 layout, recorded, 142.07 mW, 1,771 hold cells
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
