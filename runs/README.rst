@@ -58,4 +58,6 @@ means the figure does not apply to the stage.
    37   top         ddd812e  sign-off FAIL       +15.2   0      +4.1   0         0      4,868      clean clone: 142.0 mW; RVT registers break the slew limit
    38   tile        be757bc  sign-off PASS       +7.8    0      +7.3   0         0      2,300      release 1.1 layout, recorded, 11.28 mW
    39   top         be757bc  sign-off PASS       +15.3   0      +4.7   0         0      4,890      release 1.1 layout, recorded, 142.07 mW, 1,771 hold cells
+   40   tile        1bd2cc7  sign-off PASS       +7.8    0      +7.3   0         0      2,300      release 1.1, make signoff from a clean clone, exit 0
+   41   top         1bd2cc7  sign-off PASS       +15.3   0      +4.7   0         0      4,890      release 1.1, same layouts as runs 38 and 39, 31 minutes
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================

@@ -50,5 +50,15 @@ at SS, 14.0 ps at FF). SLVT shares are 4.05% and 5.63%.
 3. Release run
 ==============
 
-``make signoff`` on a clean clone of the release commit, with an empty
-build, is recorded here once it has run (runs 40 and 41).
+``make signoff`` on a fresh clone of the release commit 1bd2cc7, with an
+empty build and a clean environment, exited 0 after 31 minutes. It rebuilt
+both levels from synthesis to GDS, gave SIGNOFF PASS for the tile (run 40,
+28 checks) and the top (run 41, 30 checks), passed the own checks and wrote
+the hand-off views of both levels. Its DEF and GDS of both levels are the
+same files as those of runs 38 and 39, and every sign-off figure of the
+table in section 1 came out the same. ``make ci`` passed in another clean
+clone of the same commit in 708 s, while the release run ran beside it.
+
+``runs/excerpts/*_release_1_1.txt`` hold the slack, equivalence, bench,
+mutant, coverage and levels items of the two reports, written by
+``scripts/report_excerpt.py``.

@@ -27,11 +27,14 @@ broke. The sign-off of both levels on the layouts of commit be757bc gave
 SIGNOFF PASS for the tile and the top (runs 38 and 39), with the block at 142.07 mW
 over the sustained workload at TT against the release's target of 143.7 mW,
 and the top's hold cells at 1,771 against a target of 1,700 (missed, see
-below). The release run from a clean checkout is record 20.
+below). `make signoff` from a clean checkout of commit 1bd2cc7 rebuilt both
+levels to the same layouts and gave SIGNOFF PASS for both (runs 40 and 41),
+passed the own checks and wrote the hand-off views. Commit 1bd2cc7 is
+release 1.1.
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs 38 and 39 on commit be757bc (record 20) and the own checks on the same layouts, from sign-off unless the last
+Every figure below comes from the sign-off runs 38 and 39 on the layouts of commit be757bc, which the release run on commit 1bd2cc7 (runs 40 and 41, record 20) rebuilt to the same files and figures, and from the own checks on those layouts, from sign-off unless the last
 column names an own check.
 
 | Target | Limit | Tile | Top | Source |
@@ -127,7 +130,11 @@ parasitics that sign-off extracts, pads only hold ends that miss, recovers
 power by threshold voltage on routed wires and repairs slew, setup and hold
 there, and aims the tile's clock tree at 50 ps of slew (records 17 to 19).
 Sign-off power at TT over the sustained workload fell from 151.3 to
-142.07 mW, 6.1%. The release run from a clean checkout is record 20.
+142.07 mW, 6.1%. Release 1.1 is commit 1bd2cc7: from a clean checkout of it,
+`make signoff` exited 0 after 31 minutes with SIGNOFF PASS for both levels,
+the own checks passed and the hand-off views were written (runs 40 and 41,
+record 20), and `make ci` passed in 11.8 minutes. The commit after it adds
+only the release run's record and excerpts.
 
 Release 1.0.2 is commit df8ed4f. It added the clock gate check, the tile's
 own bench, and ECO 1, which mended the fault that the tile's bench found in
