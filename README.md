@@ -34,8 +34,10 @@ release 1.1.
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs 38 and 39 on the layouts of commit be757bc, which the release run on commit 1bd2cc7 (runs 40 and 41, record 20) rebuilt to the same files and figures, and from the own checks on those layouts, from sign-off unless the last
-column names an own check.
+Every figure below comes from the sign-off runs 38 and 39 on the layouts of
+commit be757bc, which the release run on commit 1bd2cc7 (runs 40 and 41,
+record 20) rebuilt to the same files and figures, and from the own checks on
+those layouts, from sign-off unless the last column names an own check.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
