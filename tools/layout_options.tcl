@@ -34,3 +34,13 @@ if {$route_setup_few_cells} {
 
 # Hold repair pads only the ends that miss the margin
 set hold_repair_options {-hold_missed_only}
+
+# ============================================================================
+# Timer
+# ============================================================================
+# laypnr's timer adds delay to a gate where it takes several of its inputs
+# to switch together. The kit's Liberty is characterized one switching input
+# at a time, as OpenROAD reads it, so flat timing turns this off.
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
