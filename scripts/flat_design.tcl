@@ -89,6 +89,16 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Cell arcs
+# ============================================================================
+# Every gate is timed one switching input at a time, as the kit's Liberty is
+# characterized and as sign-off reads it. Left to itself, the layout tool's
+# timer adds delay where it takes several inputs of a gate to switch
+# together, and it picks other gates in each of the two links (record 27).
+source tools/layout_options.tcl
+time_inputs_alone
+
+# ============================================================================
 # Completeness
 # ============================================================================
 # A driver that the parasitics miss counts where its net has a load, a cell

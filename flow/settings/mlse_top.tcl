@@ -201,11 +201,11 @@ set hold_buffer_percent 40
 
 # Power recovery on routed wires, timed on the parasitics that sign-off
 # extracts: cells on paths with more setup slack than the margin, in ps,
-# become RVT, in rounds at falling thresholds. Flat timing with the tiles'
-# netlists times a full adder's sum through its carry output as well, which
-# made one error counter path 30 ps slower there than here, so the top's
-# own paths keep 40 ps.
-set route_recover_margin     40
+# become RVT, in rounds at falling thresholds. The top's own paths lost at
+# most 9.2 ps from the recovery's reading to the final layout, and flat
+# timing and sign-off read them no more than 0.3 ps below the flow (record
+# 27).
+set route_recover_margin     10
 set route_recover_thresholds {200 120 80 60 50}
 
 # Hold on routed wires, with the parasitics that sign-off extracts, is
