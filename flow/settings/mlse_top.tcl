@@ -209,12 +209,13 @@ set route_recover_margin     10
 set route_recover_thresholds {200 120 80 60 50}
 
 # Hold on routed wires, with the parasitics that sign-off extracts, is
-# repaired again at the ends under this margin in ps. This session holds the
-# slow and the fast corner, and its reconvergence credit on the fast corner
-# came out up to 10.5 ps larger than that of a session of the fast corner
-# alone, on an AXI output timed against a register behind a clock gate.
-# The margin covers that.
-set route_hold_margin        15
+# repaired again at the ends under this margin in ps, in a session of the
+# fast corner alone, which reads the port paths as flat timing does. The
+# axi_clk budget counts from one of two registers that lie equally near the
+# mean at FF, and an AXI output padded against one reads about 12 ps lower
+# against the other. The margin covers that and the 2 ps that routing the
+# new cells takes (record 28).
+set route_hold_margin        14
 
 # Setup on routed wires is repaired again on the paths under this margin in
 # ps, changing a few cells at a time
