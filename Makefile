@@ -119,18 +119,19 @@ $(eval $(call synthesis_rules,$(TOP),top))
 # the layout tool's own options, the level's constraints and, at the top, the
 # tile's views.
 STEPS_$(TILE) := 2_1_floorplan 2_2_power_grid 2_floorplan \
-                 3_1_bitslice 3_2_global_place 3_3_scan_stitch 3_place \
+                 3_1_bitslice 3_2_spare_cells 3_3_global_place 3_4_scan_stitch 3_place \
                  4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 STEPS_$(TOP)  := 2_1_floorplan 2_2_power_grid 2_floorplan \
-                 3_2_global_place 3_3_scan_stitch 3_place \
+                 3_2_spare_cells 3_3_global_place 3_4_scan_stitch 3_place \
                  4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 
 script_2_1_floorplan    := floorplan
 script_2_2_power_grid   := power_grid
 script_2_floorplan      := scan_swap
 script_3_1_bitslice     := bitslice
-script_3_2_global_place := global_place
-script_3_3_scan_stitch  := scan_stitch
+script_3_2_spare_cells  := spare_cells
+script_3_3_global_place := global_place
+script_3_4_scan_stitch  := scan_stitch
 script_3_place          := detail_place
 script_4_1_clock_tree   := clock_tree
 script_4_cts            := repair_timing
@@ -279,12 +280,13 @@ views-tile: $(TILE_VIEW_FILES) $(VIEWS)/$(TILE).v $(VIEWS)/$(TILE).sdc $(views_s
 # ============================================================================
 # Views of both levels for chip integration, one folder a level, written from
 # each level's final layout. The top's timing views read the tile's Liberty
-# views, as its layout and sign-off do.
+# views, as its layout and sign-off do. The spare-cell list gives each spare
+# cell's instance, cell, site and orientation.
 HANDOFF_MODES := func shift
 
 handoff_dir    = $(BUILD)/$(1)/handoff
 handoff_final  = $(addprefix $(BUILD)/$(1)/6_final.,odb def v spef gds)
-handoff_files  = $(addprefix $(call handoff_dir,$(1))/$(1),.gds .lef .v .physical.v .spef \
+handoff_files  = $(addprefix $(call handoff_dir,$(1))/$(1),.gds .lef .v .physical.v .spef .spare_cells.tsv \
                    $(VIEW_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=.%.sdc))
 
 handoff_blocks_$(TILE)     :=
@@ -306,7 +308,7 @@ check_written  = for file in $(1); do test -s $$file || { echo "$$file is missin
 define handoff_rules
 $(BUILD)/$(1)/handoff.inputs: $(call handoff_final,$(1)) $(handoff_block_libs_$(1)) FORCE
 	$(STAMP) $$@ --text "$$(LAYOUT_VERSION)" $(call handoff_final,$(1)) scripts/write_handoff.tcl \
-	    $$(wildcard constraints/$(1).*) $(handoff_block_libs_$(1))
+	    $$(wildcard constraints/$(1).*) $(handoff_block_libs_$(1)) flow/settings/platform.tcl flow/settings/$(1).tcl
 
 $(2)/$(1).lef: $(BUILD)/$(1)/handoff.inputs
 	@mkdir -p $(2) $(BUILD)/$(1)/logs
@@ -314,6 +316,12 @@ $(2)/$(1).lef: $(BUILD)/$(1)/handoff.inputs
 	$$(call check_written,$(2)/$(1).lef $(2)/$(1).v $(2)/$(1).physical.v)
 
 $(2)/$(1).v $(2)/$(1).physical.v: $(2)/$(1).lef ;
+
+# The writer fails unless the list holds every island of the settings' grids
+$(2)/$(1).spare_cells.tsv: $(BUILD)/$(1)/handoff.inputs
+	@mkdir -p $(2) $(BUILD)/$(1)/logs
+	$$(call run_logged,$(call handoff_env,$(1)) HANDOFF_PART=spare $$(call layout,scripts/write_handoff.tcl),$(BUILD)/$(1)/logs/handoff_spare.log)
+	$$(call check_written,$$@)
 
 $(2)/$(1).%.sdc: $(BUILD)/$(1)/handoff.inputs
 	@mkdir -p $(2) $(BUILD)/$(1)/logs
@@ -416,6 +424,7 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	done; \
 	$(PYTHON) scripts/check_bitslice.py --level $(TILE) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --level $(TILE) --def $(BUILD)/$(TILE)/6_final.def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/6_final.def || status=1; \
 	for level in $(TILE) $(TOP); do \
 	    $(PYTHON) scripts/scan_shift_check.py --level $$level > $(BUILD)/$$level/reports/scan_shift.txt \
 	        || { tail -5 $(BUILD)/$$level/reports/scan_shift.txt; status=1; }; \

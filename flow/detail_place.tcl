@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
-open_stage 3_3_scan_stitch
+open_stage 3_4_scan_stitch
 
 # A buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

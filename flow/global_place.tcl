@@ -8,4 +8,4 @@ open_stage $place_stage_input
 # Fixed cells (taps, bit-sliced columns, tiles) stay where they stand
 global_placement -timing_driven -density $place_density {*}$place_options
 
-save_stage 3_2_global_place
+save_stage 3_3_global_place

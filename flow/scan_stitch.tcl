@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
-open_stage 3_2_global_place
+open_stage 3_3_global_place
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -87,7 +87,7 @@ puts "scan stitch: [llength $chain_ports] free chain ports"
 # ============================================================================
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop && [[$inst findITerm SI] getNet] eq "NULL"} {
+    if {[[$inst getMaster] getName] in [list $scan_flop $spare_flop] && [[$inst findITerm SI] getNet] eq "NULL"} {
         dict set scan_flops [$inst getName] $inst
     }
 }
@@ -268,4 +268,4 @@ close $report
 global_connect
 puts "scan stitch: $chained flops in $port_index chains"
 
-save_stage 3_3_scan_stitch
+save_stage 3_4_scan_stitch

@@ -3,6 +3,8 @@
 # check_floorplan.py  Floorplan, scan and layer targets of a layout
 # ----------------------------------------------------------------------------
 import argparse
+import csv
+import heapq
 import os
 import re
 import sys
@@ -26,6 +28,16 @@ TILE_ROWS = 2
 TILE_SUPPLY_LAYER = "M5"
 SOUTH_PORTS_TILE = ("sample_valid", "sample_last", "sample_data", "sample_ready")
 NORTH_CENTRE_TOP = ("clk", "rst_n", "axi_clk", "axi_rst_n")
+
+# Figures of the specification's section on spare cells
+SPARE_ISLAND = {"NAND2x1": 2, "NOR2x1": 2, "INVx2": 2, "AOI22x1": 1, "OAI21x1": 1, "XOR2x2": 1,
+                "BUFx2": 1, "SDFHx1": 1, "TIELOx1": 1, "TIEHIx1": 1}
+SPARE_SUFFIX = "_ASAP7_75t_R"
+SPARE_FLOP = "SDFHx1"
+SPARE_REACH = 20.0               # um, Manhattan, row point to island centre
+REACH_TOLERANCE = 0.001          # um
+CLOCK_PORT = "clk"
+SCAN_ENABLE_PORT = "scan_en"
 
 FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_PREFIXES = ("TAPCELL",)
@@ -95,7 +107,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
+    design = {"units": None, "die": None, "rows": [], "components": {}, "duplicates": [], "pins": {},
               "nets": {}, "special_layers": set()}
     sections = {}
     with open(path) as source:
@@ -142,6 +154,8 @@ def read_def(path):
                 status = keyword
                 location = (float(words[at + 2]), float(words[at + 3]))
                 orient = words[at + 5]
+        if name in design["components"]:
+            design["duplicates"].append(name)
         design["components"][name] = {"master": master, "status": status,
                                       "location": location, "orient": orient}
 
@@ -502,34 +516,44 @@ class Netlist:
                         pending.append(output)
         return found
 
-    def clock_root(self, instance):
-        """Port or block pin at the head of a register's clock net, through
-        repeaters and clock gates."""
-        net = self.net_of.get((instance, "CLK"))
+    def trace(self, instance, pin):
+        """Port or cell pin at the head of a pin's net, through repeaters and
+        clock gates, with the clock gates passed and the inverters counted."""
+        net = self.net_of.get((instance, pin))
+        gates, inverters = [], 0
         for _ in range(200):
             if net is None:
-                return None
+                return None, gates, inverters
             driver = self.driver.get(net)
             if driver is None:
-                return None
+                return None, gates, inverters
             owner, pin = driver
             if owner == "PIN":
-                return pin
+                return pin, gates, inverters
             master = self.master(owner)
             if master.startswith("ICG"):
+                gates.append(owner)
                 net = self.net_of.get((owner, "CLK"))
             elif self.repeater(owner):
                 inputs = [p for p, d in self.masters[master]["pins"].items()
                           if d == "INPUT" and p not in ("VDD", "VSS")]
+                inverters += master.startswith("INV")
                 net = self.net_of.get((owner, inputs[0]))
             else:
-                return f"{unescape(owner)}/{pin}"
-        return None
+                return f"{unescape(owner)}/{pin}", gates, inverters
+        return None, gates, inverters
+
+    def clock_root(self, instance):
+        """Port or block pin at the head of a register's clock net, through
+        repeaters and clock gates."""
+        return self.trace(instance, "CLK")[0]
 
 
-def check_scan(report, design, masters, level):
-    netlist = Netlist(design, masters)
+def check_scan(report, design, netlist, level):
+    """Traces every chain of the level; gives the chain of each flop and
+    each chain's length and end."""
     chains = []
+    chain_of = {}
     problems = []
     flops_on_chains = set()
     tile_links = 0
@@ -572,6 +596,7 @@ def check_scan(report, design, masters, level):
                 problems.append(f"scan_in[{index}] meets {unescape(instance)} twice")
                 break
             flops_on_chains.add(instance)
+            chain_of[instance] = index
             length += 1
             clocks.add(netlist.clock_root(instance))
             output = netlist.net_of.get((instance, "QN"))
@@ -603,6 +628,283 @@ def check_scan(report, design, masters, level):
                   not unchained, ", ".join(unchained[:3]))
     for problem in problems:
         report.figure("scan chain trace", problem, False)
+    return chain_of, {index: (length, end) for index, length, end, _ in chains}
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+SPARE_COLUMNS = ("instance", "cell", "x_um", "y_um", "island", "centre_x_um", "centre_y_um")
+
+
+def read_spare_list(path):
+    """Site, island and island centre of every spare cell, as the placement
+    stage listed them."""
+    if not os.path.isfile(path):
+        raise Miss(f"missing {path}")
+    cells = {}
+    with open(path, newline="") as source:
+        reader = csv.reader(source, delimiter="\t")
+        header = next(reader, None)
+        if tuple(header or ()) != SPARE_COLUMNS:
+            raise Miss(f"{path}: columns {header}, expected {list(SPARE_COLUMNS)}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                name, cell, x, y, island, centre_x, centre_y = row
+                entry = {"cell": cell, "site": (float(x), float(y)), "island": island,
+                         "centre": (float(centre_x), float(centre_y))}
+            except ValueError:
+                raise Miss(f"{path} line {line}: cannot read {row}")
+            if name in cells:
+                raise Miss(f"{path} line {line}: {name} listed twice")
+            cells[name] = entry
+    if not cells:
+        raise Miss(f"{path} lists no spare cell")
+    return cells
+
+
+def spare_settings(tcl):
+    """Islands of the level's grids, named column_row, and the cells tied high."""
+    island = tcl.splitlist(setting(tcl, "spare_island"))
+    cells = {island[at]: int(island[at + 1]) for at in range(0, len(island), 2)}
+    if cells != SPARE_ISLAND or setting(tcl, "spare_suffix") != SPARE_SUFFIX:
+        raise Miss(f"the settings' island {cells} of {setting(tcl, 'spare_suffix')} "
+                   f"is not the specification's {SPARE_ISLAND} of {SPARE_SUFFIX}")
+    islands, first_row = [], 0
+    for grid in tcl.splitlist(setting(tcl, "spare_grids")):
+        columns, rows = (int(value) for value in tcl.splitlist(grid))
+        islands += [f"{column}_{first_row + row}" for row in range(rows) for column in range(columns)]
+        first_row += rows
+    if not islands:
+        raise Miss("the settings give no spare island")
+    return islands, set(tcl.splitlist(setting(tcl, "spare_tied_high")))
+
+
+def row_areas(design, masters):
+    """Row boxes in um, rows that abut with the same span joined."""
+    units = design["units"]
+    height = masters["site"]["size"][1]
+    boxes = sorted((x / units, x / units + count_x * step_x / units, y / units, y / units + count_y * height)
+                   for x, y, count_x, count_y, step_x in design["rows"])
+    areas = []
+    for left, right, bottom, top in boxes:
+        last = areas[-1] if areas else None
+        if last and abs(last[0] - left) < 1e-6 and abs(last[2] - right) < 1e-6 and abs(last[3] - bottom) < 1e-6:
+            last[3] = top
+        else:
+            areas.append([left, bottom, right, top])
+    if not areas:
+        raise Miss("DEF has no rows")
+    return areas
+
+
+def farthest_row_point(areas, centres):
+    """Largest Manhattan distance from a point of the areas to its nearest
+    centre: the worst point found and an upper bound within the tolerance.
+    Boxes are split, the one with the highest bound first."""
+    def nearest(x, y):
+        return min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+
+    def bound(box):
+        left, bottom, right, top = box
+        return min(max(abs(cx - left), abs(cx - right)) + max(abs(cy - bottom), abs(cy - top))
+                   for cx, cy in centres)
+
+    worst, worst_at = -1.0, None
+    pending = [(-bound(area), tuple(area)) for area in areas]
+    heapq.heapify(pending)
+    while pending:
+        upper, box = heapq.heappop(pending)
+        upper = -upper
+        if upper <= worst + REACH_TOLERANCE:
+            return worst, worst_at, upper
+        left, bottom, right, top = box
+        for x, y in ((left, bottom), (left, top), (right, bottom), (right, top),
+                     ((left + right) / 2, (bottom + top) / 2)):
+            distance = nearest(x, y)
+            if distance > worst:
+                worst, worst_at = distance, (x, y)
+        if right - left >= top - bottom:
+            middle = (left + right) / 2
+            halves = ((left, bottom, middle, top), (middle, bottom, right, top))
+        else:
+            middle = (bottom + top) / 2
+            halves = ((left, bottom, right, middle), (left, middle, right, top))
+        for half in halves:
+            heapq.heappush(pending, (-bound(half), half))
+    return worst, worst_at, max(worst, 0.0)
+
+
+def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains, list_file):
+    islands, tied_high = spare_settings(tcl)
+    listed = read_spare_list(list_file)
+    units = design["units"]
+
+    # Names and masters
+    expected = {}
+    for island in islands:
+        for cell, count in SPARE_ISLAND.items():
+            for index in range(count):
+                expected[f"spare_{island}_{cell}_{index}"] = (island, cell)
+    present = {unescape(name): name for name in design["components"] if unescape(name).startswith("spare_")}
+    problems = [f"{unescape(name)} twice in the DEF" for name in design["duplicates"]
+                if unescape(name).startswith("spare_")]
+    problems += [f"{name} is no island's cell" for name in sorted(set(present) - set(expected))]
+    found = {}
+    for name, (island, cell) in expected.items():
+        if name not in present:
+            problems.append(f"{name} missing")
+            continue
+        master = design["components"][present[name]]["master"]
+        if master != cell + SPARE_SUFFIX:
+            problems.append(f"{name} is a {master}")
+            continue
+        found[name] = present[name]
+    complete = [island for island in islands
+                if all(found.get(name) for name, (owner, _) in expected.items() if owner == island)]
+    grids = " ".join("x".join(tcl.splitlist(grid)) for grid in tcl.splitlist(setting(tcl, "spare_grids")))
+    report.figure("spare islands complete", f"{len(complete)} of {len(islands)}",
+                  len(complete) == len(islands), f"grids {grids}")
+    report.figure("spare cells by name and master", f"{len(found)} of {len(expected)}",
+                  not problems, ", ".join(problems[:4]))
+
+    # Sites of the placement's list, fixed
+    problems = [f"{name} listed, not an island's cell" for name in sorted(set(listed) - set(expected))]
+    placed = 0
+    boxes = {}
+    for name, (island, cell) in expected.items():
+        entry = listed.get(name)
+        if entry is None:
+            problems.append(f"{name} not listed")
+            continue
+        if entry["cell"] != cell or entry["island"] != island:
+            problems.append(f"{name} listed as {entry['cell']} of island {entry['island']}")
+            continue
+        if name not in found:
+            continue
+        component = design["components"][found[name]]
+        box = cell_box(design, masters, found[name])
+        boxes.setdefault(island, []).append(box)
+        x, y = component["location"][0] / units, component["location"][1] / units
+        if abs(x - entry["site"][0]) > 5e-4 or abs(y - entry["site"][1]) > 5e-4:
+            problems.append(f"{name} at ({x:.3f}, {y:.3f}), listed at "
+                            f"({entry['site'][0]:.3f}, {entry['site'][1]:.3f})")
+        elif component["status"] != "FIXED":
+            problems.append(f"{name} is {component['status'] or 'unplaced'}")
+        else:
+            placed += 1
+    centres = {}
+    for island, cell_boxes in boxes.items():
+        centre = ((min(box[0] for box in cell_boxes) + max(box[2] for box in cell_boxes)) / 2,
+                  (min(box[1] for box in cell_boxes) + max(box[3] for box in cell_boxes)) / 2)
+        centres[island] = centre
+        listed_centres = {listed[name]["centre"] for name, (owner, _) in expected.items()
+                          if owner == island and name in listed}
+        if any(abs(centre[0] - cx) > 5e-4 or abs(centre[1] - cy) > 5e-4 for cx, cy in listed_centres):
+            problems.append(f"island {island} centred at ({centre[0]:.3f}, {centre[1]:.3f}), "
+                            f"listed at {sorted(listed_centres)}")
+    report.figure("spare cells at their listed sites, fixed", f"{placed} of {len(expected)}",
+                  not problems and placed == len(expected), ", ".join(problems[:3]))
+
+    # Ties and open outputs
+    tie_problems, open_problems = [], []
+    inputs = tied = outputs = open_outputs = 0
+    for island in islands:
+        members = {found[name] for name, (owner, _) in expected.items() if owner == island and name in found}
+        ties = {}
+        for tie_level, cell in (("low", "TIELOx1"), ("high", "TIEHIx1")):
+            net = f"spare_{island}_{tie_level}"
+            tie = found.get(f"spare_{island}_{cell}_0")
+            driver = netlist.driver.get(net)
+            if net not in design["nets"]:
+                tie_problems.append(f"no net {net}")
+            elif tie is None or driver != (tie, netlist.output_pin(tie)):
+                tie_problems.append(f"{net} driven by {'/'.join(driver) if driver else 'nothing'}")
+            else:
+                ties[tie_level] = net
+            foreign = [f"{unescape(instance)}/{pin}" for instance, pin in netlist.loads.get(net, [])
+                       if instance not in members]
+            if foreign:
+                tie_problems.append(f"{net} reaches {', '.join(foreign[:2])} outside its island")
+        for name, (owner, cell) in expected.items():
+            if owner != island or name not in found or cell in (SPARE_FLOP, "TIELOx1", "TIEHIx1"):
+                continue
+            instance = found[name]
+            tie_level = "high" if cell in tied_high else "low"
+            for pin, direction in masters[design["components"][instance]["master"]]["pins"].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                net = netlist.net_of.get((instance, pin))
+                if direction == "INPUT":
+                    inputs += 1
+                    wanted = f"spare_{island}_{tie_level}"
+                    if net is None:
+                        tie_problems.append(f"{name}/{pin} is open")
+                    elif net != wanted:
+                        tie_problems.append(f"{name}/{pin} on {unescape(net)}, not {wanted}")
+                    elif ties.get(tie_level) == net:
+                        tied += 1
+                elif direction == "OUTPUT":
+                    outputs += 1
+                    loads = netlist.loads.get(net, []) if net else []
+                    if loads:
+                        open_problems.append(f"{name}/{pin} drives {len(loads)} loads on {unescape(net)}")
+                    else:
+                        open_outputs += 1
+    report.figure("spare gate inputs on their island's tie", f"{tied} of {inputs}",
+                  not tie_problems and tied == inputs, ", ".join(tie_problems[:3]))
+    report.figure("spare gate outputs open", f"{open_outputs} of {outputs}",
+                  not open_problems and open_outputs == outputs, ", ".join(open_problems[:3]))
+
+    # Flops: data, scan enable, clock and chain
+    gates = [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
+    gated = level == "mlse_tile"
+    if gated and len(gates) != 1:
+        raise Miss(f"{len(gates)} clock gates in the tile, the root gate expected alone")
+    flops = {island: found.get(f"spare_{island}_{SPARE_FLOP}_0") for island in islands}
+    data, enable, clock, chained = [], [], [], []
+    for island, flop in flops.items():
+        if flop is None:
+            continue
+        name = unescape(flop)
+        net = netlist.net_of.get((flop, "D"))
+        if net != f"spare_{island}_low":
+            data.append(f"{name}/D on {unescape(net) if net else 'nothing'}")
+        root, passed, inverters = netlist.trace(flop, "SE")
+        if root != SCAN_ENABLE_PORT or passed or inverters % 2:
+            enable.append(f"{name}/SE from {root}" + (f" through {len(passed)} gates" if passed else "")
+                          + (" inverted" if inverters % 2 else ""))
+        root, passed, inverters = netlist.trace(flop, "CLK")
+        if root != CLOCK_PORT or passed != (gates if gated else []) or inverters % 2:
+            through = ", ".join(unescape(gate) for gate in passed) or "no gate"
+            clock.append(f"{name}/CLK from {root} through {through}" + (" inverted" if inverters % 2 else ""))
+        index = chain_of.get(flop)
+        if index is None:
+            chained.append(f"{name} on no chain")
+            continue
+        length, end = chains[index]
+        if end is None or bus_of(end) != ("scan_out", index) or length > CHAIN_MAX:
+            chained.append(f"{name} on scan_in[{index}] of {length} flops to {unescape(end) if end else 'nothing'}")
+    count = sum(1 for flop in flops.values() if flop)
+    report.figure("spare flops with D on the island's low net", f"{count - len(data)} of {len(islands)}",
+                  not data and count == len(islands), ", ".join(data[:3]))
+    report.figure("spare flops with SE from scan_en", f"{count - len(enable)} of {len(islands)}",
+                  not enable and count == len(islands), ", ".join(enable[:3]))
+    label = "behind the root gate" if gated else "with no clock gate"
+    report.figure(f"spare flops on {CLOCK_PORT} {label}", f"{count - len(clock)} of {len(islands)}",
+                  not clock and count == len(islands),
+                  ", ".join(clock[:3]) or (unescape(gates[0]) if gated else ""))
+    report.figure("spare flops on chains to their scan_out", f"{count - len(chained)} of {len(islands)}",
+                  not chained and count == len(islands), ", ".join(chained[:3]))
+
+    # Reach from the rows, on the islands' centres in the DEF
+    if not centres:
+        raise Miss("no spare island placed")
+    worst, worst_at, upper = farthest_row_point(row_areas(design, masters), list(centres.values()))
+    report.figure("farthest row point from an island centre", f"{worst:.3f} um",
+                  upper <= SPARE_REACH and len(centres) == len(islands),
+                  f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
+                  f"at most {SPARE_REACH:.0f} um, {len(centres)} centres")
 
 
 # ============================================================================
@@ -674,7 +976,10 @@ def check_level(root, level, def_file, build):
         check_top_pins(report, design, tcl)
         boxes = check_tiles(report, design, masters, tcl)
         check_keepouts(report, design, masters, boxes, tcl)
-    check_scan(report, design, masters, level)
+    netlist = Netlist(design, masters)
+    chain_of, chains = check_scan(report, design, netlist, level)
+    check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains,
+                      os.path.join(build, "reports", "spare_cells.tsv"))
     return report.misses
 
 

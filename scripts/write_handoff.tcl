@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # write_handoff.tcl  Integration views of a level's final layout
 # ----------------------------------------------------------------------------
-# Run once with HANDOFF_PART=abstract, once for each mode (func, shift) and
-# once for each corner (SS, TT, FF).
+# Run once with HANDOFF_PART=abstract, once with HANDOFF_PART=spare, once for
+# each mode (func, shift) and once for each corner (SS, TT, FF).
 
 set level    $::env(FLOW_LEVEL)
 set final    $::env(HANDOFF_FINAL)
@@ -89,6 +89,53 @@ if {$part eq "abstract"} {
     puts "physical-only cells: [lsort $physical_only]"
     write_verilog -include_pwr_gnd $handoff/$level.physical.v
     write_verilog -remove_cells $physical_only $handoff/$level.v
+    exit
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The count is held to the islands of the settings' grids, so that a spare
+# cell lost or renamed after placement stops the hand-off
+if {$part eq "spare"} {
+    set build [file dirname $final]
+    source flow/settings/platform.tcl
+    source flow/settings/$level.tcl
+    set island_cells 0
+    dict for {cell count} $spare_island {
+        incr island_cells $count
+    }
+    set islands 0
+    foreach grid $spare_grids {
+        incr islands [expr {[lindex $grid 0] * [lindex $grid 1]}]
+    }
+
+    read_db $final.odb
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]]} {
+            dict set spares [$inst getName] $inst
+        }
+    }
+    if {![dict size $spares] || [dict size $spares] != $islands * $island_cells} {
+        error "$level has [dict size $spares] spare cells, expected $islands islands of $island_cells"
+    }
+
+    set spare_list [open $handoff/$level.spare_cells.tsv w]
+    puts $spare_list "# $level.spare_cells.tsv  Spare cells of [file tail $final].odb, written by scripts/write_handoff.tcl"
+    puts $spare_list "instance\tcell\tx_um\ty_um\torientation"
+    foreach name [lsort -dictionary [dict keys $spares]] {
+        set inst [dict get $spares $name]
+        lassign [$inst getLocation] x y
+        puts $spare_list [join [list $name [[$inst getMaster] getName] \
+            [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] \
+            [dict get $def_orients [$inst getOrient]]] "\t"]
+    }
+    close $spare_list
+    puts "spare cells: [dict size $spares] in $islands islands"
     exit
 }
 

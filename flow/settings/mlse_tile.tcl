@@ -94,13 +94,24 @@ set bitslice_groups {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Two columns of five islands over the core (19.4 um at worst on the grid
+# points). The spare flops hang behind the root clock gate, so they draw no
+# clock power in idle.
+set spare_stage_input 3_1_bitslice
+set spare_grids       {{2 5}}
+set spare_clock       gated
+set spare_block_halo  0
+
+# ============================================================================
 # Placement
 # ============================================================================
 set place_density    0.70
 
 # No net of the tile is long enough to need a repeater for its length alone
 set max_wire_length  0
-set place_stage_input 3_1_bitslice
+set place_stage_input 3_2_spare_cells
 
 # ============================================================================
 # Clock tree

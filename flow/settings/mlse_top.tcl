@@ -115,6 +115,17 @@ set scan_excluded    {u_clk_reset.stage* u_axi_reset.stage*}
 set scan_by_branch   1
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# One row of islands along each row area, from the south: the strip below
+# the tiles and the channel between the tile rows, where the crossing wires
+# get their buffers, and the band. The spare flops take the free-running clk.
+set spare_stage_input 2_floorplan
+set spare_grids       {{9 1} {9 1} {20 1}}
+set spare_clock       clk
+set spare_block_halo  $tile_halo
+
+# ============================================================================
 # Placement
 # ============================================================================
 set place_density    0.60
@@ -123,7 +134,7 @@ set place_density    0.60
 # placed estimates met the slew limit, but extracted after routing they
 # reached 480 ps at SS, so nets over this length in um get repeaters.
 set max_wire_length  100
-set place_stage_input 2_floorplan
+set place_stage_input 3_2_spare_cells
 
 # ============================================================================
 # Clock tree

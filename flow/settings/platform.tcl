@@ -73,6 +73,27 @@ foreach tag {L SL R} {
 # missed setup by 60 ps on its scan outputs.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DH* DL* SDF* ICG* TIE* *_ASAP7_75t_R}
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+# One island, all RVT and of full drive. Inputs of NAND2 and OAI21 go to the
+# island's TIEHI and all others to its TIELO, so that both tie cells have
+# loads. The flop's D is tied low and its SI is left to the scan stitch.
+set spare_island     {NAND2x1 2 NOR2x1 2 INVx2 2 AOI22x1 1 OAI21x1 1 XOR2x2 1 BUFx2 1
+                      SDFHx1 1 TIELOx1 1 TIEHIx1 1}
+set spare_suffix     _ASAP7_75t_R
+set spare_flop_cell  SDFHx1
+set spare_flop       SDFHx1_ASAP7_75t_R
+set spare_tied_high  {NAND2x1 OAI21x1}
+
+# Reach from any row point to an island centre (Manhattan), how far an
+# island may stand from its grid point, and its clearance in um from fixed
+# cells and from pins
+set spare_reach         20.0
+set spare_search        10.0
+set spare_clearance     0.5
+set spare_pin_clearance 2.0
+
 # M8 and M9 carry no resistance in the platform's values, which stops the
 # drop analysis. These are the extraction rules' figures, in kohm per um.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
