@@ -16,3 +16,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 source constraints/mlse_tile.sdc
+
+# The far tiles' scan outputs cross the top to its west edge and have the
+# least slack of the block there. The layout keeps them 30 ps inside the
+# tile's budget, so that a change of the tile's tree or chain ends leaves
+# the top its share.
+set_output_delay {*}$outside -max [expr {$port_delay + $scan_out_route + 30}] [get_ports {scan_out[*]}]
