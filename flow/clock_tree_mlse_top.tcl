@@ -251,10 +251,26 @@ for {set column 0} {$column < [dict size $tiles] / 2} {incr column} {
 }
 set band_y [expr {double([[[dict get $tiles 1] getBBox] yMax]) / $dbu + 2.0}]
 
+# Spare flops in the channel and in the strip below the tiles are kept off
+# the band's leaves. On one leaf with band registers, the wire down to a
+# spare flop 110 um away made that leaf's registers 37 ps early against the
+# axi_clk registers that they exchange data with.
+set tiles_top   [expr {double([[[dict get $tiles 1] getBBox] yMax]) / $dbu}]
+set band_sinks  {}
+set far_sinks   {}
+foreach iterm [dict get $free_sinks clk] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [lindex [centre $inst] 1] < $tiles_top} {
+        lappend far_sinks $iterm
+    } else {
+        lappend band_sinks $iterm
+    }
+}
+
 # The upper row's tile sits beside its column tap and the lower one a
 # tile's height away. Each gets a cell in front, a pair of which makes up
 # for the wire between them.
-set tap_loads [add_leaves clk [dict get $free_sinks clk] $columns $band_y]
+set tap_loads [add_leaves clk $band_sinks $columns $band_y]
 set drop_y    [expr {double([[[dict get $tiles 0] getBBox] yMax]) / $dbu + 3.0}]
 set row_cells {}
 foreach index [lsort -integer [dict keys $tiles]] {
@@ -267,6 +283,51 @@ foreach index [lsort -integer [dict keys $tiles]] {
     dict lappend tap_loads $column [input_pin $cell]
     dict lappend column_tiles $column $iterm
 }
+# Far spare flops hang on a leaf of their own near them, one for each
+# column and row area, since the register pins' slew limit bars a long wire
+# behind a leaf. Each such leaf is a segment of its own, whose line of delay
+# cells stands beside it, so that the flops meet the aim as the band's
+# registers do. A driver at the column's tap takes the wires down to the
+# leaves, which on the tap itself made the column's tiles 15 ps late. On a
+# band leaf the spare flops' clock pins read 153 ps of slew at TT, and left
+# unbalanced they came 180 ps early.
+set tiles_bottom [expr {double([[[dict get $tiles 0] getBBox] yMin]) / $dbu}]
+set far_groups {}
+foreach iterm $far_sinks {
+    lassign [centre [$iterm getInst]] x y
+    set nearest 0
+    for {set k 1} {$k < [llength $columns]} {incr k} {
+        if {abs($x - [lindex $columns $k]) < abs($x - [lindex $columns $nearest])} {
+            set nearest $k
+        }
+    }
+    dict lappend far_groups [list $nearest [expr {$y < $tiles_bottom ? "strip" : "channel"}]] $iterm
+}
+set far_inputs {}
+dict for {key iterms} $far_groups {
+    lassign $key column area
+    set pins {}
+    set xs   {}
+    set ys   {}
+    foreach iterm $iterms {
+        lappend pins [sta_pin $iterm]
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set place [list [mean $xs] [mean $ys]]
+    set leaf  [new_cell [leaf_cell [llength $pins]] $pins $place clk_far]
+    set name  [get_full_name $leaf]
+    dict set units $name [list $iterms 0.0 [input_pin $leaf] $place]
+    dict lappend segments clk_${area}_$column $name
+    dict lappend far_inputs $column [input_pin $leaf]
+}
+dict for {column inputs} $far_inputs {
+    set driver [new_cell $clock_far_driver $inputs [list [lindex $columns $column] $band_y] clk_far_drive]
+    dict lappend tap_loads $column [input_pin $driver]
+}
+puts "free tree: [llength $far_sinks] spare flops outside the band on [dict size $far_groups] leaves of their own"
+
 set taps       {}
 set tap_inputs {}
 dict for {column loads} $tap_loads {

@@ -160,6 +160,10 @@ set clock_leaf_cells {4 BUFx4_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 24 BUFx12f_ASAP7_
 set clock_group_spread 8
 set clock_group_size 24
 
+# Driver at each column's tap of the wires down to the spare flops' leaves
+# in the channel and the strip below the tiles
+set clock_far_driver BUFx12f_ASAP7_75t_L
+
 # The constraints' late derate, which the tiles' insertion delay from their
 # views takes as the band's cells do
 set clock_late_derate 1.05
