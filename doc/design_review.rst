@@ -116,3 +116,56 @@ were mended before the layouts of the grade, and each is covered by a run.
                    wires, so attempts judged there are         it; the fallback is decided on routed       grade, section 3); routed sign-off figures
                    rejected or routed for the wrong reason.    figures only.                               of runs 44 and 45
    ====  ========  ==========================================  ==========================================  ==========================================
+
+4. Review of the spare-cell plan
+================================
+
+The plan of release 1.3, which adds spare-cell islands to both levels and
+settles the two margins that release 1.2 kept, was reviewed once against
+the budgets, the sign-off checks and the project's own checks. The six
+faults below were mended in the plan before its layouts, and each is covered
+by a run or a record.
+
+.. table:: Review of the spare-cell plan
+
+   ====  ========  ==========================================  ==========================================  ==========================================
+   ID    Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==========================================
+   S1    high      Spare ``SDFHx1`` flops with ``SI`` tied     Spare flops take ``SE`` from ``scan_en``,   Floorplan check in record 31, and on runs
+                   and kept off every chain. The floorplan     leave ``SI`` to the scan stage and are      61 and 62 in the own checks of ``make
+                   check reports every ``SDFH`` flop off a     stitched like any other flop, with ``D``    signoff``, with 10 of 10 and 38 of 38
+                   chain, the scan shift check's flop count    tied low. Chains stay within 300 flops.     spare flops on chains. Scan shift check
+                   differs from the chains' sum, and full                                                  with the spare flops on chains, 2,405
+                   scan no longer holds.                                                                   flops shifted in the tile and 35,972 in
+                                                                                                           the top with its tiles (runs 61 and 62)
+   S2    medium    One row of islands in the top's band        Nine more islands along each of the two     Farthest row point from an island centre
+                   leaves the channel between the tile rows    strips. The rule covers every row area in   by the floorplan check, 19.68 um in the
+                   and the strip below the tiles, where the    which a level places cells.                 tile and 19.79 um in the top (runs 61 and
+                   top buffers the crossing wires, 100 to 200                                              62)
+                   um from any island, against the rule of 20
+                   um.
+   S3    medium    Twelve tile islands leave about 10 um2      Ten islands in two columns of five (19.4    Utilization of 62.61% at global route, and
+                   below 63% utilization, less than the 22     um at worst on the grid points). The        of 62.61% with 2,331.8 um2 of cells on the
+                   um2 by which recorded layouts differ (run   tile's other cells are budgeted at about    routed tile by the floorplan check (run
+                   34's area with the islands reads 63.04%),   2,334 um2 and checked at global route.      61)
+                   and the outline is frozen.
+   S4    medium    A hold session of the fast corner alone     The four readings of the top's port         The four-reading record (record 28). Flat
+                   reads like flat timing (about -3 ps on      endpoints are recorded and each difference  hold at FF on runs 61 and 62 of +4.38 ps
+                   ``s_axi_rresp[0]``) and about 15 ps below   traced. Routed hold is timed at the fast    with the tiles from their netlists and
+                   sign-off, so a margin set to read as        corner alone, with the margin that keeps    +13.37 ps from their views, with 2,087
+                   sign-off does would pad too little and      flat hold at least 0. The hold cells are    hold cells at the top
+                   flat hold would fail. 1,771 hold cells      reported with no promised count.
+                   cannot go with flat hold of at least 0
+                   (record 25's two layouts give about
+                   2,000).
+   S5    medium    Seven of each island's cells were of        Cells of full drive (``NAND2x1``,           Router and sign-off DRC of runs 61 and 62,
+                   fractional drive (``xp33``, ``xp5``),       ``NOR2x1``, ``AOI22x1``, ``OAI21x1``,       with 0 router violations and sign-off's
+                   which the flow bars for pin access.         ``XOR2x2``). An island is 1.414 um2.        drc check passed at both levels
+                   Abutted rows of them, with every input
+                   routed to a tie, risk router DRC
+                   violations, which CI and sign-off do not
+                   accept.
+   S6    low       ``spare_<column>_<row>_<cell>`` gives two   An index ends the name.                     The island stage at both levels (runs 61
+                   cells of one island the same name, and the                                              and 62), and the floorplan check, which
+                   database refuses the second instance.                                                   finds no name twice
+   ====  ========  ==========================================  ==========================================  ==========================================

@@ -29,6 +29,12 @@ again. Releases 1.1 and 1.2 place RVT cells as well as LVT and SLVT, and
 their GDS holds the kit's RVT cell layouts. Runs 21 to 39 timed the block at
 952 ps, runs 44 and 45 at 870 ps.
 
+Release 1.3 lays both levels out again at 870 ps with islands of spare cells
+for metal-only changes, the tile in run 61 and the top in run 62 (record 33).
+Their spare flops are on the scan chains, so the chain lengths of section 7.1
+no longer hold, and section 12 gives those of release 1.3 with the spare
+cells and the rules of a metal-only change.
+
 2. Outline and placement
 ========================
 
@@ -38,7 +44,7 @@ their GDS holds the kit's RVT cell layouts. Runs 21 to 39 timed the block at
 The block is a rectangle of 295.272 x 227.880 um (67,287 um2, 1.30:1) with
 its origin at the south-west corner. Its core is set in by 1.080 um on every
 side. The outline has been fixed since RTL freeze (Allspice-MLSE block
-specification, section 12).
+specification, section 13).
 
 The twelve tiles stand in two rows of six, all in orientation R0. Each tile
 is 42.228 x 96.120 um. The tiles repeat at 48.384 um across and 102.330 um
@@ -525,24 +531,171 @@ those of ``mlse_top``, whose GDS holds the tiles. They are listed below.
 
 .. table:: Hand-off views
 
-   ================================  =========================  ==============================================
-   View                              File                       Content
-   ================================  =========================  ==============================================
-   GDS                               ``mlse_top.gds``           the final layout
-   LEF                               ``mlse_top.lef``           abstract with outline, pins and obstructions
-   netlist with physical cells       ``mlse_top.physical.v``    final netlist with taps, fill and decap cells,
-                                                                for LVS and physical checks
-   netlist without physical cells    ``mlse_top.v``             final netlist of the logic, for simulation and
-                                                                timing
-   SPEF                              ``mlse_top.spef``          parasitics extracted from the final layout
-   Liberty                           ``mlse_top_SS.lib``,       timing views at SS, TT and FF
+   ================================  =============================  ==============================================
+   View                              File                           Content
+   ================================  =============================  ==============================================
+   GDS                               ``mlse_top.gds``               the final layout
+   LEF                               ``mlse_top.lef``               abstract with outline, pins and obstructions
+   netlist with physical cells       ``mlse_top.physical.v``        final netlist with taps, fill and decap cells,
+                                                                    for LVS and physical checks
+   netlist without physical cells    ``mlse_top.v``                 final netlist of the logic, for simulation and
+                                                                    timing
+   SPEF                              ``mlse_top.spef``              parasitics extracted from the final layout
+   Liberty                           ``mlse_top_SS.lib``,           timing views at SS, TT and FF
                                      ``mlse_top_TT.lib``,
                                      ``mlse_top_FF.lib``
-   SDC                               ``mlse_top.func.sdc``,     the block's constraints in each mode
+   SDC                               ``mlse_top.func.sdc``,         the block's constraints in each mode
                                      ``mlse_top.shift.sdc``
-   ================================  =========================  ==============================================
+   spare-cell list                   ``mlse_top.spare_cells.tsv``   the level's spare cells with their sites
+                                                                    (section 12.2)
+   ================================  =============================  ==============================================
 
 The Liberty views are written without input drivers, which would be counted
 into every arc. Their setup and hold checks carry the block's own 5% derates
 on its clock trees and input paths, and their delay arcs are written without
 them, so the chip's derates apply there once.
+
+12. Spare cells and metal-only changes
+======================================
+
+12.1 Spare cells
+----------------
+
+From release 1.3 both levels carry islands of spare cells, so that a fault
+found after the base layers are made can be mended in the metal layers alone.
+Each island holds 13 RVT cells of full drive, with its own tie cells, and
+every point of a level's rows lies within 20 um of an island's centre. The
+Allspice-MLSE block specification, section 12, gives the island, its ties,
+the clock of its flop and the names. The counts of the block are listed below.
+
+.. table:: Spare-cell islands by level (runs 61 and 62)
+
+   ==============================  =======  ===========  ===========  ===================
+   Part                            Islands  Spare cells  Spare flops  Farthest row point
+   ==============================  =======  ===========  ===========  ===================
+   one tile                        10       130          10           19.68 um
+   twelve tiles                    120      1,560        120
+   top's own rows                  38       494          38           19.79 um
+   block                           158      2,054        158
+   ==============================  =======  ===========  ===========  ===================
+
+The cells of one island and of the whole block are listed below by kind.
+Every cell name ends in ``_ASAP7_75t_R``.
+
+.. table:: Spare cells by kind
+
+   ===========  ======  =====  ====  =====
+   Cell         Island  Tile   Top   Block
+   ===========  ======  =====  ====  =====
+   ``NAND2x1``  2       20     76    316
+   ``NOR2x1``   2       20     76    316
+   ``INVx2``    2       20     76    316
+   ``AOI22x1``  1       10     38    158
+   ``OAI21x1``  1       10     38    158
+   ``XOR2x2``   1       10     38    158
+   ``BUFx2``    1       10     38    158
+   ``SDFHx1``   1       10     38    158
+   ``TIELOx1``  1       10     38    158
+   ``TIEHIx1``  1       10     38    158
+   ===========  ======  =====  ====  =====
+
+The tile is one layout placed twelve times, so a change in its metal changes
+every tile alike.
+
+The scan chains of release 1.3 hold the spare flops, as listed below. The
+ports and the clocks of the chains are those of section 7.1.
+
+.. table:: Scan chains of release 1.3 (runs 61 and 62)
+
+   ===================  ======================  =====================================
+   Chains               Flops per chain         Flops
+   ===================  ======================  =====================================
+   12 in tile k         200 or 201              2,405 in each tile, 10 of them spare
+   28 in the top        165 to 258              7,112, 38 of them spare
+   all 172              at most 258             35,972, all shifted by the scan shift
+                                                check
+   ===================  ======================  =====================================
+
+A spare flop in a tile is clocked behind the tile's root clock gate, so it
+receives clock edges only while that gate is open (Allspice-MLSE block
+specification, section 10.1). One in the top runs on the free-running
+``clk``.
+
+12.2 Spare-cell lists
+---------------------
+
+``make views`` writes ``LEVEL.spare_cells.tsv`` into each level's hand-off
+folder from the level's final database. Its first line is a comment naming the
+database and the writer, and the columns are listed below. The writer fails,
+and writes no list, unless the level holds 13 spare cells for every island
+of its grids. The tile's list is in the tile's hand-off folder.
+
+.. table:: Columns of the spare-cell list
+
+   ===============  ==========================================================
+   Column           Content
+   ===============  ==========================================================
+   ``instance``     instance name, ``spare_<column>_<row>_<cell>_<n>``
+   ``cell``         cell name, such as ``NAND2x1_ASAP7_75t_R``
+   ``x_um``         x of the instance's lower left corner, as in the DEF, um
+   ``y_um``         y of the instance's lower left corner, as in the DEF, um
+   ``orientation``  DEF orientation of the instance (``N`` or ``FS``)
+   ===============  ==========================================================
+
+The sites are those of the level's own coordinates. A tile's spare cell
+stands in the block at its site plus the tile's origin of section 2.2, since
+every tile is placed in R0.
+
+12.3 What a metal-only change may alter
+---------------------------------------
+
+A metal-only change keeps the base layers of the released layout. The rules
+below hold for every such change at either level.
+
+.. table:: Rules of a metal-only change
+
+   ==========================================  ==========================================
+   Item                                        In a metal-only change
+   ==========================================  ==========================================
+   wires and vias on M1 and above              may be added, removed or moved
+   every instance, with taps, fill and decap   kept, none added or removed
+   the cell of every instance                  unchanged, no resizing and no Vt swap
+   the site and orientation of every instance  unchanged
+   pins and outline of the level               unchanged
+   ==========================================  ==========================================
+
+A change uses spare cells as follows.
+
+* Each input that the change needs is cut from its island's tie net
+  (``spare_<column>_<row>_low`` or ``_high``) and joined to the change's net
+  by wires and vias. Inputs that the change does not need stay on their tie.
+* A gate's output, which is open, is joined to the net that it drives.
+* A spare flop keeps its clock pin and its place in its scan chain, with
+  ``SE`` on ``scan_en`` and ``SI`` and ``QN`` on the chain. Its ``D`` is cut
+  from the low tie and then driven by the change's logic. ``SDFHx1`` has only
+  ``QN``, so the change's logic takes the register's value inverted from the
+  pin that also drives the chain.
+* The tie cells stay, even where no input is left on them.
+
+12.4 Checking a change
+----------------------
+
+A metal-only change gets a sign-off configuration of its own with the same
+limits as the level's, as ECO 1 of release 1.0.2 had. Its ``[frozen]`` table
+names the released final database of the level as ``start``, and its
+``keep`` list holds ``base_layers``, so that the check fails on any cell that
+was added, removed, resized or moved, fill included. Layers that the change
+leaves alone, such as M8 and M9 of the top's supply mesh, can be named in
+``layers``, so that their wires and vias are held as well. ``reason`` gives
+the fault that the change mends. ``signoff help logic``, section frozen,
+describes the table and its kinds. The frozen check judges only what stayed
+the same. The change itself needs the bench, equivalence with the changed
+RTL, timing and the decks, as every sign-off does.
+
+The project's floorplan check holds every spare input on its tie and every
+spare output open, so on a changed layout it reports each spare cell that the
+change uses. Those cells are named in the change's run record.
+
+No metal-only change has been made on the layouts of release 1.3, so the
+frozen check has not been run with ``base_layers`` on them, and no spare cell
+has been connected or timed in use.

@@ -815,7 +815,7 @@ utilization within one point.
                                        1.30:1
    ==========  ======================  ===========================================================
 
-The outlines are fixed at RTL freeze (section 12).
+The outlines are fixed at RTL freeze (section 13).
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
@@ -826,7 +826,257 @@ Static IR drop is shared as 1.0% in the tile and 2.0% in the top. It is
 judged at the sustained workload's power, from the first to the last
 accepted sample, which is the highest load that the block sustains.
 
-12. RTL freeze
+12. Spare cells
+===============
+
+12.1 Islands
+------------
+
+From release 1.3 both levels carry islands of spare cells, so that a later
+change of a few gates and one register near any point of either level can be
+made in the wires and vias alone. The RTL holds no spare cell. A placement
+stage adds the islands before global placement, in the tile after the
+bit-sliced placement, and they are held at their sites through routing.
+
+Each island holds the cells below. All are RVT, for low leakage, and of full
+drive, because the flow bars the fractional-drive cells for their pin access.
+An island takes 5.238 um of row in two rows of 2.646 and 2.592 um, one above
+the other, or 1.414 um2.
+
+.. table:: Cells of one island
+
+   ====================  =====  ==================================================
+   Cell                  Count  Use
+   ====================  =====  ==================================================
+   ``NAND2x1``           2      general logic
+   ``NOR2x1``            2      general logic
+   ``INVx2``             2      inversion, small buffering
+   ``AOI22x1``           1      two-input multiplexer with an inverter, and-or terms
+   ``OAI21x1``           1      gated terms
+   ``XOR2x2``            1      parity and compare (smaller than ``XOR2x1`` in the
+                                kit)
+   ``BUFx2``             1      a longer wire
+   ``SDFHx1``            1      one register
+   ``TIELOx1``           1      the island's low tie
+   ``TIEHIx1``           1      the island's high tie
+   ====================  =====  ==================================================
+
+Every cell name ends in ``_ASAP7_75t_R``.
+
+12.2 Connections
+----------------
+
+An unused spare cell is tied off inside its own island as listed below, so a
+change only cuts a tie and adds wires.
+
+.. table:: Connections of an unused island
+
+   ======================================  ==================================================
+   Pins                                    Connection
+   ======================================  ==================================================
+   inputs of ``NAND2x1`` and ``OAI21x1``   the island's ``TIEHIx1``
+   inputs of the other gates               the island's ``TIELOx1``
+   outputs of the gates                    open
+   ``SDFHx1`` ``D``                        the island's ``TIELOx1``
+   ``SDFHx1`` ``SE``                       ``scan_en``
+   ``SDFHx1`` ``SI``, ``QN``               a scan chain, stitched by the scan stage
+   ``SDFHx1`` ``CLK``                      the level's clock (section 12.3)
+   ======================================  ==================================================
+
+Tying the first two gates high gives both tie cells loads. The gates, the
+tie cells and the two tie nets are marked dont_touch, so that repair leaves
+them as built. The flop is not, because the tree builder does not reach a
+dont_touch register. The spare flop is therefore a timed register with a
+constant ``D``, it leaves no endpoint unconstrained, and it is shifted like
+every other scan flop, so full scan holds.
+
+12.3 Clock of the spare flops
+-----------------------------
+
+In the tile, the spare flops take the clock behind the root clock gate, as
+the gated registers do, so they draw no clock power in idle.
+
+In the top, the spare flops take the free-running ``clk``. The flops of the
+band's islands hang on the nearest leaf of the band. The islands in the channel
+between the tile rows and in the strip below the tiles stand 110 to 200 um
+from the band. On a band leaf their clock pins read 153 ps of slew at TT,
+against sign-off's limit of 60 ps. They therefore hang on leaves of their own
+near them, one for each column and row area. Each such leaf is balanced by its
+own line of delay cells, behind a driver at the column's tap. The cells that
+serve only these flops are listed below.
+
+.. table:: Top clock cells for the spare flops outside the band (run 62)
+
+   ===========  =====================  =========================  =====  ====================================
+   Cells        Names                  Cell                       Count  Place
+   ===========  =====================  =========================  =====  ====================================
+   drivers      ``clk_far_drive_<n>``  ``BUFx12f``                6      at each column's tap
+   delay cells  ``clk_delay_<n>``      ``HB1`` to ``HB4``,        39     between each driver and its leaf
+                                       ``BUFx2``, ``BUFx4f``
+   leaves       ``clk_far_<n>``        ``BUFx4``                  12     one for each column in the channel
+                                                                         and in the strip
+   ===========  =====================  =========================  =====  ====================================
+
+12.4 Islands by level
+---------------------
+
+Every point of the rows in which a level places cells must lie within 20 um
+(Manhattan) of an island's centre. The islands stand on a regular grid over
+each row area, as listed below.
+
+.. table:: Islands by level
+
+   =====  ===========================================  =======  =====  ==========
+   Level  Row area and grid                            Islands  Cells  Area
+   =====  ===========================================  =======  =====  ==========
+   tile   core, two columns of five                    10       130    14.14 um2
+   top    strip below the tiles, nine in a row         9        117    12.73 um2
+   top    channel between the tile rows, nine in a     9        117    12.73 um2
+          row
+   top    band, twenty in a row                        20       260    28.28 um2
+   top    all                                          38       494    53.73 um2
+   =====  ===========================================  =======  =====  ==========
+
+Each island aims at the centre of its cell of the grid, and takes the nearest
+pair of rows and sites, within 10 um of that point, at which it clears the
+keep-outs below. Its cells stand next to each other in the two rows.
+
+.. table:: Clearances of an island
+
+   ==========================================================  ==========
+   Object                                                      Clearance
+   ==========================================================  ==========
+   fixed cells (taps, bit-sliced columns), other islands       0.5 um
+   tiles at the top                                            1.58 um
+   signal pins                                                 2.0 um
+   ==========================================================  ==========
+
+The floorplan check measures the farthest point of each level's rows from
+the nearest island centre on the final layout. The figures are given below.
+
+.. table:: Reach of the islands (runs 61 and 62)
+
+   =====  =================  =====================  =========
+   Level  Farthest point     At (um)                Limit
+   =====  =================  =====================  =========
+   tile   19.68 um           (1.080, 57.295)        20 um
+   top    19.79 um           (132.138, 226.800)     20 um
+   =====  =================  =====================  =========
+
+The tile's farthest point lies on the west edge of the core between two
+islands of the west column, and the top's on the north edge of the band
+between two islands.
+
+The islands of the tile of run 61 are shown below.
+
+.. figure:: images/mlse_tile_spare_cells.png
+   :width: 200px
+   :alt: Placed cells of the tile with its ten spare-cell islands
+
+   The tile of run 61, 42.228 x 96.120 um, with its placed cells in grey,
+   taps darker, and its spare cells in red, each island framed. Drawn by
+   ``scripts/spare_picture.py`` from the final GDS and
+   ``reports/spare_cells.tsv`` of run 61.
+
+12.5 Names
+----------
+
+Islands are named by their column and row in the level's grids, counted from
+the south-west from 0. In the top the rows run on across the row areas, so
+the strip's islands are in row 0, the channel's in row 1 and the band's in
+row 2. The names are listed below, where ``<n>`` counts the cells of one kind
+in an island from 0.
+
+.. table:: Names of spare cells and nets
+
+   ============  =====================================  ==========================
+   Object        Name                                   Example
+   ============  =====================================  ==========================
+   spare cell    ``spare_<column>_<row>_<cell>_<n>``    ``spare_0_2_NAND2x1_1``
+   low tie net   ``spare_<column>_<row>_low``           ``spare_0_2_low``
+   high tie net  ``spare_<column>_<row>_high``          ``spare_0_2_high``
+   ============  =====================================  ==========================
+
+12.6 Scan chains
+----------------
+
+The spare flops are on the chains of their level, which stay within 300
+flops. The figures of the release layouts are given below.
+
+.. table:: Scan chains with the spare flops (runs 61 and 62)
+
+   =====  ======  ==================  ==========================================
+   Level  Chains  Flops per chain     Flops shifted by the scan shift check
+   =====  ======  ==================  ==========================================
+   tile   12      200 or 201          2,405, of which 10 spare
+   top    28      165 to 258          35,972 with the twelve tiles, of which 158
+                                      spare
+   =====  ======  ==================  ==========================================
+
+12.7 Cost
+---------
+
+The tile's 130 spare cells take 14.14 um2, 0.38 points of the core's
+3,764.8 um2. The routed tile holds 2,331.8 um2 of cells and reads 62.61%
+with its taps (run 61), within the 62% target. The top's 494 spare cells take
+53.73 um2, and the top has no utilization limit.
+
+The power of the spare cells was taken from the power of every cell, which
+the project's power script gives with ``--breakdown`` for the workload
+window. Its breakdown step was run once more on the idle window's activity.
+Both ran on the layouts of runs 61 and 62, at TT in mode func. The cost of
+the top also holds the clock cells of section 12.3, which serve only the
+spare flops outside the band.
+
+.. table:: Power of the spare cells at TT, 870 ps (runs 61 and 62)
+
+   ======  ============================================  ==========  ==========
+   Level   Cells                                         Idle        Workload
+   ======  ============================================  ==========  ==========
+   tile    130 spare cells                               0.00002 mW  0.014 mW
+   top     494 spare cells                               0.053 mW    0.053 mW
+   top     6 drivers of the far leaves                   0.126 mW    0.126 mW
+   top     39 delay cells behind the drivers             0.050 mW    0.050 mW
+   top     12 far leaves                                 0.045 mW    0.045 mW
+   top     together                                      0.273 mW    0.273 mW
+   ======  ============================================  ==========  ==========
+
+Nearly all of the spare cells' own power is drawn by their flops, 0.043 mW of
+the top's 0.053 mW at the clock pins. The gates and tie cells, with their
+inputs tied, only leak.
+
+The idle ratio of each level is given below with and without that cost. The
+top's own cells read 14.33% against the limit of 15%, where the layouts of
+release 1.2 read 10.95% with the same script (runs 48 and 49). Without the spare cost the top
+reads 11.34%, so the spare cells and their clock cells account for 3.0 of
+the 3.4 points of the rise. Nearly half of that cost is drawn by the six
+drivers that take the clock down to the channel and the strip.
+
+.. table:: Idle ratio with and without the spare cells (runs 61 and 62)
+
+   ================================  ==========  ==========  =======
+   Figure                            Idle        Workload    Ratio
+   ================================  ==========  ==========  =======
+   tile, release 1.3                 0.694 mW    12.537 mW   5.54%
+   tile, without the spare cells     0.694 mW    12.523 mW   5.54%
+   top's own cells, release 1.3      1.164 mW    8.121 mW    14.33%
+   top, without the spare cost       0.890 mW    7.848 mW    11.34%
+   top's own cells, release 1.2      0.849 mW    7.750 mW    10.95%
+   ================================  ==========  ==========  =======
+
+The other 0.4 points are the sum of two moves. The rest of the free-running
+tree draws 0.042 mW more in idle than in release 1.2, which adds 0.54 points.
+That tree now also carries the twenty band islands' flops on its leaves and
+the six drivers on its column taps, but their share of it was not separated.
+The top's other changes of release 1.3, the power recovery's setup margin of
+10 ps in place of 40 ps and the routed hold repair at the fast corner alone,
+moved the idle power by less than 0.001 mW. In the workload, the hold cells
+fell from 2,221 to 2,087 (0.045 mW less) and the repair and port buffers rose
+from 6,443 to 6,520 (0.088 mW more). With the clock tree's
+share, the workload rose by 0.098 mW outside the spare cost, which takes
+0.15 points off the ratio.
+
+13. RTL freeze
 ==============
 
 The RTL is frozen at commit 8246d97. The outlines below are fixed from then

@@ -68,4 +68,17 @@ means the figure does not apply to the stage.
    47   top         af3d4a7  sign-off PASS       +9.3    0      +12.7  0         0      4,964      as above, exit 0 in 31 min; make ci fails
    48   tile        d369af8  sign-off PASS       +10.3   0      +9.1   0         0      2,322      release 1.2, make signoff from a clean clone
    49   top         d369af8  sign-off PASS       +9.3    0      +12.7  0         0      4,964      release 1.2, as runs 44 and 45, record 26
+   50   tile        d0bd1d9  sign-off (trial)    +8.3    0      +9.6   0         0      2,334      islands on a trial tile, 10 checks, record 30
+   51   top         d0bd1d9  final layout        -4.7    -4.7   +15.0  -         -      -          islands at the top, far scan outputs, record 32
+   52   tile        d0bd1d9  final layout        +10.0   0      +3.7   -         -      -          leaves of at most 40 sinks, taken back
+   53   tile        d0bd1d9  final layout        -15.9   -35    +4.4   -         -      -          scan outputs 30 ps inside, flow margin
+   54   top         d0bd1d9  final layout        +34.5   0      +14.3  -         -      -          with release 1.2's top margins
+   55   tile        bef7040  sign-off PASS       +1.5    0      +4.3   0         0      2,332      margins of records 27 and 28, record 32
+   56   top         bef7040  sign-off FAIL       +10.2   0      +14.1  0         0      5,042      clocks: far spare flops' slew 153 ps
+   57   top         bef7040  clock tree          -190.8  -4.8k  0.0    -         -      -          far leaves not balanced
+   58   top         bef7040  routed repair       -22.0   -      -      -         -      -          far lines beside the leaves, stopped
+   59   top         bef7040  routed repair       -       -      -      -         -      -          far lines at the taps, stopped
+   60   top         16cac49  sign-off (copy)     +1.2    0      +13.3  0         0      5,023      far leaves behind tap drivers, record 32
+   61   tile        16cac49  sign-off PASS       +1.5    0      +4.3   0         0      2,332      make signoff from a clean clone, record 33
+   62   top         16cac49  sign-off PASS       +1.2    0      +13.3  0         0      5,023      as above, 158.3 mW, 2,087 hold cells
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================

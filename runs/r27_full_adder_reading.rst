@@ -175,13 +175,15 @@ lost more than 1.04 ps.
 A margin of 10 ps covers the largest loss seen between the recovery and the
 final layout (9.24 ps) and the largest gap to sign-off (0.28 ps), and is the
 tile's margin. Nothing in the path reports asks for more, so 10 ps is
-proposed for ``route_recover_margin`` of the top.
+set as ``route_recover_margin`` of the top. The layouts of release 1.3 were
+made with it (records 32 and 33).
 
 6. Not checked
 ==============
 
-No layout was made with the 10 ps margin, so its power, its hold cells,
-its flat timing and its sign-off were not run. Whether the adder's inputs
+When this record was written no layout had been made with the 10 ps margin;
+its power, hold cells, flat timing and sign-off are those of records 32 and
+33. Whether the adder's inputs
 switching together slow ``SN`` in the circuit was not simulated, and the kit
 has no data for it. The rule by which the timer picks the gates for its addition
 was not found, and the flow's own sessions (repair and power recovery) still

@@ -283,7 +283,7 @@ repaired ends when their new cells are routed. An AXI output padded with
 ``clk_delay_1026898`` (``s_axi_rresp``, ``s_axi_bresp``, ``s_axi_arready``,
 ``s_axi_wready``), and routing took up to 1.9 ps from the repaired ends
 (+5.24 ps estimated, +3.31 ps routed in the 5 ps run). That gives 13.7 ps, so
-the margin is proposed at 14 ps. The 14 ps run read +2.11 ps with either
+the margin is set at 14 ps. The 14 ps run read +2.11 ps with either
 register (on ``s_axi_rdata[1]``, unpadded), and its padded AXI outputs
 +6.94 ps or more. The ``s_axi_rdata`` outputs on ``axi_clk_leaf_466842``,
 which differ by 15.2 ps, are not covered by any margin that the setup at SS
@@ -311,7 +311,8 @@ them. Release 1.2 had 2,221 at 15 ps, of which 506 came on the routed wires.
   session of two corners (``report_stage`` in ``flow/load.tcl``, and
   ``flow/final.tcl``), so they overstate the AXI outputs by 10 to 14 ps.
 * The tile's routed hold, which this change also moves to the fast corner
-  alone, was not run, and its margin of 3 ps was not reviewed.
+  alone, was not run here, and its margin of 3 ps was not changed. The
+  release 1.3 tile signed off with +4.34 ps of hold (record 33).
 * The higher sign-off readings of some AXI inputs (3.2) were not traced.
 * The 14 ps margin was tested on one layout. Run 25's attempts and these
   runs all took one of two registers, but another layout may bring a third.

@@ -5,34 +5,34 @@ mlse_tile,bench_idle_start_ns,54.375
 mlse_tile,bench_symbol_rate_gsps,27.5862
 mlse_tile,bench_workload_end_ns,2538.22
 mlse_tile,bench_workload_start_ns,572.895
-mlse_tile,cell_area_um2,2322.33
+mlse_tile,cell_area_um2,2331.84
 mlse_tile,core_area_um2,3764.79
 mlse_tile,die_area_um2,4058.96
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.009109
+mlse_tile,hold_slack_ns,0.004344
 mlse_tile,period_ns,0.87
-mlse_tile,power_mw,12.634
-mlse_tile,setup_slack_ns,0.01028
+mlse_tile,power_mw,12.5421
+mlse_tile,setup_slack_ns,0.001452
 mlse_tile,synth_cells,15213
-mlse_tile,timed_endpoints,9700
-mlse_tile,wire_length_um,82833
+mlse_tile,timed_endpoints,9720
+mlse_tile,wire_length_um,82387.9
 mlse_top,bench_cycles,3464
 mlse_top,bench_idle_end_ns,3534.38
 mlse_top,bench_idle_start_ns,54.375
 mlse_top,bench_symbol_rate_gsps,27.5862
 mlse_top,bench_workload_end_ns,2538.22
 mlse_top,bench_workload_start_ns,572.895
-mlse_top,cell_area_um2,4963.54
+mlse_top,cell_area_um2,5022.87
 mlse_top,core_area_um2,66161.2
 mlse_top,die_area_um2,67286.6
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,4
-mlse_top,hold_slack_ns,0.012675
+mlse_top,hold_slack_ns,0.01327
 mlse_top,max_delays_ns,2.935
 mlse_top,period_ns,0.87
-mlse_top,power_mw,158.995
-mlse_top,setup_slack_ns,0.00928
+mlse_top,power_mw,158.258
+mlse_top,setup_slack_ns,0.001242
 mlse_top,synth_cells,22204
-mlse_top,timed_endpoints,34572
-mlse_top,wire_length_um,484123
+mlse_top,timed_endpoints,34648
+mlse_top,wire_length_um,488237

@@ -15,61 +15,62 @@ part at 952 ps (1.05 GHz).
 
 <img src="doc/images/mlse_top_route.png" alt="Routed top with its twelve tiles" width="320">
 
-The routed top, 295.272 x 227.880 um, with its twelve tiles in two rows of
-six and its own logic in the band along the north edge (commit 122a2f0,
-drawn by `make picture-top`).
+The routed top of release 1.3, 295.272 x 227.880 um, with its twelve tiles
+in two rows of six and its own logic in the band along the north edge
+(commit 16cac49, run 62, drawn by `make picture-top`).
 
-**Status:** release 1.2 closes the design of release 1.1 at 870 ps, with
-the RTL, the testbench and the floorplan outlines unchanged. Only the
-periods, the tile's budget at its scan outputs, the supply straps of both
-levels and the top's margins changed. The sign-off of both levels on the
-layouts of commit 122a2f0 gave SIGNOFF PASS for the tile and the top at
-870 ps (runs 44 and 45), with the block at 159.0 mW over the sustained
-workload at TT against the grade's budget of 165.6 mW, and at 146.07 mW by
-the power script at 952 ps against 153.97 mW. `make signoff` from a clean
-checkout of the release commit d369af8 rebuilt the same figures with exit
-code 0 (runs 48 and 49, record 26; Releases).
+**Status:** release 1.3 adds spare-cell islands to both levels for
+metal-only changes and settles the top's two margins of release 1.2 at
+their causes, at 870 ps, with the RTL, the testbench, the outlines and every
+limit unchanged. `make signoff` from a clean clone of commit 16cac49 gave
+SIGNOFF PASS for the tile and the top (runs 61 and 62, record 33), the own
+checks passed and the hand-off views, spare-cell lists included, were
+written. The block draws 158.3 mW over the sustained workload at TT against
+its budget of 165.6 mW, and 145.40 mW by the power script at 952 ps against
+153.97 mW. The release commit and its own release run are named under
+Releases.
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs 44 (tile, on commit 8553481,
-whose tile is that of commit 122a2f0) and 45 (top, commit 122a2f0) at
-870 ps, and from the own checks on those layouts (record 25), from sign-off
-unless the last column names an own check. The release runs of commits
-af3d4a7 and d369af8 from clean clones (runs 46 to 49, record 26) gave the
-same figures.
+Every figure below comes from the sign-off runs 61 (tile) and 62 (top) of
+commit 16cac49 at 870 ps and from the own checks of the same `make signoff`
+(records 32 and 33), from sign-off unless the last column names an own
+check.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +10.3 ps | +9.3 ps | sign-off |
-| Hold slack at FF | >= 0 | +9.1 ps | +12.7 ps | sign-off |
-| Flat timing across the hierarchy | >= 0 | | setup +9.0 ps, hold +2.2 ps from the netlists; setup +8.9 ps, hold +2.2 ps from the tile's views | own check (flat timing) |
-| Far tiles' scan outputs, flat setup | >= 0 | | +13.5 ps (-28.8 ps on release 1.1 at 870 ps) | own check (flat timing) |
+| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +1.45 ps | +1.24 ps | sign-off |
+| Hold slack at FF | >= 0 | +4.34 ps | +13.27 ps | sign-off |
+| Flat timing across the hierarchy | >= 0 | | setup +1.21 ps, hold +4.38 ps from the netlists; setup +1.21 ps, hold +13.37 ps from the tile's views | own check (flat timing) |
+| Far tiles' scan outputs, flat setup | >= 0 | | +13.37 ps (netlists), +14.09 ps (views) | own check (flat timing) |
 | Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | sign-off (bench) |
 | Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | sign-off (goals) |
-| Tile utilization (routed) | 62% +/- 1 | 62.36%, cell area 2,322.3 um2 | | sign-off |
+| Tile utilization, routed and at global route | 62% +/- 1 | 62.61% and 62.61%, cell area 2,331.8 um2 with 14.14 um2 of islands | | floorplan check |
+| Spare-cell islands, reach of every row point | <= 20 um | 10 islands, 19.68 um | 38 islands, 19.79 um | floorplan check |
 | Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check |
-| SLVT share | <= 25% | 9.13% | 6.14% | own check |
-| Sustained power at TT, 870 ps | release 1.2: <= 165.6 mW (6.00 pJ a symbol) | 12.63 mW | 159.0 mW (block), 7.39 mW own cells | sign-off |
-| Sustained power at TT, 952 ps | release 1.2: <= 153.97 mW | 11.54 mW | 146.07 mW (block), 7.09 mW own cells | own check (power script) |
-| Idle / full-load power | <= 15% | 5.6% | 11.0% (own cells), 5.8% (block) | own check |
-| Static IR drop, sustained load | 1% tile, 2% top | 0.31% | 1.34% | sign-off |
-| Top hold cells | reported | | 2,221 (1,771 in release 1.1) | flow netlist |
+| SLVT share | <= 25% | 6.09% | 6.01% | own check |
+| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.54 mW | 158.3 mW (block) | sign-off |
+| Sustained power at TT, 952 ps | <= 153.97 mW | 11.46 mW | 145.40 mW (block) | own check (power script) |
+| Idle / full-load power | <= 15% | 5.54% | 14.33% (own cells), 5.97% (block) | own check |
+| Static IR drop, sustained load | 1% tile, 2% top | 0.33% | 1.45% | sign-off |
+| Top hold cells | reported | | 2,087 (2,221 in release 1.2) | flow netlist |
 | Clock gates closed in idle stretches | all, spec. 10.1 | 12 tile root gates | 77 gates | own check (gating) |
-| clk to axi_clk register skew | <= 30 ps | | 19.7 ps (SS), 15.3 ps (FF) | own check |
+| clk to axi_clk register skew | <= 30 ps | | 22.0 ps (SS), 13.9 ps (FF) | own check |
 | Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
-| Scan chains | <= 300 flops | 200 | 256 | scan shift check |
+| Scan chains, spare flops included | <= 300 flops | 201 | 258 | scan shift check |
 | Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | sign-off |
 | Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
 
-The block holds 221,146 placed cells: 15,824 in each tile (9,896 RVT,
-4,483 LVT, 1,445 SLVT) and 31,258 in the top's own logic, of which 2,221 are
-hold cells. The top's hold cells rose from 1,771 because its routed hold
-margin rose from 5 to 15 ps, which covers the reconvergence credit that the
-flow's two-corner session overstates (record 25). The tile's cell area is
-2,322.3 um2 against 2,299.8 in release 1.1, with more SLVT and fewer RVT
-cells; its outline and density are unchanged, and no cell was added to hold
-the utilization.
+The block holds 222,818 placed cells: 15,922 in each tile (9,872 RVT,
+5,081 LVT, 969 SLVT) and 31,754 in the top's own logic, of which 2,087 are
+hold cells. The islands add 130 cells to each tile and 494 to the top. The
+top's idle ratio rose from 10.95% to 14.33%, of which 3.0 points are the
+spare cells and the clock cells that serve only the spare flops outside the
+band (0.273 mW in idle; 11.34% without them, specification section 12).
+The setup slacks of +1.45 ps (tile) and +1.24 ps (top) are the thinnest
+margins of the block: the tile's sits on an FFE product inside it, the
+top's on an AXI input that hold repair at FF pads against the fast corner's
+reference register (record 32).
 
 ## Closed and open
 
@@ -100,21 +101,45 @@ global-route estimates at the grade (record 25); the power script runs at
 budget of 100 mW; the final SPEF carries no date; `make signoff` and
 `make ci` from clean clones of the release commit d369af8 (record 26).
 
+For release 1.3: flat timing reads every gate one switching input at a
+time, as the kit's Liberty is characterized and sign-off reads it, which
+settled the full adder's 24 ps difference between the two tile links, and
+the top's power recovery keeps 10 ps instead of 40 (record 27); the four
+readings of hold at the top's ports were traced to the port budget's
+reference register, and the flow repairs routed hold in a session of the
+fast corner alone, with 14 ps of margin at the top (record 28); the report
+excerpts carry every check and item of both modes (record 29); spare-cell
+islands at both levels, tried first on a tile with sign-off's equivalence,
+LVS, DRC and constraint checks (record 30), held by the floorplan check,
+seen to fail on a moved island and a floating input (record 31), and listed
+in the hand-off views; the spare flops outside the top's band on leaves of
+their own (record 32); `make signoff` from a clean clone (record 33).
+
 Open, each with its record in `runs/`:
 
-- Release 1.1's miss of its hold-cell target (1,771 against 1,700) is not
-  taken up: release 1.2 has 2,221 hold cells at the top, since its routed
-  hold margin is 15 ps (record 25, attempt 4).
-- The flow times routed hold in a session that holds both corners, whose
-  reconvergence credit at FF came out 10.5 ps larger than that of a session
-  of the fast corner alone on an AXI output (record 25). The top's margin
-  covers it, and flat hold at FF reads +2.2 ps; the tile's routed hold
-  margin of 3 ps was not changed. The flow is not mended.
-- With the tiles linked from their netlists, flat timing takes a full
-  adder's sum through its carry output as well, about 30 ps slower on one
-  cell than sign-off and the views read; flat timing keeps that figure, and
-  the top keeps 40 ps of setup in its own paths for it (record 25). Which of
-  the two readings is right was not settled.
+- The top's `axi_clk` port budgets count from one of two registers that lie
+  equally near the mean arrival at FF, 0.5 ps from it and within 0.01 ps of
+  each other, and an AXI output padded against one reads about 12 ps lower
+  against the other. The routed hold margin of 14 ps covers this; the
+  constraints are not changed (record 28). The stage summaries of the
+  routed repair and the final step still read hold in a session of both
+  corners, 10 to 14 ps above the fast corner alone on the AXI outputs.
+- Hold repair at FF alone pads the AXI inputs, which took the top's worst
+  setup at SS from +10.1 to +1.2 ps; the stage stops if setup at SS falls
+  below its margin of 0 ps (record 32). The tile's worst setup, +1.45 ps,
+  lies on an FFE product inside it. Both are the block's thinnest margins.
+- The top's own idle ratio is 14.33% against 15%. The spare cells and the
+  clock cells of the spare flops outside the band take 3.0 points of it
+  (specification, section 12), more than the plan's 0.5 points, since those
+  flops need leaves, drivers and delay lines of their own.
+- The flow's own timing sessions keep the layout tool's model of inputs that
+  switch together, which flat timing turns off; on the top's own paths it
+  reads up to 34.9 ps below flat timing (record 27).
+- The flow reads the top's setup lower than sign-off does on the far tiles'
+  scan outputs, whose port budget it takes from a different reference
+  register (record 18), and sign-off reads some AXI inputs' hold up to
+  14.45 ps above the fast corner alone; the latter was not traced (record
+  28).
 - Four property names of the timer that three own-check scripts use are
   refused by the installed OpenROAD (record 21); the scripts run in the
   layout tool.
@@ -131,31 +156,44 @@ Open, each with its record in `runs/`:
   for coverage and mutants but not in a `--release` run. There, only the
   block's bench counts, and the tile's control mutants read 18 of 20 with
   mutant 104 a survivor, above the 14 that the limit asks.
-- The flow reads the top's setup lower than sign-off does, on the far tiles'
-  scan outputs, whose port budget it takes from a different reference
-  register (record 18). Flat setup across the hierarchy reads less than the
-  top's own sign-off slack for the same reason.
 - The completeness check of the flat design (flat timing and clock skew)
-  was run on damaged parasitics (record 22). It had passed a net left
-  without parasitics whose only load is an output port, and every loaded
-  net of an input port, since it accepted all of those; commit aa9f698
-  made it fail on both. A top net driven by a tile's output pin and left
-  out of the top's parasitics is still caught only by the flat timing's
-  sessions on the tile views, not by the clock skew check.
+  catches a top net driven by a tile's output pin and left out of the top's
+  parasitics only in the flat timing's sessions on the tile views, not in
+  the clock skew check (record 22).
+- The floorplan check reads the DEF, which writes a firm placement as
+  FIXED, and does not judge the islands' clearances from the bit-sliced
+  columns, taps and pins, which the stage keeps (record 31).
 - The tile's empty south-west corner and north-east edge come from its
-  placement density of 0.70 against 0.59 needed. A density of 0.62 filled
-  them but moved the tile's scan-output arcs so that the top's flat setup
-  fell to +2.8 ps (records 11 and 13). It was not tried again for release
-  1.1, whose power came from thresholds and the clock tree (record 19).
+  placement density of 0.70 against 0.59 needed (records 11 and 13).
 - The sign-off command's mutant check stopped once in CI on commit 21803b8
   with "Text file busy" when it started one of its own run scripts. It is a
   fault of the command, and it has not come back in later CI runs.
-- The design has 221,146 placed cells with 12 tiles, against the
+- The design has 222,818 placed cells with 12 tiles, against the
   requirements' figure of about 325,000. The tile came out at 15,000 cells
   against an estimate of 25,000, 12 is the largest tile count accepted, and
   no logic was added to reach a size (first runs record).
 
 ## Releases
+
+Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top (13
+RVT cells each: gates with their inputs tied and outputs open, and one scan
+flop on a chain), so that a change of a few gates and one register near any
+point of either level can be made in the wires and vias alone
+(specification, section 12; integration notes, section 12). It settles the
+top's margins of release 1.2 at their causes: the power recovery keeps
+10 ps instead of 40 (record 27), and routed hold is repaired at the fast
+corner alone with 14 ps of margin instead of 15 ps in a session of both
+corners (record 28). The RTL, the testbench, the outlines, the 870 ps grade
+and every limit are unchanged. Sign-off power at TT over the sustained
+workload is 158.3 mW at 870 ps, and the power script gives 145.40 mW at
+952 ps.
+
+Release 1.3 is the commit whose message begins "Release 1.3"; the layouts
+are those of commit 16cac49, which only documents and records follow.
+`make signoff` from a clean clone of 16cac49 exited 0 after 29 minutes with
+SIGNOFF PASS for both levels (runs 61 and 62, record 33). To rebuild it:
+`git checkout` the release commit, then `make signoff` from a clean checkout
+with `build/` empty.
 
 Release 1.2 closes the design of release 1.1 at 870 ps (1.149 GHz) at SS,
 so that one layout serves a 1.05 GHz and a 1.15 GHz part. The RTL, the
@@ -166,8 +204,9 @@ top's setup and hold margins changed (records 21 to 25). Sign-off power at
 TT over the sustained workload is 159.0 mW at 870 ps (27.59 GSym/s,
 5.76 pJ a symbol) and the power script gives 146.07 mW at 952 ps.
 
-Release 1.2 is commit d369af8. To rebuild it: `git checkout d369af8`, then
-`make signoff` from a clean checkout with `build/` empty. From a clean
+Release 1.2 is commit d369af8 and stays buildable from it. To rebuild it:
+`git checkout d369af8`, then `make signoff` from a clean checkout with
+`build/` empty; its layouts carry no spare cells. From a clean
 checkout of it, `make signoff` exited 0 after 28 minutes with SIGNOFF
 PASS for both levels, the own checks passed and the hand-off views were
 written (runs 48 and 49, record 26), and `make ci` passed in 10.0 minutes.
@@ -222,6 +261,7 @@ Release 1.0 is commit ea2beff (runs 21 and 22).
 | SPEF from the final extraction | `mlse_tile.spef` | `mlse_top.spef` | |
 | Liberty timing model | `mlse_tile_{SS,TT,FF}.lib` | `mlse_top_{SS,TT,FF}.lib` | SS, TT, FF |
 | SDC | `mlse_tile.{func,shift}.sdc` | `mlse_top.{func,shift}.sdc` | func, shift |
+| Spare cells: instance, cell, x, y, orientation | `mlse_tile.spare_cells.tsv` (130) | `mlse_top.spare_cells.tsv` (494) | |
 
 Each Liberty corner is written in a session of its own, from constraints
 without input drivers, and carries the level's derates in its setup and hold
