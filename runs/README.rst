@@ -81,4 +81,6 @@ means the figure does not apply to the stage.
    60   top         16cac49  sign-off (copy)     +1.2    0      +13.3  0         0      5,023      far leaves behind tap drivers, record 32
    61   tile        16cac49  sign-off PASS       +1.5    0      +4.3   0         0      2,332      make signoff from a clean clone, record 33
    62   top         16cac49  sign-off PASS       +1.2    0      +13.3  0         0      5,023      as above, 158.3 mW, 2,087 hold cells
+   63   tile        cebbb07  sign-off PASS       +1.5    0      +4.3   0         0      2,332      release 1.3, make signoff from a clean clone
+   64   top         cebbb07  sign-off PASS       +1.2    0      +13.3  0         0      5,023      release 1.3, as runs 61 and 62, record 33
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================

@@ -2,9 +2,9 @@
 .. r33_release_1_3.rst  Release 1.3
 .. ----------------------------------------------------------------------------
 
-===========================
-Runs 61 and 62: release 1.3
-===========================
+================================
+Runs 61 to 64: release 1.3
+================================
 
 1. Runs
 =======
@@ -69,10 +69,26 @@ by ``signoff run --record`` with the checks that give them (bench, size,
 placement, routing, power, slack, constrained, exceptions), each level in an
 out folder of its own, in the clone of run 61.
 
-4. Not checked
+4. Release commit
+=================
+
+Release 1.3 is commit cebbb07, which adds the documents, the records and
+the renewed figures to the layouts of 16cac49. ``make signoff THREADS=8``
+ran again on a fresh clone of cebbb07 in the same way (runs 63 and 64). It
+exited 0 after 31 minutes with SIGNOFF PASS for the tile (28 checks) and the
+top (30 checks), every own check passed, and the hand-off views were
+written, with spare-cell lists of 130 and 494 cells. The final DEF, GDS,
+netlist and SPEF of both levels have the SHA-256 sums of runs 61 and 62,
+and sign-off's figures are the same to the last digit that it prints.
+
+``.ci/run`` on another fresh clone of cebbb07, with an empty ``HOME`` and a
+clean environment, passed in 11.7 minutes, side by side with that run.
+
+5. Not checked
 ==============
 
-The release run of the release commit itself and ``make ci`` on it are
-recorded after it, in section 5 of this record. The tile's and the top's
-setup slacks of +1.45 and +1.24 ps leave little room for a change of the
-layouts; record 32 gives their causes.
+The tile's and the top's setup slacks of +1.45 and +1.24 ps leave little
+room for a change of the layouts; record 32 gives their causes. The
+min-period slack of the tile instances at SS reads +0.04 ps in the top's
+sign-off (``g_tile[0].u_tile/clk``); what the tile's view bases that
+minimum period on was not traced.

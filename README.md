@@ -27,8 +27,9 @@ SIGNOFF PASS for the tile and the top (runs 61 and 62, record 33), the own
 checks passed and the hand-off views, spare-cell lists included, were
 written. The block draws 158.3 mW over the sustained workload at TT against
 its budget of 165.6 mW, and 145.40 mW by the power script at 952 ps against
-153.97 mW. The release commit and its own release run are named under
-Releases.
+153.97 mW. Release 1.3 is commit cebbb07, whose own
+release run from a clean clone gave the same layouts and figures (runs 63
+and 64).
 
 ## Targets and results
 
@@ -188,12 +189,14 @@ and every limit are unchanged. Sign-off power at TT over the sustained
 workload is 158.3 mW at 870 ps, and the power script gives 145.40 mW at
 952 ps.
 
-Release 1.3 is the commit whose message begins "Release 1.3"; the layouts
-are those of commit 16cac49, which only documents and records follow.
-`make signoff` from a clean clone of 16cac49 exited 0 after 29 minutes with
-SIGNOFF PASS for both levels (runs 61 and 62, record 33). To rebuild it:
-`git checkout` the release commit, then `make signoff` from a clean checkout
-with `build/` empty.
+Release 1.3 is commit cebbb07; its layouts are those of commit 16cac49,
+which only documents and records follow. To rebuild it: `git checkout
+cebbb07`, then `make signoff` from a clean checkout with `build/` empty.
+From a clean clone of cebbb07, `make signoff` exited 0 after 31 minutes with
+SIGNOFF PASS for both levels, the own checks passed and the hand-off views
+were written, with the same layouts and figures as runs 61 and 62 (runs 63
+and 64, record 33), and `.ci/run` passed in 11.7 minutes. The commit after
+cebbb07 adds only the release run's record.
 
 Release 1.2 closes the design of release 1.1 at 870 ps (1.149 GHz) at SS,
 so that one layout serves a 1.05 GHz and a 1.15 GHz part. The RTL, the
