@@ -98,8 +98,9 @@ write during a record takes effect at the next record.
    ======  ====================  ======  ==========  ====================================================
    0x000   ``CONFIG``            RO      T           [3:0] number of tiles
    0x004   ``CTRL``              WO      0           [0] START, [1] CLEAR, [2] SNAPSHOT, read as 0
-   0x008   ``STATUS``            RO/W1C  0           [0] BUSY (RO), [1] DONE (write 1 to clear)
-   0x00C   ``IRQ_ENABLE``        RW      0           [0] DONE
+   0x008   ``STATUS``            RO/W1C  0           [0] BUSY (RO), [1] DONE (write 1 to clear),
+                                                     [2] DROPPED (RO, release 1.4)
+   0x00C   ``IRQ_ENABLE``        RW      0           [0] DONE, [1] DROPPED (release 1.4)
    0x010   ``PATTERN``           RW      0           [0] 0 for PRBS13Q, 1 for PRBS31Q
    0x014   ``SEED``              RW      0x7FFFFFFF  [30:0] generator state before bit 0 of the record
    0x018   ``SEG_BEATS``         RW      1024        [11:0] body beats of every segment but the last
@@ -120,6 +121,9 @@ write during a record takes effect at the next record.
    0x0C4   ``SNAP_CONF_HI``      RO      0           bits 47:32 at 0x0C4 + 8(4e+d)
    ======  ====================  ======  ==========  ====================================================
 
+``STATUS[2]`` and ``IRQ_ENABLE[1]`` are added by ECO 2 of release 1.4
+(section 3.4). A part built from release 1.3 reads 0 in both bits.
+
 3.2 Commands
 ------------
 
@@ -131,11 +135,12 @@ nothing.
    =============  ===============================================================================
    Command        Effect
    =============  ===============================================================================
-   START          If ``BUSY`` is 0: copies the settings, clears the counters and ``DONE``, sets
-                  ``BUSY`` and starts the record. If ``BUSY`` is 1 it is ignored and the running
-                  record continues. With ``SEG_COUNT`` of 0 the record is done at once.
-   CLEAR          Clears ``SYMBOLS``, ``ERRORS``, ``CONF`` and ``DROPS``. A running record
-                  continues.
+   START          If ``BUSY`` is 0: copies the settings, clears the counters, ``DONE`` and
+                  ``DROPPED`` (release 1.4), sets ``BUSY`` and starts the record. If ``BUSY`` is 1
+                  it is ignored and the running record continues. With ``SEG_COUNT`` of 0 the
+                  record is done at once.
+   CLEAR          Clears ``SYMBOLS``, ``ERRORS``, ``CONF`` and ``DROPS``, and with ``DROPS`` the
+                  ``DROPPED`` flag (release 1.4). A running record continues.
    SNAPSHOT       Copies every counter into the snapshot registers in one ``clk`` cycle.
    DONE clear     Writing 1 to ``STATUS.DONE`` clears the record-done flag.
    =============  ===============================================================================
@@ -153,6 +158,65 @@ The low and high words of one snapshot therefore always belong together,
 whatever the order and spacing of the two reads. A snapshot is taken
 automatically before ``DONE`` is set, so the final counts of a record are read
 without a command.
+
+3.4 Dropped events and interrupt (release 1.4)
+----------------------------------------------
+
+Release 1.4 adds a live flag for dropped error events and an interrupt cause
+for it. They are made by ECO 2, a metal-only change of the top of release
+1.3, and every other behaviour of release 1.3 is unchanged. ``DROPS`` is
+otherwise seen only through ``SNAP_DROPS``, which changes at SNAPSHOT and at
+record end, so the flag shows a capture that loses events while it runs. A
+part built from release 1.3 reads 0 in ``STATUS[2]`` and ``IRQ_ENABLE[1]``
+and never raises ``irq`` for drops.
+
+The two fields and the interrupt are defined below.
+
+.. table:: Fields of ECO 2
+
+   ==========================  ======  =====  ======================================================
+   Field                       Access  Reset  Behaviour
+   ==========================  ======  =====  ======================================================
+   ``STATUS[2]`` DROPPED       RO      0      1 while the live ``DROPS`` counter is not 0. It rises on
+                                              the ``clk`` edge on which ``DROPS`` first counts, and
+                                              falls on the edge on which ``DROPS`` is cleared (an
+                                              accepted START, CLEAR or ``rst_n``). Writing bit 2
+                                              does nothing.
+   ``IRQ_ENABLE[1]`` DROPPED   RW      0      Written together with bit 0, from ``s_axi_wdata[1]``,
+                                              when byte lane 0 is written. Cleared by ``axi_rst_n``.
+   ``irq``                     out     0      (DONE and ``IRQ_ENABLE[0]``) or (DROPPED and
+                                              ``IRQ_ENABLE[1]``), registered at ``axi_clk`` in the
+                                              register stage of release 1.3.
+   ==========================  ======  =====  ======================================================
+
+With ``IRQ_ENABLE[1]`` at 0 the block behaves as release 1.3, except that
+``STATUS[2]`` reads DROPPED.
+
+DROPPED is a level of the ``clk`` domain and is read as BUSY and DONE are. A
+read of ``STATUS`` accepted at an ``axi_clk`` edge returns DROPPED as it
+stood before that edge, so a read accepted at the first ``axi_clk`` edge
+after the ``clk`` edge on which ``DROPS`` first counts returns 1. With
+``IRQ_ENABLE[1]`` at 1, ``irq`` is high from that same ``axi_clk`` edge.
+
+DROPPED has no clear of its own. Software ends an interrupt for drops with
+CLEAR, which also clears the counters, or masks it with ``IRQ_ENABLE[1]``.
+Because one write of byte lane 0 sets both bits of ``IRQ_ENABLE``, a write
+that enables one cause sets the other to its bit of the data.
+
+CLEAR and an accepted START clear DROPPED with ``DROPS`` (section 3.2).
+SNAPSHOT, a DONE clear and record end leave it unchanged. What each reset
+does to the fields is listed below.
+
+.. table:: Resets and the fields of ECO 2
+
+   ====================  ===============  ====================  ==========================================
+   Reset                 DROPPED          ``IRQ_ENABLE[1]``     ``irq``
+   ====================  ===============  ====================  ==========================================
+   ``rst_n`` alone       cleared          kept                  low after the reset, since DONE and
+                                                                DROPPED are 0
+   ``axi_rst_n`` alone   kept             cleared               cleared
+   both                  cleared          cleared               cleared
+   ====================  ===============  ====================  ==========================================
 
 4. Requests that meet
 =====================
@@ -187,4 +251,31 @@ resource is listed below.
                                                          written again.
    ``rst_n`` during a record                             The record is abandoned. ``BUSY`` and ``DONE`` are
                                                          0 after the reset.
+   ====================================================  =====================================================
+
+The cases of ECO 2 (release 1.4, section 3.4) are listed below. On a part
+built from release 1.3, DROPPED and ``IRQ_ENABLE[1]`` read 0 in every case.
+
+.. table:: Outcomes where requests meet, ECO 2
+
+   ====================================================  =====================================================
+   Case                                                  Outcome
+   ====================================================  =====================================================
+   A drop and a CLEAR in one ``clk`` cycle               DROPPED is 0 after the clearing edge, as ``DROPS``
+                                                         is. The drop is not counted.
+   A drop and an accepted START in one ``clk`` cycle     DROPPED is 0 after the clearing edge, as ``DROPS``
+                                                         is. The drop is not counted.
+   START while ``BUSY`` with DROPPED at 1                DROPPED stays 1.
+   A drop while ``DROPS`` is saturated                   ``DROPS`` stays at 0xFFFFFFFF and DROPPED at 1.
+   ``axi_rst_n`` alone while DROPPED and                 DROPPED stays 1 and ``irq`` is low after the
+   ``IRQ_ENABLE[1]`` are 1                               reset. ``irq`` follows DROPPED again once
+                                                         ``IRQ_ENABLE[1]`` is written with 1.
+   ``rst_n`` alone while DROPPED and ``IRQ_ENABLE[1]``   DROPPED is 0 and ``irq`` low after the reset.
+   are 1                                                 ``IRQ_ENABLE[1]`` stays 1, so the next drop raises
+                                                         ``irq`` again.
+   DONE clear while DROPPED and ``IRQ_ENABLE[1]`` are 1  ``DONE`` is cleared and ``irq`` stays high.
+   A write of 1 to bit 2 of ``STATUS``                   Nothing changes. The other bits of the write act as
+                                                         in release 1.3.
+   A read of ``STATUS`` after the write response of      DROPPED reads 0 unless a drop was counted after the
+   CLEAR or of an accepted START                         clearing edge.
    ====================================================  =====================================================

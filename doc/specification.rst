@@ -72,7 +72,8 @@ the cases, and a one-cycle ``axi_clk`` strobe is seen by two ``clk`` edges.
 The following two rules therefore hold for every signal between the domains.
 
 * A signal from ``clk`` to ``axi_clk`` is a level that stays set until the AXI
-  side clears it (record done).
+  side clears it (record done, and from release 1.4, ECO 2, the dropped-event
+  flag of section 13).
 * A command from ``axi_clk`` to ``clk`` (start, clear, snapshot, done clear) is
   a toggle register in the ``axi_clk`` domain. The ``clk`` side keeps a copy of
   each toggle and issues exactly one ``clk`` pulse when the toggle differs from
@@ -145,11 +146,14 @@ What each reset does alone is listed below.
                   ``event_valid`` is low. Every ``sample_ready`` is low from at most 12 ``clk``
                   cycles after ``rst_n`` falls. The AXI registers keep their values. The AXI ready
                   outputs are low from the third ``axi_clk`` edge after ``rst_n`` falls until at most
-                  24 ``clk`` cycles after it rises.
+                  24 ``clk`` cycles after it rises. From release 1.4, ECO 2, ``STATUS.DROPPED`` is
+                  cleared with ``DROPS``.
    ``axi_rst_n``  The AXI slave and the register file return to their reset values, outstanding
                   responses are dropped and ``irq`` is low. A running record continues undisturbed with
                   the settings copied at its start. A record-done flag set before or during the reset is
-                  still pending after it. No command is created.
+                  still pending after it. No command is created. From release 1.4, ECO 2,
+                  ``IRQ_ENABLE.DROPPED`` is cleared with the register file and ``STATUS.DROPPED``
+                  keeps its value.
    both           Both of the above.
    =============  ========================================================================================
 
@@ -629,7 +633,8 @@ wide and wrap.
 
 The counters are cleared by START and by CLEAR. The AXI side reads them
 through snapshot registers, as the Allspice-MLSE interface document describes
-in its section 3.
+in its section 3. From release 1.4, ECO 2, ``STATUS.DROPPED`` is 1 while the
+live ``DROPS`` counter is not 0 (section 13).
 
 8.2 Record end
 --------------
@@ -639,7 +644,8 @@ The record is done when every one of its N segments has pulsed
 counter snapshot, sets the record-done flag ``STATUS.DONE`` and clears
 ``STATUS.BUSY``. ``irq`` is ``STATUS.DONE`` and ``IRQ_ENABLE.DONE``,
 registered in ``axi_clk``. The flag stays set until software clears it or a new
-START is given.
+START is given. From release 1.4, ECO 2, the same register also raises ``irq``
+on ``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED`` (section 13).
 
 8.3 Error events
 ----------------
@@ -777,7 +783,8 @@ are cut again along a walk of that clock's tree, with their lengths and ports
 kept, so that neighbours in a chain share most of their clock path. Chains hold at most 300 flops,
 never cross a tile's edge or a clock domain, and follow the bit-sliced columns
 in order. The tile has 12 chains and the top 28. The clock gates' test enable
-takes ``scan_en``.
+takes ``scan_en``. From release 1.4, ECO 2 moves one spare flop of the top from
+a ``clk`` chain to the ``axi_clk`` chain (section 13.5).
 
 10.3 Power
 ----------
@@ -815,7 +822,7 @@ utilization within one point.
                                        1.30:1
    ==========  ======================  ===========================================================
 
-The outlines are fixed at RTL freeze (section 13).
+The outlines are fixed at RTL freeze (section 14).
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
@@ -917,6 +924,10 @@ serve only these flops are listed below.
                                                                          and in the strip
    ===========  =====================  =========================  =====  ====================================
 
+From release 1.4, ECO 2 takes the spare flop of the band island nearest the
+register file off the free-running ``clk`` and clocks it from ``axi_clk``
+behind the register file's settings gate (section 13.2).
+
 12.4 Islands by level
 ---------------------
 
@@ -1013,6 +1024,9 @@ flops. The figures of the release layouts are given below.
                                       spare
    =====  ======  ==================  ==========================================
 
+These are the chains of release 1.3. ECO 2 of release 1.4 changes two chains
+of the top (section 13.5).
+
 12.7 Cost
 ---------
 
@@ -1076,7 +1090,174 @@ from 6,443 to 6,520 (0.088 mW more). With the clock tree's
 share, the workload rose by 0.098 mW outside the spare cost, which takes
 0.15 points off the ratio.
 
-13. RTL freeze
+13. ECO 2: dropped-event status and interrupt (release 1.4)
+===========================================================
+
+13.1 Function
+-------------
+
+An error event that finds its tile's queue full is dropped and counted in
+``DROPS`` (section 8.3), which software otherwise sees only through
+``SNAP_DROPS`` at SNAPSHOT and at record end. Release 1.4 adds a live flag,
+``STATUS.DROPPED``, which is 1 while ``DROPS`` is not 0, and an interrupt
+cause for it, enabled by ``IRQ_ENABLE.DROPPED``. Every other behaviour of
+release 1.3 is unchanged. The fields, the interrupt, the outcomes where
+requests meet and what each reset clears are given in the Allspice-MLSE
+interface, sections 3.4 and 4.
+
+ECO 2 is a metal-only change of the released routed top of release 1.3. It
+is built from the top's spare cells (section 12) and new wires alone, with
+every instance, its cell and its site as in release 1.3. The tile is not
+changed. The RTL, the testbench, the layout scripts and the database of
+release 1.3 stay as they are, so that make still rebuilds release 1.3.
+
+13.2 Registers
+--------------
+
+Each of the two new registers is a spare ``SDFHx1`` of the top. Their logic
+is listed below. Here ``counter_clear`` is the ``clk`` pulse of an accepted
+START or a CLEAR, ``clk`` reset is the reset of the top's ``clk`` logic, and
+``drop_count`` is the registered count of the events dropped in one cycle,
+which the ``DROPS`` counter adds.
+
+.. table:: Registers of ECO 2
+
+   =================  ===============================  =======================  ============================================
+   Register           Clock                            Spare flop               Next state
+   =================  ===============================  =======================  ============================================
+   DROPPED            free-running ``clk``             band island nearest the  not (``counter_clear`` or ``clk`` reset) and
+                                                       counters                 (DROPPED or ``drop_count`` not 0)
+   ``IRQ_ENABLE[1]``  ``axi_clk`` behind the register  band island nearest the  0 in the ``axi_clk`` reset, else
+                      file's settings clock gate, as   register file            ``s_axi_wdata[1]`` on a write of byte lane
+                      ``IRQ_ENABLE[0]``                                         0 of ``IRQ_ENABLE``, else kept
+   =================  ===============================  =======================  ============================================
+
+DROPPED samples ``drop_count`` on the same edge as the ``DROPS`` counter, so
+it rises on the edge on which ``DROPS`` first counts and is cleared on the
+edge on which ``DROPS`` is cleared. The test for a nonzero ``drop_count`` is
+three gates on its four bits. An OR of the 32 counter bits is not used,
+because it would take 31 two-input gates from several islands and load every
+counter bit. The flop keeps its clock pin and its place in its scan chain,
+since the band's spare flops already run on the free-running ``clk``
+(section 12.3).
+
+``IRQ_ENABLE[1]`` is on ``axi_clk``, because its data comes from AXI ports
+that are timed against ``axi_clk``. Its clock pin is moved by a wire from its
+``clk`` leaf to the gated clock of the settings clock gate, which
+``IRQ_ENABLE[0]`` takes. That gate opens on every accepted write and during
+the ``axi_clk`` reset, so the flop holds its value through a loop from its
+output to its ``D`` while another register is written.
+
+DROPPED crosses from ``clk`` to ``axi_clk`` as a level, as BUSY and DONE do
+(section 2.2), and passes no synchronizer. Three existing inputs each take
+one more term, as listed below.
+
+.. table:: Terms added to existing logic
+
+   ==========================  ==================================================
+   Input                       Added term
+   ==========================  ==================================================
+   read multiplexer, bit 2     DROPPED when ``STATUS`` is read
+   read multiplexer, bit 1     ``IRQ_ENABLE[1]`` when ``IRQ_ENABLE`` is read
+   ``irq`` register            DROPPED and ``IRQ_ENABLE[1]``, or-ed with the
+                               term of release 1.3
+   ==========================  ==================================================
+
+The patch to the copy of the RTL describes exactly the logic that the spare
+cells build, so equivalence proves the edited layout against the patched RTL
+after synthesis.
+
+13.3 Timing rules
+-----------------
+
+A new gate in series on an existing path adds its delay and its wire, and a
+tap loads the net that it taps. The rules below hold for every connection of
+ECO 2.
+
+* A point is tapped or broken only where the setup slack of release 1.3 at SS
+  covers the added gate and wire. The ECO stage reports that slack for every
+  net that it taps or breaks.
+* The thin AXI input paths, at +1.24 ps at SS in the sign-off of release 1.3
+  (run 62), are never tapped or broken.
+* Every new path captured by ``axi_clk`` must meet hold at FF against the
+  60 ps hold uncertainty of ``axi_clk`` and the capturing flop's hold time.
+  These paths are the loop of ``IRQ_ENABLE[1]``, its write data, its term of
+  ``irq`` and the two read terms.
+* Every new scan stitch must meet hold at FF in the shift mode against the
+  same 60 ps.
+* A metal-only change can add no hold cell. Hold delay is therefore taken
+  from spare ``INVx2`` pairs, ``BUFx2`` and ``XOR2x2`` with one input tied,
+  in islands within reach, and these cells count in the spare-cell budget.
+* Hold at FF is timed on the edited database before its routing is written.
+
+13.4 Frozen layout
+------------------
+
+The edited top is held against the routed top of release 1.3 as listed
+below. Its sign-off configuration states the rules in its ``[frozen]`` table
+and its goals.
+
+.. table:: What ECO 2 keeps
+
+   ====================================  ==================================================
+   Item                                  In ECO 2
+   ====================================  ==================================================
+   ports, pins and pin order             kept
+   outline                               kept
+   placement and base layers             kept
+   clock tree                            kept, except the one reclocked flop, which the
+                                         table lists as an exception with its reason
+   cells                                 none added, removed, moved or resized
+   wires and vias on M1 and above        changed where ECO 2 cuts ties and adds wires
+   ====================================  ==================================================
+
+13.5 Changes against release 1.3
+--------------------------------
+
+The register map gains ``STATUS[2]`` and ``IRQ_ENABLE[1]`` (Allspice-MLSE
+interface, section 3.1). The block's ports and pins do not change.
+
+The spare cells that ECO 2 uses leave the spare-cell budget. These are the two
+flops, the gates of the two registers' logic and of the added terms, and the
+cells that give hold delay. The ECO stage writes the list of the cells that it
+used. The floorplan check exempts those cells from its tie and open tests,
+holds every other spare cell tied and open as before, and reports the reach
+of the unused islands, with the points that lost a spare flop within 20 um.
+The spare-cell list of the edited top's hand-off views leaves out the cells
+used.
+
+The reclocked flop leaves its ``clk`` chain, whose two neighbours are joined
+by a wire, and is stitched by wires into the top's ``axi_clk`` chain, which
+stays within 300 flops. That ``clk`` chain is one flop shorter and the
+``axi_clk`` chain one flop longer. The top keeps its 28 chains and their
+ports, and every chain stays within one clock domain. The chain lists and the
+scan shift simulation follow the new order.
+
+13.6 Build and sign-off
+-----------------------
+
+The files of ECO 2 are listed below.
+
+.. table:: Files of ECO 2
+
+   ============================================  ==========================================
+   Item                                          Place
+   ============================================  ==========================================
+   patches to copies of the RTL and testbench    ``eco/``, applied by make under
+                                                 ``build/eco/source``
+   ECO stage on the released routed top          ``flow/eco_top.tcl``
+   edited top                                    ``build/eco/mlse_top``
+   sign-off configuration of the edited top      ``signoff/mlse_top_eco.toml``
+   ============================================  ==========================================
+
+The sign-off configuration of the edited top holds the release's settings and
+the locked top limits, the patched design and testbench, and the synthesized
+netlist of the patched RTL. Flat timing with the tile, the scan shift
+simulation, the four-state simulation, clock skew, power, the idle ratio, IR
+drop and the floorplan check run on the edited top as on the release. The runs
+of ECO 2 are recorded in record 35.
+
+14. RTL freeze
 ==============
 
 The RTL is frozen at commit 8246d97. The outlines below are fixed from then
