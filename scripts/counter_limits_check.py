@@ -24,6 +24,7 @@ LINES = {
     "STREAM":  re.compile(r"^LIMITS STREAM (\d+) (\d+)$"),
     "IRQ":     re.compile(r"^LIMITS IRQ (\d+) (\d+) (\d+)$"),
     "FINAL":   re.compile(r"^LIMITS FINAL (\d+) (\w+) ([0-9a-f]{12}) ([0-9a-fA-FxXzZ]{12})$"),
+    "DROPPED": re.compile(r"^LIMITS DROPPED (\d+) ([01xXzZ])$"),
     "DONE":    re.compile(r"^LIMITS DONE (\d+)$"),
     "ERROR":   re.compile(r"^LIMITS ERROR (.*)$"),
 }
@@ -81,6 +82,9 @@ def crosses(name, start, increment):
 def main():
     parser = argparse.ArgumentParser(description="Counter wrap and DROPS saturation check of the top")
     parser.add_argument("--files", default="rtl/files_top.f", help="RTL file list of the top")
+    parser.add_argument("--bench", default=HARNESS, help="counter limit bench")
+    parser.add_argument("--dropped", action="store_true",
+                        help="the bench reads STATUS.DROPPED at each record end, which must be 1")
     parser.add_argument("--work", default="build/scratch_checks/counter_limits")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
     arguments = parser.parse_args()
@@ -89,7 +93,7 @@ def main():
     try:
         # File list: cell models, RTL, harness
         sources = []
-        for path in (CELL_MODELS, arguments.files, HARNESS):
+        for path in (CELL_MODELS, arguments.files, arguments.bench):
             if not os.path.isfile(os.path.join(ROOT, path)):
                 raise CheckError(f"missing {path}")
         with open(os.path.join(ROOT, arguments.files), encoding="utf-8") as handle:
@@ -103,7 +107,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         file_list = os.path.join(work, "files.f")
         with open(file_list, "w", encoding="utf-8") as handle:
-            for path in [CELL_MODELS] + sources + [HARNESS]:
+            for path in [CELL_MODELS] + sources + [arguments.bench]:
                 handle.write(os.path.join(ROOT, path) + "\n")
 
         # Simulation
@@ -133,6 +137,12 @@ def main():
             if records != list(range(RECORDS)):
                 raise CheckError(f"lines LIMITS {kind} for records {records}, {list(range(RECORDS))} expected")
         starts = table_of(entries, "START")
+        if arguments.dropped:
+            records = sorted(int(fields[0]) for fields in entries["DROPPED"])
+            if records != list(range(RECORDS)):
+                raise CheckError(f"lines LIMITS DROPPED for records {records}, {list(range(RECORDS))} expected")
+        elif entries["DROPPED"]:
+            raise CheckError("lines LIMITS DROPPED in the log without --dropped")
         finals = table_of(entries, "FINAL")
 
         # Increments of the record that counts from zero
@@ -168,6 +178,12 @@ def main():
         for name in COUNTERS:
             if not crossed[name]:
                 failures.append(f"{name} never crosses its {'saturation' if name == 'DROPS' else 'wrap'}")
+
+        # STATUS.DROPPED at each record end, DROPS saturated in record 1
+        for record, bit in sorted(entries["DROPPED"]):
+            print(f"  DROPPED  record {record}  {bit}")
+            if bit != "1":
+                failures.append(f"STATUS.DROPPED reads {bit} at the end of record {record}")
 
         print(f"FIGURE counter_limits_counters {len(COUNTERS)}")
         print(f"FIGURE counter_limits_symbols {increment['SYMBOLS']}")
