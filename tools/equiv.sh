@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # equiv.sh  eqcheck proof of a netlist against the RTL
 # ----------------------------------------------------------------------------
-# tools/equiv.sh LEVEL FILE_LIST NETLIST SYNTH_DIR OUT_DIR THREADS
+# tools/equiv.sh LEVEL FILE_LIST NETLIST SYNTH_DIR OUT_DIR THREADS [HINT_DIR...]
 set -euo pipefail
 
 level=$1
@@ -11,6 +11,7 @@ netlist=$3
 synth_dir=$4
 out_dir=$5
 threads=$6
+shift 6
 
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one folder below
@@ -59,7 +60,18 @@ fi
 # Netlist without the scan outputs
 python3 scripts/drop_output.py scan_out "$netlist" "$work/in/netlist.v"
 
+# A netlist edited after synthesis, as a metal-only ECO is, takes the stages
+# of the synthesis it was laid out from ahead of those of its reference
+hints=()
+index=0
+for hint_dir in "$@"; do
+    cp -r "$hint_dir/stages" "$work/in/stages_$index"
+    hints+=("'in/stages_$index'")
+    index=$((index + 1))
+done
 cp -r "$synth_dir/stages" "$work/in/stages"
+hints+=("'in/stages'")
+hint_list=$(IFS=,; echo "${hints[*]}")
 
 # Job
 cat > "$work/job.yaml" <<EOF
@@ -75,7 +87,7 @@ coarse_cells: true
 clock: [$clocks]
 control_rule: $control_rule
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: [${hint_list//,/, }]
 threads: $threads
 budget_wall_s: 1800
 report_json: 'report.json'

@@ -36,5 +36,5 @@ SIMULATOR_VERSION = $(shell $(SIMULATOR) --version 2>&1)
 # ============================================================================
 # Equivalence (eqcheck)
 # ============================================================================
-# $(call equivalence,LEVEL,FILE_LIST,NETLIST,SYNTH_DIR,OUT_DIR)
-equivalence     = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
+# $(call equivalence,LEVEL,FILE_LIST,NETLIST,SYNTH_DIR,OUT_DIR[,HINT_SYNTH_DIRS])
+equivalence     = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6)
