@@ -34,8 +34,11 @@ SPARE_ISLAND = {"NAND2x1": 2, "NOR2x1": 2, "INVx2": 2, "AOI22x1": 1, "OAI21x1": 
                 "BUFx2": 1, "SDFHx1": 1, "TIELOx1": 1, "TIEHIx1": 1}
 SPARE_SUFFIX = "_ASAP7_75t_R"
 SPARE_FLOP = "SDFHx1"
+TIE_CELLS = {"low": "TIELOx1", "high": "TIEHIx1"}
 SPARE_REACH = 20.0               # um, Manhattan, row point to island centre
 REACH_TOLERANCE = 0.001          # um
+LOST_STEP = 0.25                 # um along a row, points sampled for lost reach
+LOST_GRID = 5.0                  # um, grid of the lost points listed
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 
@@ -663,6 +666,31 @@ def read_spare_list(path):
     return cells
 
 
+USED_COLUMNS = ("instance", "cell", "becomes")
+
+
+def read_used_list(path):
+    """Spare cells that a metal-only change used, with their masters."""
+    if not os.path.isfile(path):
+        raise Miss(f"missing {path}")
+    cells = {}
+    with open(path, newline="") as source:
+        reader = csv.reader(source, delimiter="\t")
+        header = next(reader, None)
+        if tuple(header or ()) != USED_COLUMNS:
+            raise Miss(f"{path}: columns {header}, expected {list(USED_COLUMNS)}")
+        for line, row in enumerate(reader, start=2):
+            if len(row) != len(USED_COLUMNS) or not row[0] or not row[1]:
+                raise Miss(f"{path} line {line}: cannot read {row}")
+            name, cell, becomes = row
+            if name in cells:
+                raise Miss(f"{path} line {line}: {name} listed twice")
+            cells[name] = {"cell": cell, "becomes": becomes}
+    if not cells:
+        raise Miss(f"{path} lists no spare cell")
+    return cells
+
+
 def spare_settings(tcl):
     """Islands of the level's grids, named column_row, and the cells tied high."""
     island = tcl.splitlist(setting(tcl, "spare_island"))
@@ -735,9 +763,10 @@ def farthest_row_point(areas, centres):
     return worst, worst_at, max(worst, 0.0)
 
 
-def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains, list_file):
+def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains, list_file, used_file=None):
     islands, tied_high = spare_settings(tcl)
     listed = read_spare_list(list_file)
+    used = read_used_list(used_file) if used_file else {}
     units = design["units"]
 
     # Names and masters
@@ -767,6 +796,8 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
                   len(complete) == len(islands), f"grids {grids}")
     report.figure("spare cells by name and master", f"{len(found)} of {len(expected)}",
                   not problems, ", ".join(problems[:4]))
+    if used_file:
+        check_used(report, design, netlist, expected, found, used)
 
     # Sites of the placement's list, fixed
     problems = [f"{name} listed, not an island's cell" for name in sorted(set(listed) - set(expected))]
@@ -808,12 +839,15 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
 
     # Ties and open outputs
     tie_problems, open_problems = [], []
+    changed = set()
     inputs = tied = outputs = open_outputs = 0
     for island in islands:
         members = {found[name] for name, (owner, _) in expected.items() if owner == island and name in found}
         ties = {}
-        for tie_level, cell in (("low", "TIELOx1"), ("high", "TIEHIx1")):
+        for tie_level, cell in TIE_CELLS.items():
             net = f"spare_{island}_{tie_level}"
+            if f"spare_{island}_{cell}_0" in used:
+                continue
             tie = found.get(f"spare_{island}_{cell}_0")
             driver = netlist.driver.get(net)
             if net not in design["nets"]:
@@ -823,11 +857,12 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
             else:
                 ties[tie_level] = net
             foreign = [f"{unescape(instance)}/{pin}" for instance, pin in netlist.loads.get(net, [])
-                       if instance not in members]
+                       if instance not in members and unescape(instance) not in used]
             if foreign:
                 tie_problems.append(f"{net} reaches {', '.join(foreign[:2])} outside its island")
         for name, (owner, cell) in expected.items():
-            if owner != island or name not in found or cell in (SPARE_FLOP, "TIELOx1", "TIEHIx1"):
+            if owner != island or name not in found or cell in (SPARE_FLOP, "TIELOx1", "TIEHIx1") \
+                    or name in used:
                 continue
             instance = found[name]
             tie_level = "high" if cell in tied_high else "low"
@@ -840,15 +875,20 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
                     wanted = f"spare_{island}_{tie_level}"
                     if net is None:
                         tie_problems.append(f"{name}/{pin} is open")
+                        changed.add(name)
                     elif net != wanted:
                         tie_problems.append(f"{name}/{pin} on {unescape(net)}, not {wanted}")
+                        changed.add(name)
                     elif ties.get(tie_level) == net:
                         tied += 1
+                    elif f"spare_{island}_{TIE_CELLS[tie_level]}_0" in used:
+                        tie_problems.append(f"{name}/{pin} on {wanted}, whose tie cell is used")
                 elif direction == "OUTPUT":
                     outputs += 1
                     loads = netlist.loads.get(net, []) if net else []
                     if loads:
                         open_problems.append(f"{name}/{pin} drives {len(loads)} loads on {unescape(net)}")
+                        changed.add(name)
                     else:
                         open_outputs += 1
     report.figure("spare gate inputs on their island's tie", f"{tied} of {inputs}",
@@ -863,21 +903,30 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
         raise Miss(f"{len(gates)} clock gates in the tile, the root gate expected alone")
     flops = {island: found.get(f"spare_{island}_{SPARE_FLOP}_0") for island in islands}
     data, enable, clock, chained = [], [], [], []
+    used_clocks, used_clock_problems = [], []
     for island, flop in flops.items():
         if flop is None:
             continue
         name = unescape(flop)
         net = netlist.net_of.get((flop, "D"))
-        if net != f"spare_{island}_low":
+        if name not in used and net != f"spare_{island}_low":
             data.append(f"{name}/D on {unescape(net) if net else 'nothing'}")
+            changed.add(name)
         root, passed, inverters = netlist.trace(flop, "SE")
         if root != SCAN_ENABLE_PORT or passed or inverters % 2:
             enable.append(f"{name}/SE from {root}" + (f" through {len(passed)} gates" if passed else "")
                           + (" inverted" if inverters % 2 else ""))
         root, passed, inverters = netlist.trace(flop, "CLK")
-        if root != CLOCK_PORT or passed != (gates if gated else []) or inverters % 2:
-            through = ", ".join(unescape(gate) for gate in passed) or "no gate"
+        through = ", ".join(unescape(gate) for gate in passed) or "no gate"
+        if name in used:
+            # A used flop is a register of the change, with a D and a clock
+            # of its own, but it stays on scan_en and on its chain
+            used_clocks.append(f"{name} on {root} through {through}")
+            if root not in design["pins"] or inverters % 2:
+                used_clock_problems.append(f"{name}/CLK from {root}" + (" inverted" if inverters % 2 else ""))
+        elif root != CLOCK_PORT or passed != (gates if gated else []) or inverters % 2:
             clock.append(f"{name}/CLK from {root} through {through}" + (" inverted" if inverters % 2 else ""))
+            changed.add(name)
         index = chain_of.get(flop)
         if index is None:
             chained.append(f"{name} on no chain")
@@ -886,16 +935,30 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
         if end is None or bus_of(end) != ("scan_out", index) or length > CHAIN_MAX:
             chained.append(f"{name} on scan_in[{index}] of {length} flops to {unescape(end) if end else 'nothing'}")
     count = sum(1 for flop in flops.values() if flop)
-    report.figure("spare flops with D on the island's low net", f"{count - len(data)} of {len(islands)}",
+    free = sum(1 for flop in flops.values() if flop and unescape(flop) not in used)
+    if used_file:
+        report.figure("spare flops free", f"{free} of {len(islands)}", True,
+                      f"{count - free} used")
+        report.figure("used spare flops clocked from a port", f"{count - free - len(used_clock_problems)} "
+                      f"of {count - free}", not used_clock_problems,
+                      ", ".join(used_clock_problems[:3] or used_clocks))
+        label = "free flops"
+    else:
+        label = "spare flops"
+    kept = len(islands) - (count - free)
+    report.figure(f"{label} with D on the island's low net", f"{free - len(data)} of {kept}",
                   not data and count == len(islands), ", ".join(data[:3]))
     report.figure("spare flops with SE from scan_en", f"{count - len(enable)} of {len(islands)}",
                   not enable and count == len(islands), ", ".join(enable[:3]))
-    label = "behind the root gate" if gated else "with no clock gate"
-    report.figure(f"spare flops on {CLOCK_PORT} {label}", f"{count - len(clock)} of {len(islands)}",
+    where = "behind the root gate" if gated else "with no clock gate"
+    report.figure(f"{label} on {CLOCK_PORT} {where}", f"{free - len(clock)} of {kept}",
                   not clock and count == len(islands),
                   ", ".join(clock[:3]) or (unescape(gates[0]) if gated else ""))
     report.figure("spare flops on chains to their scan_out", f"{count - len(chained)} of {len(islands)}",
                   not chained and count == len(islands), ", ".join(chained[:3]))
+    if used_file:
+        report.figure("spare cells changed but not listed as used", str(len(changed)), not changed,
+                      ", ".join(f"{name} is not in {os.path.basename(used_file)}" for name in sorted(changed)[:4]))
 
     # Reach from the rows, on the islands' centres in the DEF
     if not centres:
@@ -905,6 +968,108 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
                   upper <= SPARE_REACH and len(centres) == len(islands),
                   f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
                   f"at most {SPARE_REACH:.0f} um, {len(centres)} centres")
+    if used_file:
+        free_centres = {island: centre for island, centre in centres.items()
+                        if flops.get(island) and unescape(flops[island]) not in used}
+        check_lost_reach(report, design, masters, centres, free_centres)
+
+
+def check_used(report, design, netlist, expected, found, used):
+    """Every listed cell is a spare cell of its listed master that the change
+    connected: a gate's output drives a load, a flop's D is off its tie."""
+    problems = []
+    for name, entry in sorted(used.items()):
+        if name not in expected:
+            problems.append(f"{name} is no island's cell")
+            continue
+        if name not in found:
+            continue
+        instance = found[name]
+        master = design["components"][instance]["master"]
+        if entry["cell"] != master:
+            problems.append(f"{name} listed as {entry['cell']}, is a {master}")
+            continue
+        island, cell = expected[name]
+        if cell == SPARE_FLOP:
+            net = netlist.net_of.get((instance, "D"))
+            if net is None or net == f"spare_{island}_low":
+                problems.append(f"{name}/D still on {unescape(net) if net else 'nothing'}")
+        else:
+            net = netlist.net_of.get((instance, netlist.output_pin(instance)))
+            if not net or not netlist.loads.get(net):
+                problems.append(f"{name} output still open")
+    report.figure("spare cells used, as listed", f"{len(used) - len(problems)} of {len(used)}",
+                  not problems, ", ".join(problems[:3]))
+
+
+def check_lost_reach(report, design, masters, centres, free_centres):
+    """Reach of the islands that keep a free spare flop, and the row points
+    that had one within reach before the change and have none now."""
+    if not free_centres:
+        raise Miss("no spare flop left free")
+    areas = row_areas(design, masters)
+    worst, worst_at, upper = farthest_row_point(areas, list(free_centres.values()))
+    report.figure("farthest row point from a free spare flop", f"{worst:.3f} um", True,
+                  f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
+                  f"{len(free_centres)} centres, reported")
+
+    taken = {island: centre for island, centre in centres.items() if island not in free_centres}
+    everyone = list(centres.values())
+    free = list(free_centres.values())
+
+    def free_distance(point):
+        return min(abs(point[0] - cx) + abs(point[1] - cy) for cx, cy in free)
+
+    def lost(x, y):
+        return (min(abs(x - cx) + abs(y - cy) for cx, cy in everyone) <= SPARE_REACH
+                and free_distance((x, y)) > SPARE_REACH)
+
+    def owner(point):
+        return min(taken, key=lambda island: abs(point[0] - taken[island][0]) + abs(point[1] - taken[island][1]))
+
+    # Row middles sampled near the flops taken
+    units = design["units"]
+    height = masters["site"]["size"][1]
+    points = []
+    for x, y, count_x, count_y, step_x in design["rows"]:
+        left, right = x / units, x / units + count_x * step_x / units
+        for row in range(count_y):
+            middle = y / units + (row + 0.5) * height
+            for cx, cy in taken.values():
+                reach = SPARE_REACH - abs(middle - cy)
+                if reach <= 0:
+                    continue
+                start = max(left, cx - reach)
+                steps = int((min(right, cx + reach) - start) / LOST_STEP)
+                points += [(start + (step + 0.5) * LOST_STEP, middle) for step in range(steps)]
+    points = [point for point in set(points) if lost(*point)]
+
+    grid = []
+    for left, bottom, right, top in areas:
+        for column in range(int(left // LOST_GRID), int(right // LOST_GRID) + 1):
+            for row in range(int(bottom // LOST_GRID), int(top // LOST_GRID) + 1):
+                x, y = column * LOST_GRID, row * LOST_GRID
+                if left <= x <= right and bottom <= y <= top and lost(x, y):
+                    grid.append((x, y))
+
+    # Lost points by the island whose flop was taken
+    label = f"row points that lost a flop within {SPARE_REACH:.0f} um"
+    if not points:
+        report.figure(label, "none", True, "reported")
+        return
+    report.figure(label, f"{len(points) * LOST_STEP * height:.1f} um2 of rows", True,
+                  f"sampled every {LOST_STEP} um along the row middles, reported")
+    for island in sorted(taken, key=lambda name: tuple(int(part) for part in name.split("_"))):
+        near = [point for point in points if owner(point) == island]
+        if not near:
+            continue
+        xs, ys = [x for x, _ in near], [y for _, y in near]
+        far = max(near, key=free_distance)
+        report.figure(f"  near island {island}", f"{len(near) * LOST_STEP * height:.1f} um2", True,
+                      f"x {min(xs):.2f} to {max(xs):.2f}, y {min(ys):.3f} to {max(ys):.3f} um, "
+                      f"farthest {free_distance(far):.3f} um at ({far[0]:.2f}, {far[1]:.3f})")
+    listed = " ".join(f"({x:.0f}, {y:.0f})" for x, y in sorted(set(grid), key=lambda point: (point[0], -point[1])))
+    report.figure(f"  on the {LOST_GRID:.0f} um grid", f"{len(grid)} points", True, listed or "none")
 
 
 # ============================================================================
@@ -943,7 +1108,7 @@ def check_layers(report, design, tcl, limits):
 # ============================================================================
 # Main
 # ============================================================================
-def check_level(root, level, def_file, build):
+def check_level(root, level, def_file, build, used_file=None):
     report = Report()
     print(f"{level}: {def_file}")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -979,7 +1144,7 @@ def check_level(root, level, def_file, build):
     netlist = Netlist(design, masters)
     chain_of, chains = check_scan(report, design, netlist, level)
     check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains,
-                      os.path.join(build, "reports", "spare_cells.tsv"))
+                      os.path.join(build, "reports", "spare_cells.tsv"), used_file)
     return report.misses
 
 
@@ -989,21 +1154,26 @@ def main():
                         help="default: both")
     parser.add_argument("--def", dest="def_file", help="default: BUILD/LEVEL/3_place.def")
     parser.add_argument("--build", default="build", help="folder of the level folders")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare cells that a metal-only change used (instance, cell, becomes)")
     args = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     levels = args.level or ["mlse_tile", "mlse_top"]
     if args.def_file and len(levels) != 1:
         parser.error("--def needs one --level")
+    if args.used and (len(levels) != 1 or not args.def_file):
+        parser.error("--used needs one --level and its --def")
 
     # Reading the settings moves to the project's root
     build_root = os.path.abspath(args.build)
     chosen_def = os.path.abspath(args.def_file) if args.def_file else None
+    used_file = os.path.abspath(args.used) if args.used else None
     misses = 0
     for level in levels:
         build = os.path.join(build_root, level)
         def_file = chosen_def or os.path.join(build, "3_place.def")
         try:
-            misses += check_level(root, level, def_file, build)
+            misses += check_level(root, level, def_file, build, used_file)
         except (Miss, OSError, ValueError, KeyError, IndexError) as error:
             print(f"MISS {level}: cannot check: {error}")
             misses += 1

@@ -2,7 +2,9 @@
 # write_handoff.tcl  Integration views of a level's final layout
 # ----------------------------------------------------------------------------
 # Run once with HANDOFF_PART=abstract, once with HANDOFF_PART=spare, once for
-# each mode (func, shift) and once for each corner (SS, TT, FF).
+# each mode (func, shift) and once for each corner (SS, TT, FF). With
+# HANDOFF_SPARE_USED naming a metal-only change's list of used spare cells,
+# the spare-cell list leaves those cells out.
 
 set level    $::env(FLOW_LEVEL)
 set final    $::env(HANDOFF_FINAL)
@@ -124,10 +126,46 @@ if {$part eq "spare"} {
         error "$level has [dict size $spares] spare cells, expected $islands islands of $island_cells"
     }
 
+    # Cells used by a metal-only change
+    # Every used cell must still stand in the database as a spare cell of the
+    # listed kind, so that a list of another layout stops the hand-off.
+    set used {}
+    set source "[file tail $final].odb"
+    if {[info exists ::env(HANDOFF_SPARE_USED)] && $::env(HANDOFF_SPARE_USED) ne ""} {
+        set used_file [open $::env(HANDOFF_SPARE_USED)]
+        set lines [split [string trimright [read $used_file] "\n"] "\n"]
+        close $used_file
+        set lines [lsearch -all -inline -not -regexp $lines {^(#|\s*$)}]
+        if {[lrange [split [lindex $lines 0] "\t"] 0 1] ne {instance cell}} {
+            error "$::env(HANDOFF_SPARE_USED) has no header starting with instance and cell"
+        }
+        foreach line [lrange $lines 1 end] {
+            lassign [split $line "\t"] name cell
+            if {![dict exists $spares $name]} {
+                error "$::env(HANDOFF_SPARE_USED) lists $name, which is not a spare cell of $level"
+            }
+            set master [[[dict get $spares $name] getMaster] getName]
+            if {$master ne $cell} {
+                error "$::env(HANDOFF_SPARE_USED) lists $name as $cell, the database holds $master"
+            }
+            if {[dict exists $used $name]} {
+                error "$::env(HANDOFF_SPARE_USED) lists $name twice"
+            }
+            dict set used $name $cell
+        }
+        if {![dict size $used]} {
+            error "$::env(HANDOFF_SPARE_USED) lists no cell"
+        }
+        append source " less the [dict size $used] cells of [file tail $::env(HANDOFF_SPARE_USED)]"
+    }
+
     set spare_list [open $handoff/$level.spare_cells.tsv w]
-    puts $spare_list "# $level.spare_cells.tsv  Spare cells of [file tail $final].odb, written by scripts/write_handoff.tcl"
+    puts $spare_list "# $level.spare_cells.tsv  Spare cells of $source, written by scripts/write_handoff.tcl"
     puts $spare_list "instance\tcell\tx_um\ty_um\torientation"
     foreach name [lsort -dictionary [dict keys $spares]] {
+        if {[dict exists $used $name]} {
+            continue
+        }
         set inst [dict get $spares $name]
         lassign [$inst getLocation] x y
         puts $spare_list [join [list $name [[$inst getMaster] getName] \
@@ -135,7 +173,7 @@ if {$part eq "spare"} {
             [dict get $def_orients [$inst getOrient]]] "\t"]
     }
     close $spare_list
-    puts "spare cells: [dict size $spares] in $islands islands"
+    puts "spare cells: [dict size $spares] in $islands islands, [dict size $used] used, [expr {[dict size $spares] - [dict size $used]}] listed"
     exit
 }
 
