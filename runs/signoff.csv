@@ -36,3 +36,22 @@ mlse_top,setup_slack_ns,0.001242
 mlse_top,synth_cells,22204
 mlse_top,timed_endpoints,34648
 mlse_top,wire_length_um,488237
+mlse_top_eco,bench_cycles,3464
+mlse_top_eco,bench_idle_end_ns,3534.38
+mlse_top_eco,bench_idle_start_ns,54.375
+mlse_top_eco,bench_symbol_rate_gsps,27.5862
+mlse_top_eco,bench_workload_end_ns,2538.22
+mlse_top_eco,bench_workload_start_ns,572.895
+mlse_top_eco,cell_area_um2,5022.87
+mlse_top_eco,core_area_um2,66161.2
+mlse_top_eco,die_area_um2,67286.6
+mlse_top_eco,excepted_endpoints,8
+mlse_top_eco,exceptions,4
+mlse_top_eco,hold_slack_ns,0.010991
+mlse_top_eco,max_delays_ns,2.935
+mlse_top_eco,period_ns,0.87
+mlse_top_eco,power_mw,158.256
+mlse_top_eco,setup_slack_ns,0.001239
+mlse_top_eco,synth_cells,22138
+mlse_top_eco,timed_endpoints,34652
+mlse_top_eco,wire_length_um,488786
