@@ -169,3 +169,55 @@ by a run or a record.
                    cells of one island the same name, and the                                              and 62), and the floorplan check, which
                    database refuses the second instance.                                                   finds no name twice
    ====  ========  ==========================================  ==========================================  ==========================================
+
+5. Review of the ECO 2 plan
+===========================
+
+The plan of release 1.4 adds a dropped-event flag and interrupt cause as
+ECO 2, a metal-only change of the released top made with its spare cells. It
+was reviewed once, by cases worked through the register file, the clocks, the
+resets, scan shift and the budgets. Five faults were shown, one of them only
+in part, and the plan was changed. Each fault is covered by a check of the
+edited top, named below.
+
+.. table:: Review of the ECO 2 plan
+
+   ====  ========  ==========================================  ==========================================  ==========================================
+   ID    Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==========================================
+   E1    high      The new paths captured by ``axi_clk``       Hold delay comes from spare ``INVx2``       Hold at FF in the sign-off of the edited
+                   (the hold loop of ``IRQ_ENABLE[1]``, its    pairs, ``BUFx2`` and ``XOR2x2`` with one    top (``signoff/mlse_top_eco.toml``), and
+                   write data, its term of ``irq``) are short  input tied, in islands within reach, and    flat hold with the tile on the edited top
+                   at FF against 60 ps of hold uncertainty     counts in the spare-cell budget. Hold at    (record 35)
+                   and the flop's hold time. The release met   FF is timed on the edited database before
+                   such paths with hold cells, and a           its routing is written.
+                   metal-only change can add none.
+   E2    high      Each new read term enters through a new     The ECO stage reports the release's setup   The ECO stage's tap report (record 35),
+                   gate in series in front of                  slack at SS on every net that it taps or    and setup at SS in the sign-off of the
+                   ``s_axi_rdata[2]`` or ``[1]``, whose delay  breaks, and uses a point only where that    edited top
+                   and detour to an island fall on paths with  slack covers the added gate and wire. The
+                   little setup margin at SS, and a tap loads  thin AXI input paths are never tapped or
+                   internal nets such as the write enable of   broken.
+                   ``IRQ_ENABLE``. Leaving the port nets
+                   unloaded does not guard this.
+   E3    medium    DROPPED as an OR of the 32 counter bits     DROPPED is one spare flop, set when the     ``+test=events`` of the patched
+                   takes 31 two-input gates from several       registered per-cycle drop count is not 0    testbench, which reads ``STATUS`` on the
+                   islands and loads every counter bit. The    and cleared with the counter. The 32-bit    first ``axi_clk`` edge after a drop, and
+                   review also read the flop as one cycle      OR is not used.                             equivalence of the edited top
+                   late, which does not hold, because it
+                   samples the per-cycle count on the edge on
+                   which the counter adds it.
+   E4    medium    The reclocked flop stays on its ``clk``     The flop leaves its ``clk`` chain, whose    The scan shift simulation on the edited
+                   chain, which then crosses into              neighbours are joined by a wire, and is     top, and the floorplan check's scan chain
+                   ``axi_clk``. Chains never cross a clock     stitched by wires into the ``axi_clk``      figures on it (one clock domain a chain,
+                   domain, so the floorplan check's chain      chain, within 300 flops. Shift hold of the  at most 300 flops), with shift-mode hold
+                   figures fail, and the stitch into its       new stitches is counted in the spare        in its sign-off
+                   ``SI`` needs 60 ps of hold where it was     delay.
+                   repaired against 8 ps.
+   E5    medium    The floorplan check holds every spare gate  The ECO stage writes the list of the spare  The floorplan check on the edited top,
+                   input tied and every output open, so on     cells that it used. The check exempts       seen to fail on a used cell left off the
+                   the edited top it fails on every spare      those, holds all others as before, and      list (record 35)
+                   cell used, and points near the register     reports the reach of the unused islands
+                   file lose their only spare flop within 20   with the points that lost a spare flop.
+                   um.
+   ====  ========  ==========================================  ==========================================  ==========================================

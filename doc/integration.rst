@@ -35,6 +35,10 @@ Their spare flops are on the scan chains, so the chain lengths of section 7.1
 no longer hold, and section 12 gives those of release 1.3 with the spare
 cells and the rules of a metal-only change.
 
+Release 1.4 adds ECO 2, a metal-only change of the routed top of release 1.3
+that gives dropped error events a status flag and an interrupt cause. Section
+13 gives what it changes for the chip.
+
 2. Outline and placement
 ========================
 
@@ -44,7 +48,7 @@ cells and the rules of a metal-only change.
 The block is a rectangle of 295.272 x 227.880 um (67,287 um2, 1.30:1) with
 its origin at the south-west corner. Its core is set in by 1.080 um on every
 side. The outline has been fixed since RTL freeze (Allspice-MLSE block
-specification, section 13).
+specification, section 14).
 
 The twelve tiles stand in two rows of six, all in orientation R0. Each tile
 is 42.228 x 96.120 um. The tiles repeat at 48.384 um across and 102.330 um
@@ -555,6 +559,9 @@ into every arc. Their setup and hold checks carry the block's own 5% derates
 on its clock trees and input paths, and their delay arcs are written without
 them, so the chip's derates apply there once.
 
+The views of the top with ECO 2 of release 1.4 are written into
+``build/eco/mlse_top/handoff`` (section 13.2).
+
 12. Spare cells and metal-only changes
 ======================================
 
@@ -694,8 +701,96 @@ RTL, timing and the decks, as every sign-off does.
 
 The project's floorplan check holds every spare input on its tie and every
 spare output open, so on a changed layout it reports each spare cell that the
-change uses. Those cells are named in the change's run record.
+change uses. Those cells are named in the change's run record. From release
+1.4 the check exempts the cells that the change's own list names as used and
+holds every other spare cell as before (Allspice-MLSE block specification,
+section 13.5).
 
-No metal-only change has been made on the layouts of release 1.3, so the
-frozen check has not been run with ``base_layers`` on them, and no spare cell
-has been connected or timed in use.
+The layouts of release 1.3 hold no metal-only change. ECO 2 of release 1.4
+(section 13) is the first change made on them.
+
+13. ECO 2 (release 1.4)
+=======================
+
+13.1 Changes for the chip
+-------------------------
+
+Release 1.4 makes ECO 2, a metal-only change of the routed top of release
+1.3, built from the top's spare cells and new wires alone, with every
+instance, its cell and its site as in release 1.3. It adds a live flag for
+dropped error events, ``STATUS[2]``, and an interrupt cause for it,
+``IRQ_ENABLE[1]``. ``irq`` stays one level output on ``axi_clk`` with the
+budget of section 8, and either cause raises it. The Allspice-MLSE
+interface, section 3.4, defines the fields, and the Allspice-MLSE block
+specification, section 13, gives the change. The tile is not changed.
+
+What ECO 2 changes for the chip is listed below against release 1.3.
+
+.. table:: A part with ECO 2 against release 1.3
+
+   ==================================  ==========================================================
+   Item                                Part with ECO 2
+   ==================================  ==========================================================
+   ports, pins, pin order, outline     unchanged (sections 2 and 3)
+   tile                                unchanged, with the views of release 1.3
+   register map                        ``STATUS[2]`` DROPPED and ``IRQ_ENABLE[1]`` DROPPED added
+   ``irq``                             raised by DONE or by DROPPED, each with its enable bit
+   clock trees                         unchanged, except one spare flop of the band, which moves
+                                       from the ``clk`` tree to the register file's ``axi_clk``
+                                       settings gate
+   scan chains                         the top's 28 chains with the ports and clocks of section
+                                       7.1, the ``axi_clk`` chain (``scan_in[171]``) one flop
+                                       longer and the ``clk`` chain that held the reclocked
+                                       flop one flop shorter
+   spare cells                         the cells that ECO 2 uses are taken off the spare-cell list
+   hand-off views                      written for the edited top (section 13.2)
+   ==================================  ==========================================================
+
+Scan patterns made for the chains of release 1.3 do not fit a part with
+ECO 2, since two chains change length. The reclocked spare flop departs from
+the rule of section 12.3 that a used spare flop keeps its clock pin and its
+place in its chain. The runs of ECO 2 are recorded in record 35.
+
+13.2 Hand-off views
+-------------------
+
+The views of section 11 are written for the edited top from its final
+database into ``build/eco/mlse_top/handoff``. Its spare-cell list leaves out
+the cells that ECO 2 uses, so it lists only the cells that stay free for a
+later metal-only change (466 of the 494), with the columns of section 12.2.
+The tile's views
+are those of release 1.3.
+
+The views of release 1.3, in ``build/mlse_top/handoff`` (section 11), serve
+a part without ECO 2. Such a part reads 0 in ``STATUS[2]`` and
+``IRQ_ENABLE[1]`` and never raises ``irq`` for drops. Software can tell the
+two parts apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back, which
+a part without ECO 2 returns as 0.
+
+13.3 Changed masks
+------------------
+
+The masks that ECO 2 changes are listed below, from a layer-by-layer
+comparison of the GDS of release 1.3 with that of the edited top
+(``make eco-masks``, record 35). The area is that of the XOR of each
+layer's shapes. Every other layer is unchanged: M1, M8, M9, V7, V8 and
+every layer below M1, the pin texts among them.
+
+.. table:: Masks changed by ECO 2
+
+   ======  =====  ============
+   Layer   Name   XOR um2
+   ======  =====  ============
+   20/0    M2     2.138
+   21/0    V1     0.060
+   25/0    V2     0.152
+   30/0    M3     2.255
+   35/0    V3     0.128
+   40/0    M4     7.873
+   45/0    V4     0.175
+   50/0    M5     3.828
+   55/0    V5     0.142
+   60/0    M6     12.140
+   65/0    V6     0.104
+   70/0    M7     1.476
+   ======  =====  ============
