@@ -83,4 +83,20 @@ means the figure does not apply to the stage.
    62   top         16cac49  sign-off PASS       +1.2    0      +13.3  0         0      5,023      as above, 158.3 mW, 2,087 hold cells
    63   tile        cebbb07  sign-off PASS       +1.5    0      +4.3   0         0      2,332      release 1.3, make signoff from a clean clone
    64   top         cebbb07  sign-off PASS       +1.2    0      +13.3  0         0      5,023      release 1.3, as runs 61 and 62, record 33
+   65   edited top  (wt)     ECO stage, hold     -       -      -3.1   -         -      5,023      ECO 2, stitch into IRQ_ENABLE[1] misses, record 35
+   66   edited top  (wt)     ECO stage, setup    -175.8  -      +10.5  -         -      5,023      DROPPED from its flop's QN over 130 um
+   67   edited top  (wt)     ECO stage, setup    -77.0   -      +0.5   -         -      5,023      irq term before its hold buffers
+   68   edited top  (wt)     ECO stage, setup    +0.7    0      +10.3  -         -      5,023      tapped axi_reset slows the thinnest AXI path
+   69   edited top  (wt)     ECO stage, taps     -       -      -      -         -      -          clock leaf reaches a thin path's register
+   70   edited top  f0d855c  ECO stage           +1.2    0      +11.0  0         0      5,023      ECO 2 layout, 28 spare cells, 50 nets
+   71   edited top  (wt)     sign-off FAIL       +1.2    0      +11.0  0         0      5,023      bench patch missing: 13 runs; equiv, frozen pass
+   72   edited top  f0d855c  sign-off (record)   +1.2    0      +11.0  0         0      5,023      30 of 31 checks, record rows then written
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
+
+Runs marked (wt) ran on uncommitted versions of the ECO stage and its
+configuration, in the working tree on commit b5e79a6 (runs 65 to 70) and
+51a1c55 (run 71); record 35 gives each version's change. Run 70's stage and
+run 72's configuration are the files that commit f0d855c holds. The edited
+top's slacks of runs 65 to 70 come from the stage's own sessions, which time
+the sign-off's constraints at one corner each, and those of runs 71 and 72
+from sign-off.

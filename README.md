@@ -13,65 +13,72 @@ error counters and the error-event stream. It is built as two hardened ASAP7
 levels at 870 ps (1.149 GHz) at the SS corner, and the same layout serves a
 part at 952 ps (1.05 GHz).
 
-<img src="doc/images/mlse_top_route.png" alt="Routed top with its twelve tiles" width="320">
+<img src="doc/images/mlse_top_eco2_route.png" alt="Routed top of release 1.4 with its twelve tiles" width="320">
 
-The routed top of release 1.3, 295.272 x 227.880 um, with its twelve tiles
-in two rows of six and its own logic in the band along the north edge
-(commit 16cac49, run 62, drawn by `make picture-top`).
+The routed top of release 1.4, 295.272 x 227.880 um: the layout of release
+1.3 with ECO 2 wired into its spare cells, its twelve tiles in two rows of
+six and its own logic in the band along the north edge (commit f0d855c,
+run 72, drawn by `make picture-top-eco`).
 
-**Status:** release 1.3 adds spare-cell islands to both levels for
-metal-only changes and settles the top's two margins of release 1.2 at
-their causes, at 870 ps, with the RTL, the testbench, the outlines and every
-limit unchanged. `make signoff` from a clean clone of commit 16cac49 gave
-SIGNOFF PASS for the tile and the top (runs 61 and 62, record 33), the own
-checks passed and the hand-off views, spare-cell lists included, were
-written. The block draws 158.3 mW over the sustained workload at TT against
-its budget of 165.6 mW, and 145.40 mW by the power script at 952 ps against
-153.97 mW. Release 1.3 is commit cebbb07, whose own
-release run from a clean clone gave the same layouts and figures (runs 63
-and 64).
+**Status:** release 1.4 makes ECO 2, a metal-only change of the released
+top of release 1.3 that adds a live flag for dropped error events
+(`STATUS[2]`) and an interrupt cause for it (`IRQ_ENABLE[1]`), built from 28
+of the top's spare cells and new wires alone (interface description,
+section 3.4; specification, section 13). The tile, the release 1.3
+databases and every limit are unchanged, and `make` still rebuilds release
+1.3. The edited top passed its own sign-off configuration at 870 ps, with
+its frozen table holding ports, pins, outline, placement, base layers and
+the clock tree (one reclocked spare flop excepted) to the release, and no
+cell added, removed, moved or resized (run 72, record 35). Its masks differ
+from release 1.3 in M2 to M7 and V1 to V6 alone. The release run of release
+1.4 is in record 36.
 
 ## Targets and results
 
 Every figure below comes from the sign-off runs 61 (tile) and 62 (top) of
-commit 16cac49 at 870 ps and from the own checks of the same `make signoff`
-(records 32 and 33), from sign-off unless the last column names an own
-check.
+commit 16cac49 at 870 ps, run 72 of the edited top on the layout of commit
+f0d855c, and the own checks of each (records 33 and 35), from sign-off
+unless the last column names an own check.
 
-| Target | Limit | Tile | Top | Source |
-|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +1.45 ps | +1.24 ps | sign-off |
-| Hold slack at FF | >= 0 | +4.34 ps | +13.27 ps | sign-off |
-| Flat timing across the hierarchy | >= 0 | | setup +1.21 ps, hold +4.38 ps from the netlists; setup +1.21 ps, hold +13.37 ps from the tile's views | own check (flat timing) |
-| Far tiles' scan outputs, flat setup | >= 0 | | +13.37 ps (netlists), +14.09 ps (views) | own check (flat timing) |
-| Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | sign-off (bench) |
-| Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | sign-off (goals) |
-| Tile utilization, routed and at global route | 62% +/- 1 | 62.61% and 62.61%, cell area 2,331.8 um2 with 14.14 um2 of islands | | floorplan check |
-| Spare-cell islands, reach of every row point | <= 20 um | 10 islands, 19.68 um | 38 islands, 19.79 um | floorplan check |
-| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check |
-| SLVT share | <= 25% | 6.09% | 6.01% | own check |
-| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.54 mW | 158.3 mW (block) | sign-off |
-| Sustained power at TT, 952 ps | <= 153.97 mW | 11.46 mW | 145.40 mW (block) | own check (power script) |
-| Idle / full-load power | <= 15% | 5.54% | 14.33% (own cells), 5.97% (block) | own check |
-| Static IR drop, sustained load | 1% tile, 2% top | 0.33% | 1.45% | sign-off |
-| Top hold cells | reported | | 2,087 (2,221 in release 1.2) | flow netlist |
-| Clock gates closed in idle stretches | all, spec. 10.1 | 12 tile root gates | 77 gates | own check (gating) |
-| clk to axi_clk register skew | <= 30 ps | | 22.0 ps (SS), 13.9 ps (FF) | own check |
-| Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
-| Scan chains, spare flops included | <= 300 flops | 201 | 258 | scan shift check |
-| Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | sign-off |
-| Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
+| Target | Limit | Tile | Top, release 1.3 | Edited top, release 1.4 | Source |
+|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +1.45 ps | +1.24 ps | +1.24 ps | sign-off |
+| Hold slack at FF | >= 0 | +4.34 ps | +13.27 ps | +10.99 ps | sign-off |
+| Flat timing across the hierarchy, netlists | >= 0 | | setup +1.21 ps, hold +4.38 ps | setup +1.21 ps, hold +4.38 ps | own check (flat timing) |
+| Flat timing across the hierarchy, tile views | >= 0 | | setup +1.21 ps, hold +13.37 ps | setup +1.21 ps, hold +11.03 ps | own check (flat timing) |
+| Far tiles' scan outputs, flat setup | >= 0 | | +13.37 ps (netlists), +14.09 ps (views) | +13.58 ps, +13.65 ps | own check (flat timing) |
+| Cells added, removed, moved or resized by the ECO | 0 | | | 0, 0, 0, 0 (116 nets rerouted) | sign-off (frozen, goals) |
+| Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | 27.59 GSym/s | sign-off (bench) |
+| Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | 67,287 um2 | sign-off (goals) |
+| Tile utilization, routed and at global route | 62% +/- 1 | 62.61% and 62.61%, cell area 2,331.8 um2 with 14.14 um2 of islands | | | floorplan check |
+| Spare-cell islands, reach of every row point | <= 20 um | 10 islands, 19.68 um | 38 islands, 19.79 um | 19.79 um; 26.27 um to an island with a free flop | floorplan check |
+| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | 6.156 / 6.210 um | floorplan check |
+| SLVT share | <= 25% | 6.09% | 6.01% | 6.01% | own check |
+| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.54 mW | 158.3 mW (block) | 158.3 mW (block) | sign-off |
+| Sustained power at TT, 952 ps | <= 153.97 mW | 11.46 mW | 145.40 mW (block) | 145.40 mW (block) | own check (power script) |
+| Idle / full-load power | <= 15% | 5.54% | 14.33% (own cells), 5.97% (block) | 14.30%, 5.97% | own check |
+| Static IR drop, sustained load | 1% tile, 2% top | 0.33% | 1.45% | 1.45% | sign-off |
+| Top hold cells | reported | | 2,087 (2,221 in release 1.2) | 2,087 | flow netlist |
+| Clock gates closed in idle stretches | all, spec. 10.1 | 12 tile root gates | 77 gates | 77 gates | own check (gating) |
+| clk to axi_clk register skew | <= 30 ps | | 22.0 ps (SS), 13.9 ps (FF) | 27.69 ps (SS), 23.88 ps (FF) | own check |
+| Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | | own check on the routed DEF |
+| Scan chains, spare flops included | <= 300 flops | 201 | 258 | 258 (axi_clk chain 166) | scan shift check |
+| Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | 100% / 95% | sign-off |
+| Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | 99.7% / 99.4% | sign-off |
 
 The block holds 222,818 placed cells: 15,922 in each tile (9,872 RVT,
 5,081 LVT, 969 SLVT) and 31,754 in the top's own logic, of which 2,087 are
-hold cells. The islands add 130 cells to each tile and 494 to the top. The
-top's idle ratio rose from 10.95% to 14.33%, of which 3.0 points are the
-spare cells and the clock cells that serve only the spare flops outside the
-band (0.273 mW in idle; 11.34% without them, specification section 12).
-The setup slacks of +1.45 ps (tile) and +1.24 ps (top) are the thinnest
-margins of the block: the tile's sits on an FFE product inside it, the
-top's on an AXI input that hold repair at FF pads against the fast corner's
-reference register (record 32).
+hold cells. The islands add 130 cells to each tile and 494 to the top, of
+which ECO 2 uses 28. The top's idle ratio rose from 10.95% to 14.33% in
+release 1.3, of which 3.0 points are the spare cells and the clock cells
+that serve only the spare flops outside the band (0.273 mW in idle; 11.34%
+without them, specification section 12). The setup slacks of +1.45 ps
+(tile) and +1.24 ps (top) are the thinnest margins of the block: the
+tile's sits on an FFE product inside it, the top's on an AXI input that
+hold repair at FF pads against the fast corner's reference register
+(record 32). ECO 2 taps no net of the AXI input paths within 50 ps of their
+clock, and sign-off reads that path at +1.239 ps on the edited top against
++1.242 ps on the release (record 35).
 
 ## Closed and open
 
@@ -116,7 +123,38 @@ seen to fail on a moved island and a floating input (record 31), and listed
 in the hand-off views; the spare flops outside the top's band on leaves of
 their own (record 32); `make signoff` from a clean clone (record 33).
 
+For release 1.4: the tile view's minimum period was traced to the tile's
+worst register-to-register setup path, an FFE product, timed at the clock
+pin's slew limit of 305 ps (record 34). ECO 2 on the released top: the
+patches to copies of the RTL and the benches (`eco/`), the scripted stage
+`flow/eco_top.tcl` with its tap report, FF hold on the new paths and SS
+setup on the edited database, the edited top's sign-off configuration with
+its frozen table, its equivalence proof, the release's own checks on it
+(the floorplan check exempts the listed used cells and was seen to fail on
+a used cell left off the list), the layer comparison of the two GDS,
+seen to fail on a moved cell, and its hand-off views (record 35).
+
 Open, each with its record in `runs/`:
+
+- The tile's Liberty view states a minimum period of 869.958 ps, its worst
+  register-to-register setup path timed at 305 ps of clock slew, the last
+  point of the clock pin's table. The top's sign-off reads +0.04 ps of
+  minimum-period slack on the tile's clock pin at 870 ps, where the same
+  path keeps +1.27 to +1.38 ps at the slews that the top delivers, +1.29 ps
+  in flat timing and +1.45 ps in the tile's sign-off. A change inside the
+  tile that costs more than 0.04 ps on that path fails the top's sign-off
+  first. Release 1.4 changes no base layout, so this stays (record 34).
+- ECO 2 takes the edited top's worst hold at FF from +13.27 to +10.99 ps,
+  on the clk reset synchronizer, whose capture leaf is the one that the
+  reclocked spare flop left; how that leaf's arrival moved was not traced.
+  The clk to axi_clk skew rose to 27.69 ps at SS against 30 ps, now set by
+  the DROPPED flop at the band's east end against `irq`. The tap on
+  `drop_count[2]` keeps 5.5 ps of its 30.9 ps, and the flow's own final
+  report, in its session of both corners, reads +0.14 ps there (record 35).
+- Two spare flops are used, so points near islands 4_2 and 16_2 (146 um2 of
+  rows) have no free spare flop within 20 um, and the worst distance to a
+  free flop is 26.27 um. Scan patterns of release 1.3 do not fit a part
+  with ECO 2, since two chains change length (integration notes, section 13).
 
 - The top's `axi_clk` port budgets count from one of two registers that lie
   equally near the mean arrival at FF, 0.5 ps from it and within 0.01 ps of
@@ -175,6 +213,20 @@ Open, each with its record in `runs/`:
   no logic was added to reach a size (first runs record).
 
 ## Releases
+
+Release 1.4 makes ECO 2 on the released top of release 1.3: a live flag for
+dropped error events (`STATUS[2]`, DROPPED) and an interrupt cause for it
+(`IRQ_ENABLE[1]`), built from 28 spare cells of the top and new wires, with
+every instance, its cell and its site as in release 1.3 (interface
+description, section 3.4; specification, section 13; integration notes,
+section 13). The tile, the RTL, the testbench and the layout scripts of
+release 1.3 are unchanged; the ECO is kept as patches in `eco/` and the
+scripted stage `flow/eco_top.tcl`, and `make signoff` builds release 1.3 and
+then the edited top under `build/eco`. The edited top's masks differ from
+release 1.3 in M2 to M7 and V1 to V6 alone. Its sign-off power at TT over
+the sustained workload is 158.3 mW at 870 ps, and the power script gives
+145.40 mW at 952 ps. A part without ECO 2 is served by the views of release
+1.3. The release run of release 1.4, from a clean clone, is record 36.
 
 Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top (13
 RVT cells each: gates with their inputs tied and outputs open, and one scan
@@ -266,6 +318,11 @@ Release 1.0 is commit ea2beff (runs 21 and 22).
 | SDC | `mlse_tile.{func,shift}.sdc` | `mlse_top.{func,shift}.sdc` | func, shift |
 | Spare cells: instance, cell, x, y, orientation | `mlse_tile.spare_cells.tsv` (130) | `mlse_top.spare_cells.tsv` (494) | |
 
+`make eco-views` writes the same views of the edited top of ECO 2 into
+`build/eco/mlse_top/handoff/`, from its final database and with the tile's
+views of release 1.3. Its spare-cell list leaves out the 28 cells that ECO 2
+uses and holds 466.
+
 Each Liberty corner is written in a session of its own, from constraints
 without input drivers, and carries the level's derates in its setup and hold
 checks. `doc/integration.rst` describes their use.
@@ -279,8 +336,12 @@ that the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, coverage and mutants of the tile and the top, counter limits, clock gate check, mutant proof, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence of the tile and the top, hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's own checks and the hand-off views |
+| `make ci` | bench, coverage and mutants of the tile and the top, counter limits, clock gate check, mutant proof, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence of the tile and the top, hand-off views, ECO 2 through routing with its equivalence proof, and the bench and mutants of the patched RTL |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's own checks and the hand-off views, then the same for the edited top of ECO 2 |
+| `make eco-top` | ECO 2 on the released top's routed database, its final files and GDS, under `build/eco/mlse_top` |
+| `make equiv-top-eco` | the proof that the edited top equals the patched RTL |
+| `make eco-checks` | the project's own checks on the edited top |
+| `make eco-masks`, `make eco-views` | the changed layers of the edited top's GDS, and its hand-off views |
 | `make views` | the hand-off views of both levels |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make gating-check` | the clock gate check in the idle stretches of the bench's runs |
@@ -293,5 +354,6 @@ Documents: `doc/specification.rst` (the block specification with its
 floorplan and clocking), `doc/interface.rst` (ports and registers),
 `doc/integration.rst` (integration notes for the chip),
 `doc/design_review.rst` (review findings and their coverage),
+`eco/README.rst` (the ECOs and the patched bench's checks),
 `tb/README.rst` (testbench runs), `tests/proofs/README.rst` (proofs of
 surviving mutants). Runs: `runs/`.
