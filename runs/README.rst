@@ -91,6 +91,9 @@ means the figure does not apply to the stage.
    70   edited top  f0d855c  ECO stage           +1.2    0      +11.0  0         0      5,023      ECO 2 layout, 28 spare cells, 50 nets
    71   edited top  (wt)     sign-off FAIL       +1.2    0      +11.0  0         0      5,023      bench patch missing: 13 runs; equiv, frozen pass
    72   edited top  f0d855c  sign-off (record)   +1.2    0      +11.0  0         0      5,023      30 of 31 checks, record rows then written
+   73   tile        97e9728  sign-off PASS       +1.5    0      +4.3   0         0      2,332      release 1.4, make signoff from a clean clone
+   74   top         97e9728  sign-off PASS       +1.2    0      +13.3  0         0      5,023      release 1.4, the release 1.3 top as run 62
+   75   edited top  97e9728  sign-off PASS       +1.2    0      +11.0  0         0      5,023      release 1.4, ECO 2 as run 72, record 36
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its

@@ -162,7 +162,45 @@ Run 65 was preceded by a stage that stopped at its first cut, since the
 islands' cells and tie nets are kept from repair; the stage lifts that for
 the cells and nets that it changes and sets it again.
 
-6. Equivalence
+6. Testbench
+============
+
+The sign-off takes twelve bench runs at most, so the patched bench runs the
+checks of ECO 2 inside ``+test=events``, after the release's own (section 3
+of ``eco/README.rst``). A first configuration with ``+test=dropped`` as a
+thirteenth run failed the design check ("13 runs (at most 12)"). The
+release's twelve runs pass unchanged on the patched RTL. The patched bench
+was built with Verilator as the sign-off builds it and run against the
+release RTL: ``+test=events`` and ``+test=dropped`` failed with 34 errors
+each, the first being "IRQ_ENABLE written 2: 00c reads 00000000, expected
+00000002", and the other runs passed. Two faulty copies of the patched RTL
+were also caught: DROPPED taken one cycle late from ``drops != 0`` (8
+errors, among them a STATUS read 60 cycles after the first beat that shows
+DROPPED 0 where ``DROPS`` first counts at 60) and a drop that wins over a
+CLEAR in the same cycle (2 errors).
+
+.. table:: Bench figures of the patched RTL and of the release
+
+   ======================  ==================  ===================
+   Figure                  Release 1.3         ECO 2
+   ======================  ==================  ===================
+   bench runs passing      12 of 12            12 of 12
+   mutants, all / control  100% / 95%          100% / 95%
+   surviving mutant        107                 108, the same fault
+   lines / branches        99.748% / 99.377%   99.749% / 99.377%
+   ``+test=events``        6,824 cycles        25,500 cycles
+   ======================  ==================  ===================
+
+One mutant fell in the new lines (``~(reset | counter_clear)`` of DROPPED
+stuck at 1), and ``+test=reset_axi`` caught it. The counter-limit bench with
+the patch and ``--dropped`` read DROPPED at 1 at the end of every record
+with ``DROPS`` saturated in one; against the release RTL it failed with
+"STATUS.DROPPED reads 0 at the end of record 0". An accepted START can never
+meet a drop, since a drop needs a running record, so that case has no
+check.
+
+
+7. Equivalence
 ==============
 
 ``make equiv-top-eco`` proves the edited netlist equal to the patched RTL in
@@ -175,7 +213,7 @@ minute. Sign-off's own equivalence check of the edited top against the
 patched RTL's synthesis proved 87 of 87 outputs and 7,093 of 7,093
 registers' next states.
 
-7. Sign-off of the edited top
+8. Sign-off of the edited top
 =============================
 
 ``signoff run signoff/mlse_top_eco.toml`` ran twice. Run 71, before the
@@ -207,7 +245,7 @@ sustained workload at TT, IR drop 1.446%, mutants 100% (all) and 95%
 (control, survivor 108, the release's 107), and coverage 99.749% of lines
 and 99.377% of branches, against the release's 99.748% and 99.377%.
 
-8. Own checks
+9. Own checks
 =============
 
 ``make eco-checks`` ran the release's own checks on the edited top with the
@@ -247,8 +285,8 @@ left off, with an untouched cell listed, with a name listed twice, with a
 wrong header, and on a copy of the DEF with an unused spare's input
 floated. Without ``--used`` its output on the release's DEFs is unchanged.
 
-9. Masks
-========
+10. Masks
+=========
 
 ``scripts/gds_layers.py`` compared the release and edited top GDS layer by
 layer by an XOR of each layer's merged shapes, in 146 s. The layers that
@@ -278,7 +316,7 @@ them, are unchanged, as are the pin texts. The comparison fails on any
 difference in the layers below M1, and did so on a copy of the release top
 with one INVx2 moved by 0.054 um (14 base layers differ).
 
-10. Not checked
+11. Not checked
 ===============
 
 - The shift of the clk leaf that the reclocked flop left, which lowered the

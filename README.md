@@ -31,7 +31,8 @@ its frozen table holding ports, pins, outline, placement, base layers and
 the clock tree (one reclocked spare flop excepted) to the release, and no
 cell added, removed, moved or resized (run 72, record 35). Its masks differ
 from release 1.3 in M2 to M7 and V1 to V6 alone. The release run of release
-1.4 is in record 36.
+1.4 from a clean clone of commit 97e9728 gave SIGNOFF PASS for all three
+(runs 73 to 75, record 36).
 
 ## Targets and results
 
@@ -226,7 +227,17 @@ then the edited top under `build/eco`. The edited top's masks differ from
 release 1.3 in M2 to M7 and V1 to V6 alone. Its sign-off power at TT over
 the sustained workload is 158.3 mW at 870 ps, and the power script gives
 145.40 mW at 952 ps. A part without ECO 2 is served by the views of release
-1.3. The release run of release 1.4, from a clean clone, is record 36.
+1.3.
+
+Release 1.4 is commit 97e9728. To rebuild it: `git checkout 97e9728`, then
+`make signoff` from a clean checkout with `build/` empty; the edited top and
+its views are then under `build/eco/mlse_top`. From a clean clone of
+97e9728, `make signoff` exited 0 after 43 minutes with SIGNOFF PASS for the
+tile, the release top and the edited top, the own checks of both tops
+passed and the hand-off views of both were written, with the layouts of
+runs 61, 62 and 72 byte for byte (runs 73 to 75, record 36), and `.ci/run`
+passed in 9.4 minutes. The commit after 97e9728 adds only the release run's
+record.
 
 Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top (13
 RVT cells each: gates with their inputs tied and outputs open, and one scan
