@@ -107,6 +107,7 @@ module mlse_top #(
   logic [30:0]       seed;
   logic [TILES-1:0]  seed_valid;
   logic [3:0]        drop_count;
+  logic              dropped;
 
   // Column stage towards the tiles
   logic [127:0]      tile_levels          [TILES];
@@ -192,7 +193,8 @@ module mlse_top #(
     .alpha_status       (alpha_status),
     .alpha_status_round (alpha_status_round),
     .snapshot_word      (snapshot_word),
-    .snapshot_data      (snapshot_data)
+    .snapshot_data      (snapshot_data),
+    .dropped            (dropped)
   );
 
   // ==========================================================================
@@ -265,6 +267,7 @@ module mlse_top #(
     .result_decided  (result_decided),
     .segment_done    (segment_done),
     .drop_count      (drop_count),
+    .dropped         (dropped),
     .snapshot_word   (snapshot_word),
     .snapshot_data   (snapshot_data)
   );

@@ -26,6 +26,8 @@ module top_count #(
 
   // Events dropped in the last cycle
   input  logic [3:0]       drop_count,
+  // DROPPED: the live DROPS counter is not 0 (ECO 2 of release 1.4)
+  output logic             dropped,
 
   // Snapshot read, clk domain
   input  logic [5:0]       snapshot_word,
@@ -163,6 +165,14 @@ module top_count #(
         confusion[i] <= confusion[i] + 48'(confusion_step[i]);
       end
     end
+  end
+
+  // DROPPED follows the DROPS counter: it is set on the edge on which the
+  // counter first counts and cleared on the edges that clear it. It samples
+  // the per-cycle drop count as the counter does, on the free-running clock,
+  // so it needs no wide OR of the counter (ECO 2 of release 1.4).
+  always_ff @(posedge clk) begin
+    dropped <= ~(reset | counter_clear) & (dropped | (drop_count != 4'd0));
   end
 
   // ==========================================================================

@@ -54,7 +54,8 @@ module top_regs #(
   input  logic [5:0]  alpha_status,
   input  logic [15:0] alpha_status_round,
   output logic [5:0]  snapshot_word,
-  input  logic [31:0] snapshot_data
+  input  logic [31:0] snapshot_data,
+  input  logic        dropped
 );
 
   // ==========================================================================
@@ -112,6 +113,7 @@ module top_regs #(
   logic [COMMANDS-1:0] echo_capture;
 
   logic                irq_enable;
+  logic                irq_enable_dropped;
   logic                setting_pattern;
   logic [30:0]         setting_seed;
   logic [11:0]         setting_seg_beats;
@@ -188,6 +190,7 @@ module top_regs #(
     if (axi_reset) begin
       command_toggle     <= '0;
       irq_enable         <= 1'b0;
+      irq_enable_dropped <= 1'b0;
       setting_pattern    <= 1'b0;
       setting_seed       <= 31'h7FFF_FFFF;
       setting_seg_beats  <= 12'd1024;
@@ -203,7 +206,8 @@ module top_regs #(
       command_toggle <= command_toggle ^ command_set;
 
       if ((write_word == WORD_IRQ_ENABLE) & s_axi_wstrb[0]) begin
-        irq_enable <= s_axi_wdata[0];
+        irq_enable         <= s_axi_wdata[0];
+        irq_enable_dropped <= s_axi_wdata[1];
       end
 
       if ((write_word == WORD_PATTERN) & s_axi_wstrb[0]) begin
@@ -266,8 +270,8 @@ module top_regs #(
     read_value = '0;
     case (read_word)
       WORD_CONFIG       : read_value[3:0]   = 4'(TILES);
-      WORD_STATUS       : read_value[1:0]   = {status_done, status_busy};
-      WORD_IRQ_ENABLE   : read_value[0]     = irq_enable;
+      WORD_STATUS       : read_value[2:0]   = {dropped, status_done, status_busy};
+      WORD_IRQ_ENABLE   : read_value[1:0]   = {irq_enable_dropped, irq_enable};
       WORD_PATTERN      : read_value[0]     = setting_pattern;
       WORD_SEED         : read_value[30:0]  = setting_seed;
       WORD_SEG_BEATS    : read_value[11:0]  = setting_seg_beats;
@@ -323,7 +327,7 @@ module top_regs #(
     if (axi_reset) begin
       irq <= 1'b0;
     end else begin
-      irq <= status_done & irq_enable;
+      irq <= (status_done & irq_enable) | (dropped & irq_enable_dropped);
     end
   end
 
