@@ -143,7 +143,7 @@ script_6_final          := final
 
 STEP_SCRIPTS := $(sort $(foreach step,$(STEPS_$(TILE)),$(script_$(step))))
 FLOW_FILES    = $(sort $(shell find flow -type f 2>/dev/null))
-FLOW_SHARED   = $(filter-out flow/picture.tcl flow/eco_%.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
+FLOW_SHARED   = $(filter-out flow/picture.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
 stage_env     = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
 
 other_settings_$(TILE) := flow/settings/$(TOP).tcl
@@ -368,220 +368,6 @@ equiv-top: $(BUILD)/$(TOP)/$(EQUIV_NETLIST) $(BUILD)/$(TOP)/1_synth.v
 	$(call run_logged,$(call equivalence,$(TOP),$(RTL_LISTS)/files_top.f,$<,$(BUILD)/$(TOP)/synth,$(BUILD)/$(TOP)/equiv),$(BUILD)/$(TOP)/logs/equiv.log)
 
 # ============================================================================
-# ECO 2
-# ============================================================================
-# ECO 2 is a metal-only change of the released top. The RTL, the testbench
-# and the layout scripts of release 1.3 stay as they are, so that make still
-# rebuilds its databases. The patches in eco/ go to copies of rtl/, tb/ and
-# the counter-limit bench under build/eco/source, which the ECO's synthesis,
-# benches and sign-off read, and flow/eco_top.tcl edits the released top's
-# routed database with its spare cells and new wires alone.
-ECO_BUILD    := $(BUILD)/eco
-ECO_SOURCE   := $(ECO_BUILD)/source
-ECO_TOP      := $(ECO_BUILD)/$(TOP)
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_COPIED   := rtl/files_top.f tb/mlse_tb_pkg.sv tb/mlse_tb.sv tests/counter_limits_tb.sv
-
-$(ECO_SOURCE)/inputs.sha256: FORCE
-	@mkdir -p $(ECO_SOURCE)
-	$(STAMP) $@ --list $(ECO_COPIED) $(ECO_PATCHES)
-
-$(ECO_SOURCE)/rtl/files_top.f: $(ECO_SOURCE)/inputs.sha256
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb $(ECO_SOURCE)/
-	cp tests/counter_limits_tb.sv $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
-	for list in files_tile.f files_top.f; do sed 's#^rtl/#$(ECO_SOURCE)/rtl/#' rtl/$$list > $(ECO_SOURCE)/rtl/$$list; done
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/rtl/files_top.f
-
-# Synthesis of the patched RTL: the reference of the edited layout's
-# equivalence proof and sign-off, never placed
-$(ECO_TOP)/synth/inputs.sha256: $(ECO_SOURCE)/rtl/files_top.f FORCE
-	@mkdir -p $(ECO_TOP)/synth
-	$(STAMP) $@ --text "$(SYNTH_VERSION)" --text "threads $(THREADS)" \
-	    --list $(ECO_SOURCE)/rtl/files_top.f $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc constraints/$(TOP).sdc
-
-$(ECO_TOP)/synth/$(TOP).v: $(ECO_TOP)/synth/inputs.sha256
-	@mkdir -p $(ECO_TOP)/logs
-	$(call run_logged,$(call synthesize,$(TOP),$(ECO_SOURCE)/rtl/files_top.f,$(ECO_TOP)/synth,constraints/$(TOP).func.sdc),$(ECO_TOP)/logs/1_synth.log)
-
-$(ECO_TOP)/1_synth.v: $(ECO_TOP)/synth/$(TOP).v
-	cp $< $@
-
-.PHONY: synth-top-eco
-synth-top-eco: $(ECO_TOP)/1_synth.v
-
-# The change on the released top's routed database. The tile is the
-# release's, so build/eco holds a link to its folder, where the stage and the
-# final step look for its views.
-ECO_FROM     := $(BUILD)/$(TOP)/6_final
-eco_env       = $(call stage_env,$(TOP)) FLOW_BUILD=$(ECO_TOP)
-
-$(ECO_TOP)/eco.inputs: $(ECO_FROM).odb $(ECO_FROM).spef $(TILE_VIEW_FILES) FORCE
-	$(STAMP) $@ --text "$(LAYOUT_VERSION)" --text "threads $(THREADS)" \
-	    $(ECO_FROM).odb $(ECO_FROM).spef $(BUILD)/$(TOP)/reports/scan_chains.tsv flow/eco_top.tcl \
-	    $(filter-out $(other_settings_$(TOP)),$(FLOW_SHARED)) $(LAYOUT_OPTIONS) $(wildcard constraints/$(TOP).*) \
-	    $(TILE_VIEW_FILES)
-
-$(ECO_TOP)/6_1_fill.odb: $(ECO_TOP)/eco.inputs
-	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
-	ln -sfn ../$(TILE) $(ECO_BUILD)/$(TILE)
-	$(call run_logged,$(eco_env) ECO_FROM=$(ECO_FROM).odb ECO_SPEF=$(ECO_FROM).spef \
-	    ECO_CHAINS=$(BUILD)/$(TOP)/reports/scan_chains.tsv $(call layout,flow/eco_top.tcl),$(ECO_TOP)/logs/eco.log)
-
-$(ECO_TOP)/6_final.inputs: $(ECO_TOP)/6_1_fill.odb FORCE
-	$(STAMP) $@ --text "$(LAYOUT_VERSION)" --text "threads $(THREADS)" $(ECO_TOP)/6_1_fill.odb flow/final.tcl \
-	    $(filter-out $(other_settings_$(TOP)),$(FLOW_SHARED)) $(LAYOUT_OPTIONS) $(wildcard constraints/$(TOP).*) \
-	    $(TILE_VIEW_FILES)
-
-$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.inputs
-	$(call run_logged,$(eco_env) $(call layout,flow/final.tcl),$(ECO_TOP)/logs/6_final.log)
-
-$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef: $(ECO_TOP)/6_final.odb ;
-
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(gds_lefs_$(TOP)) $(gds_cells_$(TOP)) scripts/write_gds.py
-	$(call run_logged,$(PYTHON) scripts/write_gds.py --def $< --tech $(GDS_TECH) \
-	    $(addprefix --lef ,$(gds_lefs_$(TOP))) $(addprefix --gds ,$(gds_cells_$(TOP))) --out $@,$(ECO_TOP)/logs/6_final_gds.log)
-
-.PHONY: eco-top equiv-top-eco bench-top-eco ci-eco
-eco-top: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v
-
-# Bench and mutants of the patched RTL and bench
-bench-top-eco: eco-source
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP)_eco.bench
-
-ci-eco: equiv-top-eco bench-top-eco
-
-# The edited layout against the patched RTL. The proof is guided by the
-# stages of the release's synthesis, from which the layout comes, and those
-# of the patched RTL's; with the latter alone it found no relation between
-# the registers within its budget.
-equiv-top-eco: $(ECO_TOP)/6_final.v $(ECO_TOP)/1_synth.v $(BUILD)/$(TOP)/1_synth.v
-	$(STAMP) --verify $(ECO_TOP)/synth/inputs.sha256
-	$(STAMP) --verify $(BUILD)/$(TOP)/synth/inputs.sha256
-	$(call run_logged,$(call equivalence,$(TOP),$(ECO_SOURCE)/rtl/files_top.f,$<,$(ECO_TOP)/synth,$(ECO_TOP)/equiv,$(BUILD)/$(TOP)/synth),$(ECO_TOP)/logs/equiv.log)
-
-# Changed masks
-# A metal-only change must leave every layer below M1 as released: wells,
-# fins, gates, cuts, active, implants, threshold layers, the local
-# interconnect (LIG, LISD), V0 and the cell boundaries. The comparison fails
-# on any difference there and on any layer that it can't compare.
-GDS_LAYERS       := $(PLATFORM)/KLayout/asap7.lyp
-ECO_BASE_LAYERS  := well,fin,Gate,Dummy,GCut,Active,Nselect,Pselect,SDT,LVT,SLVT,SRAMVT,P_SUB,LIG,LISD,V0,BOUNDARY
-
-$(ECO_TOP)/reports/eco_masks.tsv: $(BUILD)/$(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/gds_layers.py
-	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
-	$(call run_logged,$(PYTHON) scripts/gds_layers.py $(BUILD)/$(TOP)/6_final.gds $(ECO_TOP)/6_final.gds \
-	    --layer-map $(GDS_LAYERS) --base $(ECO_BASE_LAYERS) --threads $(THREADS) --out $@,$(ECO_TOP)/logs/eco_masks.log)
-
-# Hand-off views of the edited top
-# The views are those of the release's top, written by the same script from
-# the edited database, with the tile's views of the release. The spare-cell
-# list leaves out the cells that the stage used.
-ECO_HANDOFF      := $(ECO_TOP)/handoff
-ECO_SPARE_USED   := $(ECO_TOP)/reports/eco_spare_used.tsv
-eco_final        := $(addprefix $(ECO_TOP)/6_final.,odb def v spef gds)
-eco_handoff_files = $(addprefix $(ECO_HANDOFF)/$(TOP),.gds .lef .v .physical.v .spef .spare_cells.tsv \
-                      $(VIEW_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=.%.sdc))
-eco_handoff_env   = FLOW_LEVEL=$(TOP) HANDOFF_FINAL=$(ECO_TOP)/6_final HANDOFF_DIR=$(ECO_HANDOFF) \
-                    HANDOFF_BLOCKS="$(handoff_blocks_$(TOP))" HANDOFF_SUPPLY_LAYERS="$(supply_layers_$(TOP))" \
-                    HANDOFF_SPARE_USED=$(ECO_SPARE_USED)
-
-$(ECO_SPARE_USED): $(ECO_TOP)/6_1_fill.odb ;
-
-$(ECO_TOP)/handoff.inputs: $(eco_final) $(ECO_SPARE_USED) $(handoff_block_libs_$(TOP)) FORCE
-	$(STAMP) $@ --text "$(LAYOUT_VERSION)" $(eco_final) $(ECO_SPARE_USED) scripts/write_handoff.tcl \
-	    $(wildcard constraints/$(TOP).*) $(handoff_block_libs_$(TOP)) flow/settings/platform.tcl flow/settings/$(TOP).tcl
-
-$(ECO_HANDOFF)/$(TOP).lef: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF) $(ECO_TOP)/logs
-	$(call run_logged,$(eco_handoff_env) HANDOFF_PART=abstract $(call layout,scripts/write_handoff.tcl),$(ECO_TOP)/logs/handoff_abstract.log)
-	$(call check_written,$(ECO_HANDOFF)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).v $(ECO_HANDOFF)/$(TOP).physical.v)
-
-$(ECO_HANDOFF)/$(TOP).v $(ECO_HANDOFF)/$(TOP).physical.v: $(ECO_HANDOFF)/$(TOP).lef ;
-
-# The writer fails unless the database holds every island of the settings'
-# grids and every used cell is one of its spare cells, of the listed kind
-$(ECO_HANDOFF)/$(TOP).spare_cells.tsv: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF) $(ECO_TOP)/logs
-	$(call run_logged,$(eco_handoff_env) HANDOFF_PART=spare $(call layout,scripts/write_handoff.tcl),$(ECO_TOP)/logs/handoff_spare.log)
-	$(call check_written,$@)
-
-$(ECO_HANDOFF)/$(TOP).%.sdc: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF) $(ECO_TOP)/logs
-	$(call run_logged,$(eco_handoff_env) HANDOFF_PART=$* $(call layout,scripts/write_handoff.tcl),$(ECO_TOP)/logs/handoff_$*.log)
-	$(call check_written,$@)
-
-$(ECO_HANDOFF)/$(TOP)_%.lib: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF) $(ECO_TOP)/logs
-	$(call run_logged,$(eco_handoff_env) HANDOFF_PART=$* $(call layout,scripts/write_handoff.tcl),$(ECO_TOP)/logs/handoff_$*.log)
-	$(call check_written,$@)
-
-$(ECO_HANDOFF)/$(TOP).gds: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_TOP)/6_final.gds $@
-	$(call check_written,$@)
-
-$(ECO_HANDOFF)/$(TOP).spef: $(ECO_TOP)/handoff.inputs
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_TOP)/6_final.spef $@
-	$(call check_written,$@)
-
-# Picture of the edited top
-.PHONY: picture-top-eco
-picture-top-eco: $(ECO_TOP)/6_final.def $(VIEWS)/$(TILE).lef
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final $(eco_env) openroad -no_init -exit flow/picture.tcl
-
-.PHONY: eco-masks eco-views
-eco-masks: $(ECO_TOP)/reports/eco_masks.tsv
-
-eco-views: $(eco_handoff_files)
-
-# The release's own checks on the edited top, with the release's tile, whose
-# own checks stand from the release because the change leaves it as it is.
-# The floorplan check holds the spare cells at the release's placement list
-# and exempts those that the stage lists as used. Every check runs even after
-# another has failed.
-.PHONY: eco-checks
-eco-checks: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.odb \
-            $(ECO_SOURCE)/rtl/files_top.f $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TILE)/6_final.spef \
-            $(TILE_VIEW_FILES)
-	status=0; \
-	$(PYTHON) scripts/netlist_cells.py --max-slvt-pct 25 $(ECO_TOP)/6_final.v \
-	    > $(ECO_TOP)/reports/cells_by_unit.txt || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --level $(TOP) --def $(ECO_TOP)/6_final.def \
-	    --used $(ECO_TOP)/reports/eco_spare_used.tsv > $(ECO_TOP)/reports/floorplan.txt \
-	    || { grep '^MISS' $(ECO_TOP)/reports/floorplan.txt || tail -3 $(ECO_TOP)/reports/floorplan.txt; status=1; }; \
-	$(PYTHON) scripts/scan_shift_check.py --level $(TOP) --netlist $(ECO_TOP)/6_final.v \
-	    --chains $(ECO_TOP)/reports/scan_chains.tsv --tile-netlist $(BUILD)/$(TILE)/6_final.v \
-	    --tile-chains $(BUILD)/$(TILE)/reports/scan_chains.tsv --work $(BUILD)/scratch_checks/eco_scan_$(TOP) \
-	    > $(ECO_TOP)/reports/scan_shift.txt || { tail -5 $(ECO_TOP)/reports/scan_shift.txt; status=1; }; \
-	$(PYTHON) scripts/counter_limits_check.py --files $(ECO_SOURCE)/rtl/files_top.f \
-	    --bench $(ECO_SOURCE)/tests/counter_limits_tb.sv --dropped --work $(BUILD)/scratch_checks/eco_counter_limits \
-	    > $(ECO_TOP)/reports/counter_limits.txt || { tail -5 $(ECO_TOP)/reports/counter_limits.txt; status=1; }; \
-	$(PYTHON) scripts/xprop_check.py --files $(ECO_SOURCE)/rtl/files_top.f --work $(BUILD)/scratch_checks/eco_xprop \
-	    > $(ECO_TOP)/reports/xprop.txt || { tail -5 $(ECO_TOP)/reports/xprop.txt; status=1; }; \
-	$(PYTHON) scripts/gating_check.py --files $(ECO_SOURCE)/rtl/files_top.f --work $(BUILD)/scratch_checks/eco_gating \
-	    > $(ECO_TOP)/reports/gating.txt || { tail -8 $(ECO_TOP)/reports/gating.txt; status=1; }; \
-	$(PYTHON) scripts/power_ratio.py --whole-run --tile-build $(BUILD)/$(TILE) --top-build $(ECO_TOP) \
-	    --work $(BUILD)/scratch_checks/eco_power > $(ECO_TOP)/reports/power_ratio.txt \
-	    || { tail -8 $(ECO_TOP)/reports/power_ratio.txt; status=1; }; \
-	$(PYTHON) scripts/power_ratio.py --tile-build $(BUILD)/$(TILE) --top-build $(ECO_TOP) \
-	    --period-ns $(SLOW_GRADE_NS) --max-block-mw $(SLOW_GRADE_MAX_MW) --work $(BUILD)/scratch_checks/eco_power_slow_grade \
-	    > $(ECO_TOP)/reports/power_ratio_slow_grade.txt \
-	    || { tail -8 $(ECO_TOP)/reports/power_ratio_slow_grade.txt; status=1; }; \
-	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" --build $(ECO_BUILD) \
-	    --out $(BUILD)/scratch_checks/eco_flat_timing > $(ECO_TOP)/reports/flat_timing.txt \
-	    || { tail -8 $(ECO_TOP)/reports/flat_timing.txt; status=1; }; \
-	$(PYTHON) scripts/clock_skew_check.py --tool "$(call layout,)" --build $(ECO_BUILD) \
-	    --out $(BUILD)/scratch_checks/eco_clock_skew > $(ECO_TOP)/reports/clock_skew.txt \
-	    || { tail -8 $(ECO_TOP)/reports/clock_skew.txt; status=1; }; \
-	exit $$status
-
-# ============================================================================
 # Early sign-off and floorplan checks
 # ============================================================================
 early: early-tile early-top
@@ -620,7 +406,7 @@ ci:
 	$(MAKE) -k -j 6 --output-sync=target EQUIV_NETLIST=6_final.v ci-steps
 
 ci-steps: bench-tile bench-top counter-limits gating-check proof-mutants synth-tile synth-top early-tile \
-          early-top check-floorplan routed-tile routed-top equiv-tile equiv-top views ci-eco
+          early-top check-floorplan routed-tile routed-top equiv-tile equiv-top views
 
 # ============================================================================
 # Sign-off
@@ -659,18 +445,15 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 
 signoff:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "make signoff needs a clean checkout"; exit 1; }
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 	status=0; \
 	$(MAKE) final-tile views-tile && $(SIGNOFF) run signoff/$(TILE).toml || status=1; \
 	$(MAKE) final-top && $(SIGNOFF) run signoff/$(TOP).toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) eco-top synth-top-eco && $(SIGNOFF) run signoff/$(TOP)_eco.toml || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-masks eco-views || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(ECO_BUILD)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 FORCE:

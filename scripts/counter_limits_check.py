@@ -83,8 +83,6 @@ def main():
     parser = argparse.ArgumentParser(description="Counter wrap and DROPS saturation check of the top")
     parser.add_argument("--files", default="rtl/files_top.f", help="RTL file list of the top")
     parser.add_argument("--bench", default=HARNESS, help="counter limit bench")
-    parser.add_argument("--dropped", action="store_true",
-                        help="the bench reads STATUS.DROPPED at each record end, which must be 1")
     parser.add_argument("--work", default="build/scratch_checks/counter_limits")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
     arguments = parser.parse_args()
@@ -137,12 +135,9 @@ def main():
             if records != list(range(RECORDS)):
                 raise CheckError(f"lines LIMITS {kind} for records {records}, {list(range(RECORDS))} expected")
         starts = table_of(entries, "START")
-        if arguments.dropped:
-            records = sorted(int(fields[0]) for fields in entries["DROPPED"])
-            if records != list(range(RECORDS)):
-                raise CheckError(f"lines LIMITS DROPPED for records {records}, {list(range(RECORDS))} expected")
-        elif entries["DROPPED"]:
-            raise CheckError("lines LIMITS DROPPED in the log without --dropped")
+        records = sorted(int(fields[0]) for fields in entries["DROPPED"])
+        if records != list(range(RECORDS)):
+            raise CheckError(f"lines LIMITS DROPPED for records {records}, {list(range(RECORDS))} expected")
         finals = table_of(entries, "FINAL")
 
         # Increments of the record that counts from zero

@@ -7,9 +7,6 @@
 The top's design takes rtl/files_top.f. The tile's design takes
 rtl/files_tile.f, and its bench, which runs the tile where it stands in the
 top, takes the rest of the top's list ahead of the bench's own files.
-The edited top of ECO 2 takes the top's design with the patched copies of
-the RTL and the bench under build/eco/source, and the bench's runs with
-those of eco/bench_runs.txt after them.
 With --check nothing is written, and a design file that differs fails.
 """
 
@@ -23,9 +20,6 @@ TOP_DESIGN = "design.json"
 TILE_DESIGN = "designs/mlse_tile.json"
 TOP_LIST = "rtl/files_top.f"
 TILE_LIST = "rtl/files_tile.f"
-ECO_DESIGN = "designs/mlse_top_eco.json"
-ECO_SOURCE = "build/eco/source"
-ECO_RUNS = "eco/bench_runs.txt"
 
 
 def read_list(path):
@@ -52,7 +46,7 @@ def main():
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
 
-    for path in (TOP_LIST, TILE_LIST, ECO_RUNS):
+    for path in (TOP_LIST, TILE_LIST):
         if not os.path.isfile(path):
             print(f"design_files: {path} is missing", file=sys.stderr)
             sys.exit(1)
@@ -73,15 +67,6 @@ def main():
     rest = [name for name in top_files if name not in tile_files]
     tile["bench"]["files"] = rest + bench_own(tile)
     wanted[TILE_DESIGN] = tile
-
-    eco = json.loads(json.dumps(top))
-    eco["files"] = [f"{ECO_SOURCE}/{name}" for name in top_files]
-    eco["bench"]["files"] = [f"{ECO_SOURCE}/{name}" if name.startswith("tb/") else name
-                             for name in top["bench"]["files"]]
-    with open(ECO_RUNS, encoding="utf-8") as handle:
-        runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    eco["bench"]["plusargs"] = top["bench"]["plusargs"] + runs
-    wanted[ECO_DESIGN] = eco
 
     # Compare or write
     stale = []
