@@ -35,9 +35,17 @@ Their spare flops are on the scan chains, so the chain lengths of section 7.1
 no longer hold, and section 12 gives those of release 1.3 with the spare
 cells and the rules of a metal-only change.
 
-Release 1.4 adds ECO 2, a metal-only change of the routed top of release 1.3
-that gives dropped error events a status flag and an interrupt cause. Section
-13 gives what it changes for the chip.
+Release 1.4 added ECO 2, a metal-only change of the routed top of release
+1.3 that gave dropped error events a status flag and an interrupt cause
+(section 13).
+
+Release 2.0 lays the top out again as revision B, with the function of
+ECO 2 in its RTL, a full set of spare cells, a clock gate in front of the
+spare flops outside the band in each column, and two spare flops on
+``axi_clk`` near the register file (Allspice-MLSE block specification,
+section 13). The tile is the layout of release 1.3, reproduced. The figures
+of revision B are given in its run record, and the tables below that name
+runs of earlier releases hold those releases' figures.
 
 2. Outline and placement
 ========================
@@ -559,8 +567,8 @@ into every arc. Their setup and hold checks carry the block's own 5% derates
 on its clock trees and input paths, and their delay arcs are written without
 them, so the chip's derates apply there once.
 
-The views of the top with ECO 2 of release 1.4 are written into
-``build/eco/mlse_top/handoff`` (section 13.2).
+The views of the edited top of release 1.4 are rebuilt from its own commit
+(section 13).
 
 12. Spare cells and metal-only changes
 ======================================
@@ -573,7 +581,8 @@ found after the base layers are made can be mended in the metal layers alone.
 Each island holds 13 RVT cells of full drive, with its own tie cells, and
 every point of a level's rows lies within 20 um of an island's centre. The
 Allspice-MLSE block specification, section 12, gives the island, its ties,
-the clock of its flop and the names. The counts of the block are listed below.
+the clock of its flop and the names. The counts of the block in release 1.3
+are listed below.
 
 .. table:: Spare-cell islands by level (runs 61 and 62)
 
@@ -606,8 +615,9 @@ Every cell name ends in ``_ASAP7_75t_R``.
    ``TIEHIx1``  1       10     38    158
    ===========  ======  =====  ====  =====
 
-The tile is one layout placed twelve times, so a change in its metal changes
-every tile alike.
+Revision B adds one ``SDFHx1`` to each of the two band islands nearest the
+register file, so its top holds 496 spare cells. The tile is one layout
+placed twelve times, so a change in its metal changes every tile alike.
 
 The scan chains of release 1.3 hold the spare flops, as listed below. The
 ports and the clocks of the chains are those of section 7.1.
@@ -623,10 +633,16 @@ ports and the clocks of the chains are those of section 7.1.
                                                 check
    ===================  ======================  =====================================
 
+In revision B the top's chains also hold the two registers of ECO 2, now in
+the RTL, and the two ``axi_clk`` spare flops. The ports and clocks of the
+chains stay those of section 7.1, and their lengths are given in the run
+record of revision B. Scan patterns must be made for those chains.
+
 A spare flop in a tile is clocked behind the tile's root clock gate, so it
 receives clock edges only while that gate is open (Allspice-MLSE block
-specification, section 10.1). One in the top runs on the free-running
-``clk``.
+specification, section 10.1). In release 1.3 every spare flop of the top
+ran on the free-running ``clk``. Revision B clocks them as section 12.5
+describes.
 
 12.2 Spare-cell lists
 ---------------------
@@ -635,7 +651,10 @@ specification, section 10.1). One in the top runs on the free-running
 folder from the level's final database. Its first line is a comment naming the
 database and the writer, and the columns are listed below. The writer fails,
 and writes no list, unless the level holds 13 spare cells for every island
-of its grids. The tile's list is in the tile's hand-off folder.
+of its grids, and in revision B of the top one more flop in each of the
+two band islands nearest the register file. The tile's list is in the tile's
+hand-off folder. For a metal-only change the writer takes the change's list
+of used cells and leaves those out (Allspice-MLSE ECOs, section 1.3).
 
 .. table:: Columns of the spare-cell list
 
@@ -703,78 +722,70 @@ The project's floorplan check holds every spare input on its tie and every
 spare output open, so on a changed layout it reports each spare cell that the
 change uses. Those cells are named in the change's run record. From release
 1.4 the check exempts the cells that the change's own list names as used and
-holds every other spare cell as before (Allspice-MLSE block specification,
-section 13.5).
+holds every other spare cell as before (Allspice-MLSE ECOs, section 1.3).
 
-The layouts of release 1.3 hold no metal-only change. ECO 2 of release 1.4
-(section 13) is the first change made on them.
+ECO 2 of release 1.4 (section 13) was the one change made on the layouts of
+release 1.3. The top of revision B holds no metal-only change.
+
+12.5 Spare flops of revision B
+------------------------------
+
+In revision B of the top the spare flops run on three clocks (Allspice-MLSE
+block specification, section 12.3). The flops of the band's islands are on
+the free-running ``clk``. Those of the islands in the channel between the
+tile rows and in the strip below the tiles, the far flops, are on ``clk``
+behind one clock gate for each column, ``clk_far_gate_<c>``. The two band
+islands nearest the register file each hold a second flop,
+``spare_<column>_2_SDFHx1_1``, on the free-running ``axi_clk``.
+
+The enable of a column's far gate is the ``QN`` output of the column's copy
+of the ``clk`` reset (``u_fanout.column_reset_n[c]``), so the gate passes
+edges only while that reset is asserted, and in shift, where its test
+enable, ``scan_en``, opens it. A metal-only change that uses a far flop must
+open the gate while its own logic works. It cuts the gate's enable from the
+reset register's ``QN`` and drives it with the reset OR the change's own
+enable, through a spare OR-type gate built from spare cells (a ``NOR2x1``
+followed by an ``INVx2``), and the new enable path is timed at the gate. The
+enable must not be tied high. That would clock the column's driver, delay
+line and leaves in idle again. One column's share of the far tree drew about
+0.037 mW in run 62, a sixth of 0.221 mW, which is about 0.45 points of the
+top's idle ratio against its 8.121 mW workload (Allspice-MLSE block
+specification, section 12.7).
+
+A change in the register file, which runs on ``axi_clk``, takes one of the
+two ``axi_clk`` spare flops, so that no flop is moved from ``clk`` to
+``axi_clk`` and no chain has to cross from one clock to the other. The same
+islands keep their ``clk`` flop for the ``clk`` logic of the register file.
+
+The tile is not rebuilt in release 2.0, so all its spare flops sit behind
+the tile's root clock gate. That gate is shut while a tile holds
+``sample_ready`` low to load its settings, levels and first seed at record
+start. The tile's logic on the free clock (its port registers and segment
+control) therefore has no spare flop that is clocked while the root gate is
+shut, and a change there that needs a register would get a flop that sees
+no edge. The next layout of the tile takes the flop of the islands nearest
+its pin areas from the free clock.
 
 13. ECO 2 (release 1.4)
 =======================
 
-13.1 Changes for the chip
--------------------------
+Release 1.4 (commit 97e9728) made ECO 2, a metal-only change of the routed
+top of release 1.3 built from 28 of its spare cells and new wires, which
+added ``STATUS[2]``, ``IRQ_ENABLE[1]`` and the drop term of ``irq`` (record
+35). It moved one spare flop of the band from the ``clk`` tree to the
+register file's ``axi_clk`` settings gate, and from a ``clk`` chain to the
+``axi_clk`` chain, so scan patterns of release 1.3 do not fit a part of
+release 1.4. Its hand-off views, whose spare-cell list holds 466 cells, are
+rebuilt from its commit (Allspice-MLSE ECOs, section 2). Revision B has the
+same register map in its RTL. A part of release 1.3 reads 0 in
+``STATUS[2]`` and ``IRQ_ENABLE[1]``, so software can tell it from a later
+part by writing 1 to ``IRQ_ENABLE[1]`` and reading it back.
 
-Release 1.4 makes ECO 2, a metal-only change of the routed top of release
-1.3, built from the top's spare cells and new wires alone, with every
-instance, its cell and its site as in release 1.3. It adds a live flag for
-dropped error events, ``STATUS[2]``, and an interrupt cause for it,
-``IRQ_ENABLE[1]``. ``irq`` stays one level output on ``axi_clk`` with the
-budget of section 8, and either cause raises it. The Allspice-MLSE
-interface, section 3.4, defines the fields, and the Allspice-MLSE block
-specification, section 13, gives the change. The tile is not changed.
-
-What ECO 2 changes for the chip is listed below against release 1.3.
-
-.. table:: A part with ECO 2 against release 1.3
-
-   ==================================  ==========================================================
-   Item                                Part with ECO 2
-   ==================================  ==========================================================
-   ports, pins, pin order, outline     unchanged (sections 2 and 3)
-   tile                                unchanged, with the views of release 1.3
-   register map                        ``STATUS[2]`` DROPPED and ``IRQ_ENABLE[1]`` DROPPED added
-   ``irq``                             raised by DONE or by DROPPED, each with its enable bit
-   clock trees                         unchanged, except one spare flop of the band, which moves
-                                       from the ``clk`` tree to the register file's ``axi_clk``
-                                       settings gate
-   scan chains                         the top's 28 chains with the ports and clocks of section
-                                       7.1, the ``axi_clk`` chain (``scan_in[171]``) one flop
-                                       longer and the ``clk`` chain that held the reclocked
-                                       flop one flop shorter
-   spare cells                         the cells that ECO 2 uses are taken off the spare-cell list
-   hand-off views                      written for the edited top (section 13.2)
-   ==================================  ==========================================================
-
-Scan patterns made for the chains of release 1.3 do not fit a part with
-ECO 2, since two chains change length. The reclocked spare flop departs from
-the rule of section 12.3 that a used spare flop keeps its clock pin and its
-place in its chain. The runs of ECO 2 are recorded in record 35.
-
-13.2 Hand-off views
--------------------
-
-The views of section 11 are written for the edited top from its final
-database into ``build/eco/mlse_top/handoff``. Its spare-cell list leaves out
-the cells that ECO 2 uses, so it lists only the cells that stay free for a
-later metal-only change (466 of the 494), with the columns of section 12.2.
-The tile's views
-are those of release 1.3.
-
-The views of release 1.3, in ``build/mlse_top/handoff`` (section 11), serve
-a part without ECO 2. Such a part reads 0 in ``STATUS[2]`` and
-``IRQ_ENABLE[1]`` and never raises ``irq`` for drops. Software can tell the
-two parts apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back, which
-a part without ECO 2 returns as 0.
-
-13.3 Changed masks
-------------------
-
-The masks that ECO 2 changes are listed below, from a layer-by-layer
-comparison of the GDS of release 1.3 with that of the edited top
-(``make eco-masks``, record 35). The area is that of the XOR of each
-layer's shapes. Every other layer is unchanged: M1, M8, M9, V7, V8 and
-every layer below M1, the pin texts among them.
+The masks that ECO 2 changed are listed below, from a layer-by-layer
+comparison of the GDS of release 1.3 with that of the edited top (record
+35). The area is that of the XOR of each layer's shapes. Every other layer
+was unchanged: M1, M8, M9, V7, V8 and every layer below M1, the pin texts
+among them.
 
 .. table:: Masks changed by ECO 2
 

@@ -99,8 +99,8 @@ write during a record takes effect at the next record.
    0x000   ``CONFIG``            RO      T           [3:0] number of tiles
    0x004   ``CTRL``              WO      0           [0] START, [1] CLEAR, [2] SNAPSHOT, read as 0
    0x008   ``STATUS``            RO/W1C  0           [0] BUSY (RO), [1] DONE (write 1 to clear),
-                                                     [2] DROPPED (RO, release 1.4)
-   0x00C   ``IRQ_ENABLE``        RW      0           [0] DONE, [1] DROPPED (release 1.4)
+                                                     [2] DROPPED (RO)
+   0x00C   ``IRQ_ENABLE``        RW      0           [0] DONE, [1] DROPPED
    0x010   ``PATTERN``           RW      0           [0] 0 for PRBS13Q, 1 for PRBS31Q
    0x014   ``SEED``              RW      0x7FFFFFFF  [30:0] generator state before bit 0 of the record
    0x018   ``SEG_BEATS``         RW      1024        [11:0] body beats of every segment but the last
@@ -121,8 +121,8 @@ write during a record takes effect at the next record.
    0x0C4   ``SNAP_CONF_HI``      RO      0           bits 47:32 at 0x0C4 + 8(4e+d)
    ======  ====================  ======  ==========  ====================================================
 
-``STATUS[2]`` and ``IRQ_ENABLE[1]`` are added by ECO 2 of release 1.4
-(section 3.4). A part built from release 1.3 reads 0 in both bits.
+``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED`` are described in section 3.4.
+Both read 0 before release 1.4.
 
 3.2 Commands
 ------------
@@ -136,11 +136,11 @@ nothing.
    Command        Effect
    =============  ===============================================================================
    START          If ``BUSY`` is 0: copies the settings, clears the counters, ``DONE`` and
-                  ``DROPPED`` (release 1.4), sets ``BUSY`` and starts the record. If ``BUSY`` is 1
-                  it is ignored and the running record continues. With ``SEG_COUNT`` of 0 the
-                  record is done at once.
+                  ``DROPPED``, sets ``BUSY`` and starts the record. If ``BUSY`` is 1 it is
+                  ignored and the running record continues. With ``SEG_COUNT`` of 0 the record
+                  is done at once.
    CLEAR          Clears ``SYMBOLS``, ``ERRORS``, ``CONF`` and ``DROPS``, and with ``DROPS`` the
-                  ``DROPPED`` flag (release 1.4). A running record continues.
+                  ``DROPPED`` flag. A running record continues.
    SNAPSHOT       Copies every counter into the snapshot registers in one ``clk`` cycle.
    DONE clear     Writing 1 to ``STATUS.DONE`` clears the record-done flag.
    =============  ===============================================================================
@@ -159,20 +159,15 @@ whatever the order and spacing of the two reads. A snapshot is taken
 automatically before ``DONE`` is set, so the final counts of a record are read
 without a command.
 
-3.4 Dropped events and interrupt (release 1.4)
-----------------------------------------------
+3.4 Dropped events and interrupt
+--------------------------------
 
-Release 1.4 adds a live flag for dropped error events and an interrupt cause
-for it. They are made by ECO 2, a metal-only change of the top of release
-1.3, and every other behaviour of release 1.3 is unchanged. ``DROPS`` is
-otherwise seen only through ``SNAP_DROPS``, which changes at SNAPSHOT and at
-record end, so the flag shows a capture that loses events while it runs. A
-part built from release 1.3 reads 0 in ``STATUS[2]`` and ``IRQ_ENABLE[1]``
-and never raises ``irq`` for drops.
+``DROPS`` is read only through ``SNAP_DROPS``, which changes at SNAPSHOT and
+at record end. ``STATUS.DROPPED`` shows while a capture runs that it is
+losing events, and ``IRQ_ENABLE.DROPPED`` makes it a cause of ``irq``. The
+two fields and the interrupt are defined below.
 
-The two fields and the interrupt are defined below.
-
-.. table:: Fields of ECO 2
+.. table:: Dropped-event fields and the interrupt
 
    ==========================  ======  =====  ======================================================
    Field                       Access  Reset  Behaviour
@@ -185,12 +180,8 @@ The two fields and the interrupt are defined below.
    ``IRQ_ENABLE[1]`` DROPPED   RW      0      Written together with bit 0, from ``s_axi_wdata[1]``,
                                               when byte lane 0 is written. Cleared by ``axi_rst_n``.
    ``irq``                     out     0      (DONE and ``IRQ_ENABLE[0]``) or (DROPPED and
-                                              ``IRQ_ENABLE[1]``), registered at ``axi_clk`` in the
-                                              register stage of release 1.3.
+                                              ``IRQ_ENABLE[1]``), registered at ``axi_clk``.
    ==========================  ======  =====  ======================================================
-
-With ``IRQ_ENABLE[1]`` at 0 the block behaves as release 1.3, except that
-``STATUS[2]`` reads DROPPED.
 
 DROPPED is a level of the ``clk`` domain and is read as BUSY and DONE are. A
 read of ``STATUS`` accepted at an ``axi_clk`` edge returns DROPPED as it
@@ -207,7 +198,7 @@ CLEAR and an accepted START clear DROPPED with ``DROPS`` (section 3.2).
 SNAPSHOT, a DONE clear and record end leave it unchanged. What each reset
 does to the fields is listed below.
 
-.. table:: Resets and the fields of ECO 2
+.. table:: Resets and the dropped-event fields
 
    ====================  ===============  ====================  ==========================================
    Reset                 DROPPED          ``IRQ_ENABLE[1]``     ``irq``
@@ -251,16 +242,6 @@ resource is listed below.
                                                          written again.
    ``rst_n`` during a record                             The record is abandoned. ``BUSY`` and ``DONE`` are
                                                          0 after the reset.
-   ====================================================  =====================================================
-
-The cases of ECO 2 (release 1.4, section 3.4) are listed below. On a part
-built from release 1.3, DROPPED and ``IRQ_ENABLE[1]`` read 0 in every case.
-
-.. table:: Outcomes where requests meet, ECO 2
-
-   ====================================================  =====================================================
-   Case                                                  Outcome
-   ====================================================  =====================================================
    A drop and a CLEAR in one ``clk`` cycle               DROPPED is 0 after the clearing edge, as ``DROPS``
                                                          is. The drop is not counted.
    A drop and an accepted START in one ``clk`` cycle     DROPPED is 0 after the clearing edge, as ``DROPS``
@@ -274,8 +255,8 @@ built from release 1.3, DROPPED and ``IRQ_ENABLE[1]`` read 0 in every case.
    are 1                                                 ``IRQ_ENABLE[1]`` stays 1, so the next drop raises
                                                          ``irq`` again.
    DONE clear while DROPPED and ``IRQ_ENABLE[1]`` are 1  ``DONE`` is cleared and ``irq`` stays high.
-   A write of 1 to bit 2 of ``STATUS``                   Nothing changes. The other bits of the write act as
-                                                         in release 1.3.
+   A write of 1 to bit 2 of ``STATUS``                   Bit 2 is ignored. The other bits of the write act
+                                                         as they would alone.
    A read of ``STATUS`` after the write response of      DROPPED reads 0 unless a drop was counted after the
    CLEAR or of an accepted START                         clearing edge.
    ====================================================  =====================================================

@@ -72,8 +72,7 @@ the cases, and a one-cycle ``axi_clk`` strobe is seen by two ``clk`` edges.
 The following two rules therefore hold for every signal between the domains.
 
 * A signal from ``clk`` to ``axi_clk`` is a level that stays set until the AXI
-  side clears it (record done, and from release 1.4, ECO 2, the dropped-event
-  flag of section 13).
+  side clears it (record done, dropped events).
 * A command from ``axi_clk`` to ``clk`` (start, clear, snapshot, done clear) is
   a toggle register in the ``axi_clk`` domain. The ``clk`` side keeps a copy of
   each toggle and issues exactly one ``clk`` pulse when the toggle differs from
@@ -119,7 +118,9 @@ synchronizer output or the top's copy of the tile stage is asserted.
 
 Every clock gate of both levels is forced open while its domain's reset stage
 is asserted, so gated registers always receive clock edges during reset. The
-reset distribution registers run on the free clock.
+reset distribution registers run on the free clock. The clock gates that the
+layout places in front of the top's far spare flops are open while the
+column stage is asserted (section 12.3).
 
 The minimum reset lengths are given below. They cover the synchronizer, all
 distribution stages, the clock gates and the clearing of every gated register.
@@ -141,19 +142,17 @@ What each reset does alone is listed below.
    =============  ========================================================================================
    Reset          Effect
    =============  ========================================================================================
-   ``rst_n``      The ``clk`` domain returns to idle. A running record is abandoned, the counters,
-                  snapshot, record-done flag, LMS state and event queues are cleared, and
-                  ``event_valid`` is low. Every ``sample_ready`` is low from at most 12 ``clk``
-                  cycles after ``rst_n`` falls. The AXI registers keep their values. The AXI ready
-                  outputs are low from the third ``axi_clk`` edge after ``rst_n`` falls until at most
-                  24 ``clk`` cycles after it rises. From release 1.4, ECO 2, ``STATUS.DROPPED`` is
-                  cleared with ``DROPS``.
-   ``axi_rst_n``  The AXI slave and the register file return to their reset values, outstanding
-                  responses are dropped and ``irq`` is low. A running record continues undisturbed with
-                  the settings copied at its start. A record-done flag set before or during the reset is
-                  still pending after it. No command is created. From release 1.4, ECO 2,
-                  ``IRQ_ENABLE.DROPPED`` is cleared with the register file and ``STATUS.DROPPED``
-                  keeps its value.
+   ``rst_n``      The ``clk`` domain returns to idle. A running record is abandoned, the counters
+                  with ``STATUS.DROPPED``, the snapshot, record-done flag, LMS state and event queues
+                  are cleared, and ``event_valid`` is low. Every ``sample_ready`` is low from at most
+                  12 ``clk`` cycles after ``rst_n`` falls. The AXI registers keep their values. The
+                  AXI ready outputs are low from the third ``axi_clk`` edge after ``rst_n`` falls
+                  until at most 24 ``clk`` cycles after it rises.
+   ``axi_rst_n``  The AXI slave and the register file return to their reset values, both bits of
+                  ``IRQ_ENABLE`` among them, outstanding responses are dropped and ``irq`` is low. A
+                  running record continues undisturbed with the settings copied at its start. A
+                  record-done flag set before or during the reset is still pending after it, and
+                  ``STATUS.DROPPED`` keeps its value. No command is created.
    both           Both of the above.
    =============  ========================================================================================
 
@@ -633,19 +632,41 @@ wide and wrap.
 
 The counters are cleared by START and by CLEAR. The AXI side reads them
 through snapshot registers, as the Allspice-MLSE interface document describes
-in its section 3. From release 1.4, ECO 2, ``STATUS.DROPPED`` is 1 while the
-live ``DROPS`` counter is not 0 (section 13).
+in its section 3.
 
-8.2 Record end
---------------
+``STATUS.DROPPED`` is 1 while the live ``DROPS`` counter is not 0, so
+software can see that a capture is losing events while it runs. It is one
+register of ``top_count`` on the free-running ``clk``, with the next state
+below. Here ``counter_clear`` is the ``clk`` pulse of an accepted START or a
+CLEAR, ``reset`` is the reset of the top's ``clk`` logic, and ``drop_count``
+is the registered count of the events dropped in one cycle, which ``DROPS``
+adds.
+
+.. math::
+
+   \mathrm{DROPPED}' = \overline{\mathrm{counter\_clear} \lor \mathrm{reset}} \land
+   \left(\mathrm{DROPPED} \lor \mathrm{drop\_count} \ne 0\right)
+
+DROPPED samples ``drop_count`` on the same edge as ``DROPS``, so it rises on
+the edge on which ``DROPS`` first counts and falls on the edge on which
+``DROPS`` is cleared, and a saturated ``DROPS`` keeps it at 1. It is not an
+OR of the 32 counter bits, which would load every bit of the counter.
+
+8.2 Record end and interrupt
+----------------------------
 
 The record is done when every one of its N segments has pulsed
 ``segment_done`` and the counters hold all its results. The top then takes a
 counter snapshot, sets the record-done flag ``STATUS.DONE`` and clears
-``STATUS.BUSY``. ``irq`` is ``STATUS.DONE`` and ``IRQ_ENABLE.DONE``,
-registered in ``axi_clk``. The flag stays set until software clears it or a new
-START is given. From release 1.4, ECO 2, the same register also raises ``irq``
-on ``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED`` (section 13).
+``STATUS.BUSY``. The flag stays set until software clears it or a new START
+is given.
+
+``irq`` has two causes, each with its enable bit. It is (``STATUS.DONE`` and
+``IRQ_ENABLE.DONE``) or (``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED``),
+registered in ``axi_clk``. DONE and DROPPED cross from ``clk`` as levels
+(section 2.2) and pass no synchronizer. The fields, their resets and the
+outcomes where requests meet on them are given in the Allspice-MLSE
+interface, sections 3.4 and 4.
 
 8.3 Error events
 ----------------
@@ -666,10 +687,12 @@ symbol error.
 
 The top adds the tile number in bits [31:28] of ``event_data``. Each tile has
 an event queue of four entries. An event that finds its queue full at the
-start of the cycle is dropped and counted in ``DROPS``. A round-robin arbiter
-sends one event per cycle on the ``event_*`` stream, which follows the
-valid/ready rule. Events of one tile leave in body order. The order between
-tiles is free. The decoder never waits for ``event_ready``.
+start of the cycle is dropped and counted in ``DROPS``, which sets
+``STATUS.DROPPED`` and can raise ``irq`` (sections 8.1 and 8.2). A
+round-robin arbiter sends one event per cycle on the ``event_*`` stream,
+which follows the valid/ready rule. Events of one tile leave in body order.
+The order between tiles is free. The decoder never waits for
+``event_ready``.
 
 9. Timing of operation
 ======================
@@ -771,7 +794,10 @@ word offered at ``event_valid``, every gate of the top is closed from the 4th
 AXI address or write data, until the next such acceptance. After the resets,
 every gate of the top is closed from the 6th ``clk`` cycle after the first
 rising edge of ``clk`` at which ``rst_n`` and ``axi_rst_n`` are both high,
-until the first AXI request is accepted.
+until the first AXI request is accepted. These figures hold for the gates of
+the RTL. The gates of the top's far spare flops are cells of the layout
+alone, and are shut whenever the column stage of the ``clk`` reset is not
+asserted (section 12.3).
 
 10.2 Scan
 ---------
@@ -783,8 +809,9 @@ are cut again along a walk of that clock's tree, with their lengths and ports
 kept, so that neighbours in a chain share most of their clock path. Chains hold at most 300 flops,
 never cross a tile's edge or a clock domain, and follow the bit-sliced columns
 in order. The tile has 12 chains and the top 28. The clock gates' test enable
-takes ``scan_en``. From release 1.4, ECO 2 moves one spare flop of the top from
-a ``clk`` chain to the ``axi_clk`` chain (section 13.5).
+takes ``scan_en``, that of the far spare flops' gates included, so every
+chain shifts through its gates. The spare flops are on the chains of their
+clock (section 12.6).
 
 10.3 Power
 ----------
@@ -843,7 +870,9 @@ From release 1.3 both levels carry islands of spare cells, so that a later
 change of a few gates and one register near any point of either level can be
 made in the wires and vias alone. The RTL holds no spare cell. A placement
 stage adds the islands before global placement, in the tile after the
-bit-sliced placement, and they are held at their sites through routing.
+bit-sliced placement, and they are held at their sites through routing. In
+revision B of the top (section 13), the two band islands nearest the
+register file each hold one more flop, on ``axi_clk`` (section 12.3).
 
 Each island holds the cells below. All are RVT, for low leakage, and of full
 drive, because the flow bars the fractional-drive cells for their pin access.
@@ -901,16 +930,32 @@ every other scan flop, so full scan holds.
 -----------------------------
 
 In the tile, the spare flops take the clock behind the root clock gate, as
-the gated registers do, so they draw no clock power in idle.
+the gated registers do, so they draw no clock power in idle. They see no
+edge while that gate is shut, which the Allspice-MLSE integration notes
+take up in their section on spare cells.
 
-In the top, the spare flops take the free-running ``clk``. The flops of the
-band's islands hang on the nearest leaf of the band. The islands in the channel
-between the tile rows and in the strip below the tiles stand 110 to 200 um
-from the band. On a band leaf their clock pins read 153 ps of slew at TT,
-against sign-off's limit of 60 ps. They therefore hang on leaves of their own
-near them, one for each column and row area. Each such leaf is balanced by its
-own line of delay cells, behind a driver at the column's tap. The cells that
-serve only these flops are listed below.
+In the top, the clock of a spare flop depends on its island, as listed
+below for revision B.
+
+.. table:: Clocks of the top's spare flops (revision B)
+
+   ====================================  =====  ======================================================
+   Flops                                 Count  Clock
+   ====================================  =====  ======================================================
+   flop 0 of each band island            20     free-running ``clk``, on the nearest leaf of the band
+   flop 0 of each island in the channel  18     ``clk`` behind the column's far gate, on a far leaf
+   and in the strip                             of its own
+   flop 1 of the two band islands        2      free-running ``axi_clk``, on the nearest leaf
+   nearest the register file
+   ====================================  =====  ======================================================
+
+The islands in the channel between the tile rows and in the strip below the
+tiles stand 110 to 200 um from the band. On a band leaf their clock pins read
+153 ps of slew at TT, against sign-off's limit of 60 ps. They therefore hang
+on leaves of their own near them, one for each column and row area. Each such
+leaf is balanced by its own line of delay cells, behind a driver at the
+column's tap. The cells that served only these flops in release 1.3 are
+listed below.
 
 .. table:: Top clock cells for the spare flops outside the band (run 62)
 
@@ -924,29 +969,73 @@ serve only these flops are listed below.
                                                                          and in the strip
    ===========  =====================  =========================  =====  ====================================
 
-From release 1.4, ECO 2 takes the spare flop of the band island nearest the
-register file off the free-running ``clk`` and clocks it from ``axi_clk``
-behind the register file's settings gate (section 13.2).
+In release 1.3 these cells ran on the free-running ``clk`` and took most of
+the spare cells' cost in idle (section 12.7). In revision B each column's
+driver stands behind one clock gate, ``clk_far_gate_<c>`` (``ICGx1``), which
+the clock tree step places in front of it at the column's tap. The counts of
+revision B's far tree are given in its run record.
+
+The enable of ``clk_far_gate_<c>`` is the ``QN`` output of the column's copy
+of the ``clk`` reset, ``u_fanout.column_reset_n[c]`` (the column stage of
+section 2.3). The gate is therefore open while that stage is asserted and
+shut otherwise. Its test enable is ``scan_en``, taken from the ``SE`` net of
+the same register, so the gate is open in shift. In idle and at full load
+the driver, the delay line, the leaves and the far flops behind the gate see
+no edge. During reset the far flops load their tied-low ``D``, so they hold
+no unknown value after it. The tree still balances the far leaves through
+the gate.
+
+The enable is not tied low. A timer can take a tie cell's output as a
+constant, and with ``scan_en`` held at 0 in ``func`` the gate would then pass
+no edge.
+The far flops would become unclocked registers whose ``SI`` pins are
+unconstrained endpoints, which section 12.2 rules out. A timer that judges
+the gate by its enable alone would also stop it in shift and in the layout
+flow, which leaves ``scan_en`` free, and the far stitches would get no shift
+hold repair. With the reset as the enable, the far flops stay clocked and
+timed in both modes and in the flow.
+
+A later change that uses a far flop must let its gate pass edges while the
+change's logic works. The change cuts the gate's enable from the reset
+register's ``QN`` and drives it with the reset OR the change's own enable,
+through spare cells that form the OR (a ``NOR2x1`` and an ``INVx2``). The
+enable is not tied high, because the column's driver, delay line and leaves
+would then run in idle again. One column's share of the far tree drew about
+0.037 mW in run 62, a sixth of 0.221 mW, which is about 0.45 points of the
+top's idle ratio against its 8.121 mW workload (section 12.7).
+
+The register file runs on ``axi_clk``, so a change there could use a
+``clk`` spare flop only by moving its clock pin to ``axi_clk``. In revision
+B the two band islands nearest the centre of the placed cells of ``u_regs``
+therefore each hold a second ``SDFHx1`` on the nearest leaf of the
+free-running ``axi_clk``. A step after global placement adds them, once the
+register file has a place, at one end of the island's rows, with the
+clearances of section 12.4. Their ``D`` and ``SE`` are connected as those of
+the island's ``clk`` flop, and the scan stage stitches them into an
+``axi_clk`` chain. These islands keep their ``clk`` flop, so the ``clk``
+side of ``top_regs`` (command capture, record state and settings copy) keeps
+a ``clk`` spare flop within reach.
 
 12.4 Islands by level
 ---------------------
 
 Every point of the rows in which a level places cells must lie within 20 um
 (Manhattan) of an island's centre. The islands stand on a regular grid over
-each row area, as listed below.
+each row area, as listed below for revision B. The band's cells include the
+two flops on ``axi_clk``.
 
 .. table:: Islands by level
 
-   =====  ===========================================  =======  =====  ==========
-   Level  Row area and grid                            Islands  Cells  Area
-   =====  ===========================================  =======  =====  ==========
-   tile   core, two columns of five                    10       130    14.14 um2
-   top    strip below the tiles, nine in a row         9        117    12.73 um2
-   top    channel between the tile rows, nine in a     9        117    12.73 um2
+   =====  ===========================================  =======  =====
+   Level  Row area and grid                            Islands  Cells
+   =====  ===========================================  =======  =====
+   tile   core, two columns of five                    10       130
+   top    strip below the tiles, nine in a row         9        117
+   top    channel between the tile rows, nine in a     9        117
           row
-   top    band, twenty in a row                        20       260    28.28 um2
-   top    all                                          38       494    53.73 um2
-   =====  ===========================================  =======  =====  ==========
+   top    band, twenty in a row                        20       262
+   top    all                                          38       496
+   =====  ===========================================  =======  =====
 
 Each island aims at the centre of its cell of the grid, and takes the nearest
 pair of rows and sites, within 10 um of that point, at which it clears the
@@ -962,8 +1051,15 @@ keep-outs below. Its cells stand next to each other in the two rows.
    signal pins                                                 2.0 um
    ==========================================================  ==========
 
+In revision B the reach of the top is also held for each clock. Every point
+of the top's rows must lie within 20 um of a free ``clk`` spare flop, and
+every placed cell of ``u_regs`` within 20 um of a free ``axi_clk`` spare
+flop.
+
 The floorplan check measures the farthest point of each level's rows from
-the nearest island centre on the final layout. The figures are given below.
+the nearest island centre on the final layout. The figures of release 1.3
+are given below. The tile of revision B is not rebuilt, and the top's
+figures of revision B, for each clock, are given in its run record.
 
 .. table:: Reach of the islands (runs 61 and 62)
 
@@ -1008,11 +1104,18 @@ in an island from 0.
    high tie net  ``spare_<column>_<row>_high``          ``spare_0_2_high``
    ============  =====================================  ==========================
 
+Every island's ``clk`` flop is ``spare_<column>_<row>_SDFHx1_0``. The
+``axi_clk`` flop of the two band islands nearest the register file is
+``spare_<column>_2_SDFHx1_1``.
+
 12.6 Scan chains
 ----------------
 
-The spare flops are on the chains of their level, which stay within 300
-flops. The figures of the release layouts are given below.
+The spare flops are on the chains of their level and their clock, which stay
+within 300 flops. The far flops of the top are on ``clk`` chains and shift
+through their gates, and the two ``axi_clk`` flops of revision B are on an
+``axi_clk`` chain. The figures of the layouts of release 1.3 are given
+below.
 
 .. table:: Scan chains with the spare flops (runs 61 and 62)
 
@@ -1024,16 +1127,18 @@ flops. The figures of the release layouts are given below.
                                       spare
    =====  ======  ==================  ==========================================
 
-These are the chains of release 1.3. ECO 2 of release 1.4 changes two chains
-of the top (section 13.5).
+The top of revision B keeps its 28 chains and their ports. Its chains also
+hold ``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED``, which are registers of
+its RTL, and the two ``axi_clk`` spare flops. Their figures are given in the
+run record of revision B.
 
 12.7 Cost
 ---------
 
 The tile's 130 spare cells take 14.14 um2, 0.38 points of the core's
 3,764.8 um2. The routed tile holds 2,331.8 um2 of cells and reads 62.61%
-with its taps (run 61), within the 62% target. The top's 494 spare cells take
-53.73 um2, and the top has no utilization limit.
+with its taps (run 61), within the 62% target. The top's 494 spare cells of
+release 1.3 take 53.73 um2, and the top has no utilization limit.
 
 The power of the spare cells was taken from the power of every cell, which
 the project's power script gives with ``--breakdown`` for the workload
@@ -1090,172 +1195,63 @@ from 6,443 to 6,520 (0.088 mW more). With the clock tree's
 share, the workload rose by 0.098 mW outside the spare cost, which takes
 0.15 points off the ratio.
 
-13. ECO 2: dropped-event status and interrupt (release 1.4)
-===========================================================
+The figures above are those of release 1.3. In revision B the far trees
+stand behind their gates and draw no clock power in idle or at full load,
+and the cost gains the six gates and the two ``axi_clk`` flops. The aim for
+revision B is a spare cost of at most 0.5 points of the top's idle ratio,
+the figure that release 1.3 planned for its spare flops. Its figures, and
+the area of its 496 spare cells, are given in its run record.
 
-13.1 Function
--------------
+13. Revision B of the top (release 2.0)
+=======================================
 
-An error event that finds its tile's queue full is dropped and counted in
-``DROPS`` (section 8.3), which software otherwise sees only through
-``SNAP_DROPS`` at SNAPSHOT and at record end. Release 1.4 adds a live flag,
-``STATUS.DROPPED``, which is 1 while ``DROPS`` is not 0, and an interrupt
-cause for it, enabled by ``IRQ_ENABLE.DROPPED``. Every other behaviour of
-release 1.3 is unchanged. The fields, the interrupt, the outcomes where
-requests meet and what each reset clears are given in the Allspice-MLSE
-interface, sections 3.4 and 4.
+Release 1.4 (commit 97e9728) made ECO 2 as a metal-only change of the routed
+top of release 1.3. It added ``STATUS.DROPPED``, ``IRQ_ENABLE.DROPPED`` and
+the drop term of ``irq`` from 28 of the top's spare cells and new wires
+(records 35 and 36). Revision B of the top takes that change into the base.
+Commit fdf7922 applies the three patches of ECO 2 unchanged to the RTL, the
+testbench and the counter-limit bench, so the logic of sections 8.1 and 8.2
+is synthesized with the top. The top is then laid out again with a full set
+of spare cells. The tile is not rebuilt, and its layout of release 1.3 is
+reproduced. The outline, the ports, the pins and their order, the 870 ps
+grade and every limit are those of release 1.4.
 
-ECO 2 is a metal-only change of the released routed top of release 1.3. It
-is built from the top's spare cells (section 12) and new wires alone, with
-every instance, its cell and its site as in release 1.3. The tile is not
-changed. The RTL, the testbench, the layout scripts and the database of
-release 1.3 stay as they are, so that make still rebuilds release 1.3.
+The changes against the two earlier releases are listed below.
 
-13.2 Registers
---------------
+.. table:: Revision B against releases 1.3 and 1.4
 
-Each of the two new registers is a spare ``SDFHx1`` of the top. Their logic
-is listed below. Here ``counter_clear`` is the ``clk`` pulse of an accepted
-START or a CLEAR, ``clk`` reset is the reset of the top's ``clk`` logic, and
-``drop_count`` is the registered count of the events dropped in one cycle,
-which the ``DROPS`` counter adds.
+   ===========================  ======================  ==========================  ==========================
+   Item                         Release 1.3             Release 1.4                 Revision B
+   ===========================  ======================  ==========================  ==========================
+   ``STATUS.DROPPED``,          absent, read as 0       ECO 2, from spare cells     in the RTL
+   ``IRQ_ENABLE.DROPPED``                               and new wires
+   free spare cells of the top  494                     466                         496
+   far spare flops (channel     free-running ``clk``    as release 1.3              behind the column's far
+   and strip)                                                                       gate (section 12.3)
+   spare flops on ``axi_clk``   none                    one ``clk`` spare flop      two, on the free-running
+                                                        moved by a wire to the      ``axi_clk`` (section
+                                                        register file's settings    12.3)
+                                                        clock
+   tile                         layout of release 1.3   as release 1.3              as release 1.3
+   ===========================  ======================  ==========================  ==========================
 
-.. table:: Registers of ECO 2
+The spare flops change for two reasons. In release 1.3 the spare cells and
+the clock cells of the far flops took 3.0 points of the top's idle ratio
+against the 0.5 points planned, most of it in the drivers, delay lines and
+leaves that clock the far flops (section 12.7). The far gates take that
+cost out of idle. The register file had no spare flop on its own clock, so ECO 2
+moved the clock pin of a ``clk`` spare flop to ``axi_clk``, took the flop
+from its ``clk`` chain into the ``axi_clk`` chain, and had to list it as an
+exception to the frozen clock tree and give its stitches hold delay from
+spare cells (record 35). Two chains changed length, so scan patterns of
+release 1.3 no longer fit such a part. With two flops on ``axi_clk`` near
+the register file, a change there moves no flop from one clock to the
+other.
 
-   =================  ===============================  =======================  ============================================
-   Register           Clock                            Spare flop               Next state
-   =================  ===============================  =======================  ============================================
-   DROPPED            free-running ``clk``             band island nearest the  not (``counter_clear`` or ``clk`` reset) and
-                                                       counters                 (DROPPED or ``drop_count`` not 0)
-   ``IRQ_ENABLE[1]``  ``axi_clk`` behind the register  band island nearest the  0 in the ``axi_clk`` reset, else
-                      file's settings clock gate, as   register file            ``s_axi_wdata[1]`` on a write of byte lane
-                      ``IRQ_ENABLE[0]``                                         0 of ``IRQ_ENABLE``, else kept
-   =================  ===============================  =======================  ============================================
-
-DROPPED samples ``drop_count`` on the same edge as the ``DROPS`` counter, so
-it rises on the edge on which ``DROPS`` first counts and is cleared on the
-edge on which ``DROPS`` is cleared. The test for a nonzero ``drop_count`` is
-three gates on its four bits. An OR of the 32 counter bits is not used,
-because it would take 31 two-input gates from several islands and load every
-counter bit. The flop keeps its clock pin and its place in its scan chain,
-since the band's spare flops already run on the free-running ``clk``
-(section 12.3).
-
-``IRQ_ENABLE[1]`` is on ``axi_clk``, because its data comes from AXI ports
-that are timed against ``axi_clk``. Its clock pin is moved by a wire from its
-``clk`` leaf to the gated clock of the settings clock gate, which
-``IRQ_ENABLE[0]`` takes. That gate opens on every accepted write and during
-the ``axi_clk`` reset, so the flop holds its value through a loop from its
-output to its ``D`` while another register is written.
-
-DROPPED crosses from ``clk`` to ``axi_clk`` as a level, as BUSY and DONE do
-(section 2.2), and passes no synchronizer. Three existing inputs each take
-one more term, as listed below.
-
-.. table:: Terms added to existing logic
-
-   ==========================  ==================================================
-   Input                       Added term
-   ==========================  ==================================================
-   read multiplexer, bit 2     DROPPED when ``STATUS`` is read
-   read multiplexer, bit 1     ``IRQ_ENABLE[1]`` when ``IRQ_ENABLE`` is read
-   ``irq`` register            DROPPED and ``IRQ_ENABLE[1]``, or-ed with the
-                               term of release 1.3
-   ==========================  ==================================================
-
-The patch to the copy of the RTL describes exactly the logic that the spare
-cells build, so equivalence proves the edited layout against the patched RTL
-after synthesis.
-
-13.3 Timing rules
------------------
-
-A new gate in series on an existing path adds its delay and its wire, and a
-tap loads the net that it taps. The rules below hold for every connection of
-ECO 2.
-
-* A point is tapped or broken only where the setup slack of release 1.3 at SS
-  covers the added gate and wire. The ECO stage reports that slack for every
-  net that it taps or breaks.
-* The thin AXI input paths, at +1.24 ps at SS in the sign-off of release 1.3
-  (run 62), are never tapped or broken.
-* Every new path captured by ``axi_clk`` must meet hold at FF against the
-  60 ps hold uncertainty of ``axi_clk`` and the capturing flop's hold time.
-  These paths are the loop of ``IRQ_ENABLE[1]``, its write data, its term of
-  ``irq`` and the two read terms.
-* Every new scan stitch must meet hold at FF in the shift mode against the
-  same 60 ps.
-* A metal-only change can add no hold cell. Hold delay is therefore taken
-  from spare ``INVx2`` pairs, ``BUFx2`` and ``XOR2x2`` with one input tied,
-  in islands within reach, and these cells count in the spare-cell budget.
-* Hold at FF is timed on the edited database before its routing is written.
-
-13.4 Frozen layout
-------------------
-
-The edited top is held against the routed top of release 1.3 as listed
-below. Its sign-off configuration states the rules in its ``[frozen]`` table
-and its goals.
-
-.. table:: What ECO 2 keeps
-
-   ====================================  ==================================================
-   Item                                  In ECO 2
-   ====================================  ==================================================
-   ports, pins and pin order             kept
-   outline                               kept
-   placement and base layers             kept
-   clock tree                            kept, except the one reclocked flop, which the
-                                         table lists as an exception with its reason
-   cells                                 none added, removed, moved or resized
-   wires and vias on M1 and above        changed where ECO 2 cuts ties and adds wires
-   ====================================  ==================================================
-
-13.5 Changes against release 1.3
---------------------------------
-
-The register map gains ``STATUS[2]`` and ``IRQ_ENABLE[1]`` (Allspice-MLSE
-interface, section 3.1). The block's ports and pins do not change.
-
-The spare cells that ECO 2 uses leave the spare-cell budget. These are the two
-flops, the gates of the two registers' logic and of the added terms, and the
-cells that give hold delay. The ECO stage writes the list of the cells that it
-used. The floorplan check exempts those cells from its tie and open tests,
-holds every other spare cell tied and open as before, and reports the reach
-of the unused islands, with the points that lost a spare flop within 20 um.
-The spare-cell list of the edited top's hand-off views leaves out the cells
-used.
-
-The reclocked flop leaves its ``clk`` chain, whose two neighbours are joined
-by a wire, and is stitched by wires into the top's ``axi_clk`` chain, which
-stays within 300 flops. That ``clk`` chain is one flop shorter and the
-``axi_clk`` chain one flop longer. The top keeps its 28 chains and their
-ports, and every chain stays within one clock domain. The chain lists and the
-scan shift simulation follow the new order.
-
-13.6 Build and sign-off
------------------------
-
-The files of ECO 2 are listed below.
-
-.. table:: Files of ECO 2
-
-   ============================================  ==========================================
-   Item                                          Place
-   ============================================  ==========================================
-   patches to copies of the RTL and testbench    ``eco/``, applied by make under
-                                                 ``build/eco/source``
-   ECO stage on the released routed top          ``flow/eco_top.tcl``
-   edited top                                    ``build/eco/mlse_top``
-   sign-off configuration of the edited top      ``signoff/mlse_top_eco.toml``
-   ============================================  ==========================================
-
-The sign-off configuration of the edited top holds the release's settings and
-the locked top limits, the patched design and testbench, and the synthesized
-netlist of the patched RTL. Flat timing with the tile, the scan shift
-simulation, the four-state simulation, clock skew, power, the idle ratio, IR
-drop and the floorplan check run on the edited top as on the release. The runs
-of ECO 2 are recorded in record 35.
+Release 1.4 is rebuilt from its own commit (``git checkout 97e9728``, then
+``make signoff``), which holds the stage, patches and sign-off configuration
+of ECO 2. The method of a metal-only change is given in Allspice-MLSE ECOs,
+section 1. The figures of the revision B layout are given in its run record.
 
 14. RTL freeze
 ==============

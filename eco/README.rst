@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Metal-only ECOs on the released top
+.. README.rst  Metal-only changes of a released layout
 .. ----------------------------------------------------------------------------
 
 ===========================
@@ -9,126 +9,121 @@ Allspice-MLSE ECOs
 1. Method
 =========
 
-An ECO of a released layout leaves the RTL, the testbench, the layout
-scripts and the release's databases as they are, so that ``make`` still
-rebuilds the release. The ECO is kept here as patches to copies of the RTL
-and of the benches, and as a scripted stage on the released routed top. The
-steps that make runs are listed below.
+A metal-only change (ECO) mends a released layout in its wires and vias
+alone, from the spare cells of the Allspice-MLSE block specification,
+section 12. It leaves the release's RTL, testbench, layout scripts and
+databases as they are, so that ``make`` still rebuilds the release. A change
+consists of the parts listed below. Make targets of its own build each part,
+and ``make signoff`` runs them after the release's levels.
+
+.. table:: Parts of a metal-only change
 
    ==========================  ==================================================================
-   Target                      What it does
+   Part                        Content
    ==========================  ==================================================================
-   ``eco-source``              copies ``rtl/``, ``tb/`` and the counter-limit bench to
-                               ``build/eco/source`` and applies every ``eco/*.patch`` with
-                               ``patch -p1``
-   ``synth-top-eco``           synthesizes the patched top. The netlist is never placed. It is
-                               the reference of the edited layout's equivalence proof and its
-                               sign-off
-   ``eco-top``                 runs ``flow/eco_top.tcl`` on the released top's routed database,
-                               then the release's final step and GDS writer, under
-                               ``build/eco/mlse_top``
-   ``equiv-top-eco``           proves the edited top's netlist equal to the patched RTL
-   ``eco-checks``              the project's own checks on the edited top
-   ``eco-views``               the edited top's hand-off views
+   patches                     patches in ``eco/`` to copies of the RTL and of the benches, which
+                               make applies under ``build/eco/source``
+   stage                       a scripted stage in ``flow/`` on the released routed database,
+                               followed by the release's final step and GDS writer, under
+                               ``build/eco/<level>``
+   sign-off configuration      a configuration of its own in ``signoff/``, with a ``[frozen]``
+                               table against the released database
+   own checks                  the release's own checks on the edited level, with the list of the
+                               spare cells used
+   mask comparison             ``scripts/gds_layers.py`` on the released and the edited GDS
+   hand-off views              the level's views, written from the edited database
    ==========================  ==================================================================
 
-The edited top has a sign-off configuration of its own,
-``signoff/mlse_top_eco.toml``, with the release's settings and limits, the
-patched design and bench, and a ``[frozen]`` table that holds the edited
-layout to the released one.
+1.1 Patches
+-----------
 
-2. ECO 2: dropped-event status and interrupt (release 1.4)
-==========================================================
+The RTL patch describes exactly the logic that the spare cells build. The
+patched RTL is synthesized but never placed. Its netlist is the reference of
+the equivalence proof of the edited layout and of the change's sign-off. The
+bench patches add the change's checks to copies of the testbench and of any
+other bench that the change touches.
 
-2.1 Change
-----------
-
-``STATUS[2]`` (DROPPED) is 1 while the live ``DROPS`` counter is not 0, and
-``IRQ_ENABLE[1]`` adds DROPPED as a cause of ``irq`` (the interface
-description's section 3.4). ``rtl_dropped.patch`` adds a register
-``dropped`` to ``top_count`` and ``irq_enable_dropped`` to ``top_regs``, the
-two read terms and the irq term. It describes exactly the logic that the
-spare cells build.
-
-2.2 Stage
+1.2 Stage
 ---------
 
-``flow/eco_top.tcl`` finds every point of the change from the released
-netlist by its structure, starting at named registers, and the spare cells
-by their names and places. It runs in sessions of its own.
+The stage finds every point of the change in the released netlist by its
+structure, starting at named registers, and takes each spare cell by its
+name (``spare_<column>_<row>_<cell>_<n>``) from the free island nearest the
+point. It cuts the ties of the cells that it uses, wires the new logic and
+routes the changed nets incrementally. It writes the list of the spare cells
+that it used and what each became, and the edited scan chain list where a
+chain changes.
 
-   ==========  ========================================================================
-   Session     What it does
-   ==========  ========================================================================
-   taps        setup slack at SS, with the sign-off's functional constraints, on every
-               net that the change taps or breaks; the stage stops where the slack does
-               not cover the delay added there, or where the net feeds a gate of an AXI
-               input path within 50 ps of the clock
-   edit        cuts the ties of the spare cells it uses, wires the new logic, moves the
-               one spare flop's clock pin to a leaf of the settings clock, takes that
-               flop out of its ``clk`` chain and into the ``axi_clk`` chain, and routes
-               the changed nets incrementally
-   hold_func,  hold at FF on the edited and extracted database, in each mode, at every
-   hold_shift  end of a new path into an ``axi_clk`` register and every new scan stitch
-   setup       setup at SS on the edited database at every point
-   ==========  ========================================================================
+A new gate in series on an existing path adds its delay and its wire, and a
+tap loads the net that it taps. The rules below therefore hold for every
+connection.
 
-The edited database becomes the stage's output only once all four have
-passed. The stage writes ``eco_spare_used.tsv`` (each spare cell used and
-what it became), ``eco_taps.tsv`` and ``eco_taps_edited.tsv`` (release and
-edited slack at every point), ``eco_hold_func.tsv`` and
-``eco_hold_shift.tsv``, and the edited chain list ``scan_chains.tsv``.
+* A point is tapped or broken only where the release's setup slack at SS
+  covers the added gate and wire. The stage reports that slack on every net
+  that it taps or breaks, and stops where it falls short.
+* The release's thinnest paths are never tapped or broken.
+* A metal-only change can add no hold cell. Hold delay on a new path or scan
+  stitch is taken from spare ``INVx2`` pairs, ``BUFx2`` and ``XOR2x2`` with
+  one input tied, in islands within reach.
+* Hold at FF in each mode and setup at SS are timed on the edited database
+  before the stage writes it.
 
-3. Testbench patch
-==================
+A used spare flop keeps its clock pin and its place in its scan chain. In
+revision B of the top, a far spare flop (in the channel or the strip) stands
+behind its column's clock gate, which is shut outside reset. A change that
+uses one also cuts that gate's enable from the column's reset register and
+drives it with the reset OR the change's own enable, through spare cells. A
+change in the register file takes one of the two spare flops on ``axi_clk``
+(``spare_<column>_2_SDFHx1_1``), so that no flop is moved from one clock to
+the other. The block specification gives both in its section 12.3.
 
-``tb_dropped.patch`` patches a copy of the block testbench. The sign-off
-takes twelve bench runs at most, so the patched ``+test=events`` runs the
-checks of ECO 2 after the release's own, on records of the ``overflow``
-case with ``event_ready`` held low, and ``+test=dropped`` runs the same
-checks alone for work on the bench. ``bench_runs.txt`` lists runs that the
-design file generator would append to the release's runs in
-``designs/mlse_top_eco.json``; it names none. The release's twelve runs
-pass unchanged on the patched RTL, since they read ``STATUS`` bits [1:0]
-and ``IRQ_ENABLE`` bit 0 alone. The checks are listed below.
+1.3 Sign-off and checks
+-----------------------
 
-   =================  ======================================================================
-   Part               Checks
-   =================  ======================================================================
-   Register fields    ``IRQ_ENABLE`` reads back bits [1:0] for 0 to 3 and for all ones. A
-                      write without byte lane 0 leaves both bits, lane 0 writes both, and
-                      writing ``STATUS`` bit 2 does nothing. ``irq`` is 0 with
-                      ``IRQ_ENABLE`` at 3 while neither DONE nor DROPPED is set.
-   First drop         Records aim one access at each of six offsets after the first beat,
-                      at both phases of ``axi_clk``: a ``STATUS`` read where the cycle ends
-                      on an ``axi_clk`` edge, a SNAPSHOT three cycles earlier where it does
-                      not. The snapshots find the edge on which ``DROPS`` first counts.
-                      DROPPED must read 1 at the first ``axi_clk`` edge after it and 0 at
-                      the edge before, and ``irq`` (``IRQ_ENABLE`` at 2) must rise exactly
-                      then.
-   CLEAR and a drop   CLEAR is aimed at eight cycles around the last drop. The first CLEAR
-                      that leaves ``DROPS`` at 0, where one a cycle earlier left a count,
-                      met the last drop, and DROPPED must then read 0.
-   Snapshots          DROPPED equals (``SNAP_DROPS`` not 0) after every SNAPSHOT taken
-                      while idle: after a record, a CLEAR, a START and each reset.
-   START and CLEAR    START while BUSY leaves DROPPED and ``DROPS``. An accepted START,
-                      also of a record of no segment, and CLEAR clear DROPPED.
-   ``irq``            Every ``IRQ_ENABLE`` value with DONE and DROPPED at each of their
-                      four combinations; per record, ``IRQ_ENABLE`` at 3 rises once at the
-                      drop and holds through DONE, at 0 never rises, and at 1 rises only in
-                      DONE's cycle and falls with the DONE clear while DROPPED holds.
-   ``rst_n`` alone    In mid-traffic with DROPPED and ``irq`` high: the first ``STATUS``
-                      read after it reads 0, ``IRQ_ENABLE`` keeps 3 and ``irq`` falls.
-   ``axi_rst_n``      In mid-traffic: the first ``STATUS`` read reads BUSY and DROPPED,
-   alone              ``IRQ_ENABLE`` and ``irq`` read 0, and writing 2 to ``IRQ_ENABLE``
-                      raises ``irq`` again. The record completes with its counts.
-   =================  ======================================================================
+The change's sign-off configuration holds the release's settings and the
+locked limits of the level, the patched design and bench, and ``files.synth``
+from the patched RTL. Its ``[frozen]`` table names the released final
+database as ``start``, keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, lists any cell excepted from them and
+gives the change's reason. Its goals allow no cell to be added, removed,
+moved or resized.
+``signoff help logic``, section frozen, describes the table.
 
-An accepted START can never meet a drop: a drop needs a running record, and
-a START while BUSY is ignored. That case has no check.
+The release's own checks run on the edited level: flat timing with the tile,
+the scan shift simulation on the edited chain list, the four-state
+simulation, clock skew, power and the idle ratio, the SLVT share and the
+floorplan check. The floorplan check takes the stage's list of used cells
+(``--used``), exempts those from its tie and open tests and holds every other
+spare cell tied and open as before. It also reports the reach of the islands
+that keep a free spare flop, with the row points that lost one within 20 um.
 
-``tests_counter_limits_dropped.patch`` makes the counter-limit bench print
-DROPPED at each record end, and ``scripts/counter_limits_check.py
---dropped`` requires it to read 1 in every record, with ``DROPS`` saturated
-in one of them. DROPPED is read only at record end, since a deposit makes
-``DROPS`` non-zero without a drop.
+``scripts/gds_layers.py`` compares the released and the edited GDS layer by
+layer, by an XOR of each layer's merged shapes, and lists the layers that
+changed. It fails on any difference in the layers below M1 that it is given
+as base layers, and on any layer that it can't compare.
+
+The hand-off views are written by the release's view writer from the edited
+database. ``HANDOFF_SPARE_USED`` names the stage's list of used cells, so
+that the spare-cell list leaves those out. The writer fails if a listed cell
+is not a spare cell of the level, or not of the listed kind.
+
+2. ECO 2 of release 1.4
+=======================
+
+Release 1.4 (commit 97e9728) made ECO 2 on the routed top of release 1.3.
+It added ``STATUS[2]`` (DROPPED), ``IRQ_ENABLE[1]`` and the drop term of
+``irq`` from 28 of the top's 494 spare cells and new wires, and moved the
+clock pin of one ``clk`` spare flop to ``axi_clk`` for ``IRQ_ENABLE[1]``
+(record 35, release run in record 36). Revision B of the top took its three
+patches into ``rtl/``, ``tb/`` and ``tests/`` unchanged (commit fdf7922), so
+the change is part of the RTL, and its checks are part of the testbench's
+``+test=events`` run. The stage, patches and sign-off configuration of ECO 2
+stand in its commit, and release 1.4 is rebuilt from there as below.
+
+.. code-block:: text
+
+   git checkout 97e9728
+   make signoff
+
+This builds and signs off the tile and the top of release 1.3, then ECO 2
+on that top with its own sign-off, checks, mask comparison and views.
