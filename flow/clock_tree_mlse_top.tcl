@@ -322,11 +322,54 @@ dict for {key iterms} $far_groups {
     dict lappend segments clk_${area}_$column $name
     dict lappend far_inputs $column [input_pin $leaf]
 }
+
+# Each driver stands behind a clock gate, so that the far leaves see no edge
+# in idle or at full load. The gate's enable is the column's copy of the clk
+# reset, a register of the band: the gate is open while the reset is
+# asserted, so that the flops load their tied-low D, and shut after it. A tie
+# on the enable is not used, because a timer takes a tie's output as a
+# constant and would leave the far flops unclocked. The test enable is the
+# reset register's own scan enable, so that the gate opens in shift.
+proc column_reset {column} {
+    foreach inst [$::block getInsts] {
+        if {[string match [format $::clock_far_enable $column] [string map {\\ {}} [$inst getName]]]} {
+            return $inst
+        }
+    }
+    error "free tree: no reset register of column $column"
+}
+proc far_gate {column driver} {
+    set reset [column_reset $column]
+    set enable [[$reset findITerm QN] getNet]
+    set test   [[$reset findITerm SE] getNet]
+    if {$enable eq "NULL" || $test eq "NULL"} {
+        error "free tree: reset register [$reset getName] has no QN or SE net"
+    }
+    set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_far_gate] clk_far_gate_$column]
+    set x [expr {round([lindex $::columns $column] * $::dbu)}]
+    set y [expr {round($::band_y * $::dbu)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    set input [db_inst $driver]
+    set clock_in [[$input findITerm A] getNet]
+    set gated [odb::dbNet_create $::block clk_far_gated_$column]
+    $gated setSigType CLOCK
+    [$input findITerm A] disconnect
+    [$input findITerm A] connect $gated
+    [$gate findITerm GCLK] connect $gated
+    [$gate findITerm CLK] connect $clock_in
+    [$gate findITerm ENA] connect $enable
+    [$gate findITerm SE] connect $test
+    lappend ::free_cells [get_cells clk_far_gate_$column]
+    get_pins clk_far_gate_$column/CLK
+}
 dict for {column inputs} $far_inputs {
     set driver [new_cell $clock_far_driver $inputs [list [lindex $columns $column] $band_y] clk_far_drive]
-    dict lappend tap_loads $column [input_pin $driver]
+    dict lappend tap_loads $column [far_gate $column $driver]
 }
-puts "free tree: [llength $far_sinks] spare flops outside the band on [dict size $far_groups] leaves of their own"
+puts "free tree: [llength $far_sinks] spare flops outside the band on [dict size $far_groups] leaves of their own,\
+    behind [dict size $far_inputs] gates"
 
 set taps       {}
 set tap_inputs {}
@@ -513,6 +556,24 @@ dict for {segment keys} $segments {
 # tap. Rounds then follow in which, in the order of each line, a leaf still
 # early gets cells of its own in front and the last two of its own cells
 # are chosen again, after each column's two tile cells.
+# Later leaves of the line hang behind this leaf's cells and can only be
+# slowed further, so a choice that makes one of them late counts against it.
+# With the far gates on the column taps, the choice for the first leaf of one
+# column otherwise left three later leaves up to 28 ps late.
+proc late_behind {segment key} {
+    set total 0.0
+    set behind 0
+    foreach other [dict get $::line_order $segment] {
+        if {$behind} {
+            set total [expr {$total + max(0.0, -[need $other] - $::clock_line_tolerance)}]
+        }
+        if {$other eq $key} {
+            set behind 1
+        }
+    }
+    return $total
+}
+
 proc trim_leaf {segment key} {
     while {[need $key] > 2 * $::clock_line_tolerance} {
         lassign [dict get $::units $key] iterms latency end place
@@ -534,7 +595,7 @@ proc trim_leaf {segment key} {
         }
         foreach last $::clock_trim_cells {
             [lindex $cells end] swapMaster [[ord::get_db] findMaster $last]
-            set error [expr {abs([need $key])}]
+            set error [expr {abs([need $key]) + [late_behind $segment $key]}]
             if {$error < $best_error} {
                 set best_error $error
                 set best       [list $first $last]

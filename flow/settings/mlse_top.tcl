@@ -119,11 +119,24 @@ set scan_by_branch   1
 # ============================================================================
 # One row of islands along each row area, from the south: the strip below
 # the tiles and the channel between the tile rows, where the crossing wires
-# get their buffers, and the band. The spare flops take the free-running clk.
+# get their buffers, and the band. The spare flops take clk, behind a gate
+# in each column for the channel and the strip.
 set spare_stage_input 2_floorplan
 set spare_grids       {{9 1} {9 1} {20 1}}
 set spare_clock       clk
 set spare_block_halo  $tile_halo
+
+# The register file's two nearest band islands each take one more flop on
+# axi_clk, added after global placement since they follow the register
+# file's cells
+set spare_axi_flops   2
+set spare_axi_clock   axi_clk
+set spare_axi_unit    u_regs.*
+
+# Region that holds the register file within the flops' reach: rows within
+# this height in um of the flops, and a margin in um for the cells' width
+set spare_axi_region_half_height 7.0
+set spare_axi_region_margin      1.0
 
 # ============================================================================
 # Placement
@@ -163,6 +176,11 @@ set clock_group_size 24
 # Driver at each column's tap of the wires down to the spare flops' leaves
 # in the channel and the strip below the tiles
 set clock_far_driver BUFx12f_ASAP7_75t_L
+
+# Gate in front of each driver, enabled by the column's reset register (the
+# column number in the name)
+set clock_far_gate   ICGx1_ASAP7_75t_L
+set clock_far_enable {u_fanout.column_reset_n\[%d\]*}
 
 # The constraints' late derate, which the tiles' insertion delay from their
 # views takes as the band's cells do
