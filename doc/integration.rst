@@ -727,6 +727,23 @@ holds every other spare cell as before (Allspice-MLSE ECOs, section 1.3).
 ECO 2 of release 1.4 (section 13) was the one change made on the layouts of
 release 1.3. The top of revision B holds no metal-only change.
 
+A change that moves a pin off a clock net routes that whole net again,
+because the stage removes the wire of every net whose pins change, so every
+other register on the net can see its clock move. In ECO 2 the ``clk`` leaf
+that the reclocked spare flop left lost 0.52 fF of pin and 2.11 fF of wire,
+which made its buffer 1.09 ps faster. The router then drew the leaf's path to
+the ``clk`` reset synchronizer with 42 vias and 5.3 um of M2 and M3 in place
+of 16 vias, and the resistance to that pin rose from 626 to 1,114 ohm. The
+synchronizer's capture clock came 3.18 ps later at FF, its clock slew rose
+from 29.7 to 40.1 ps, which added 0.26 ps of hold time, and its hold fell
+from +14.37 to +10.99 ps. The design's worst hold fell by only 2.28 ps,
+because the release's worst lay on another endpoint (run 76). A later change
+therefore compares hold endpoint by endpoint with the release, on every
+register of each clock net whose pins it changes and not only on its new
+paths, and compares those clock pins' arrival and slew as well. Above 40 ps
+of clock slew the synchronizer flop's hold time rises about 0.19 ps for each
+ps of slew, against 0.02 ps below it.
+
 12.5 Spare flops of revision B
 ------------------------------
 

@@ -94,6 +94,7 @@ means the figure does not apply to the stage.
    73   tile        97e9728  sign-off PASS       +1.5    0      +4.3   0         0      2,332      release 1.4, make signoff from a clean clone
    74   top         97e9728  sign-off PASS       +1.2    0      +13.3  0         0      5,023      release 1.4, the release 1.3 top as run 62
    75   edited top  97e9728  sign-off PASS       +1.2    0      +11.0  0         0      5,023      release 1.4, ECO 2 as run 72, record 36
+   76   edited top  fdf7922  timing trace        -       -      +11.0  -         -      -          clk leaf rerouted by ECO 2, synchronizer -3.38 ps, record 37
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its
