@@ -40,7 +40,12 @@ REACH_TOLERANCE = 0.001          # um
 LOST_STEP = 0.25                 # um along a row, points sampled for lost reach
 LOST_GRID = 5.0                  # um, grid of the lost points listed
 CLOCK_PORT = "clk"
+AXI_CLOCK_PORT = "axi_clk"
 SCAN_ENABLE_PORT = "scan_en"
+REGISTER_FILE = "u_regs."        # cells within reach of an axi_clk spare flop
+FAR_GATE = re.compile(r"^clk_far_gate_([0-9]+)$")
+COLUMN_RESET = re.compile(r"^u_fanout\.column_reset_n\[([0-9]+)\]")
+TIE_PREFIX = "TIE"
 
 FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_PREFIXES = ("TAPCELL",)
@@ -546,6 +551,24 @@ class Netlist:
                 return f"{unescape(owner)}/{pin}", gates, inverters
         return None, gates, inverters
 
+    def source(self, instance, pin):
+        """Driver at the head of a pin's net through repeaters, with the
+        inverters passed."""
+        net = self.net_of.get((instance, pin))
+        inverters = 0
+        for _ in range(200):
+            driver = self.driver.get(net) if net else None
+            if driver is None:
+                return None, None, inverters
+            owner, pin = driver
+            if owner == "PIN" or not self.repeater(owner):
+                return owner, pin, inverters
+            master = self.master(owner)
+            inputs = [p for p, d in self.masters[master]["pins"].items() if d == "INPUT" and p not in ("VDD", "VSS")]
+            inverters += master.startswith("INV")
+            net = self.net_of.get((owner, inputs[0]))
+        return None, None, inverters
+
     def clock_root(self, instance):
         """Port or block pin at the head of a register's clock net, through
         repeaters and clock gates."""
@@ -692,20 +715,24 @@ def read_used_list(path):
 
 
 def spare_settings(tcl):
-    """Islands of the level's grids, named column_row, and the cells tied high."""
+    """Islands of the level's grids, named column_row, the islands of the
+    last grid (the top's band), the cells tied high and the number of band
+    islands that hold a flop on axi_clk."""
     island = tcl.splitlist(setting(tcl, "spare_island"))
     cells = {island[at]: int(island[at + 1]) for at in range(0, len(island), 2)}
     if cells != SPARE_ISLAND or setting(tcl, "spare_suffix") != SPARE_SUFFIX:
         raise Miss(f"the settings' island {cells} of {setting(tcl, 'spare_suffix')} "
                    f"is not the specification's {SPARE_ISLAND} of {SPARE_SUFFIX}")
-    islands, first_row = [], 0
+    islands, band, first_row = [], [], 0
     for grid in tcl.splitlist(setting(tcl, "spare_grids")):
         columns, rows = (int(value) for value in tcl.splitlist(grid))
-        islands += [f"{column}_{first_row + row}" for row in range(rows) for column in range(columns)]
+        band = [f"{column}_{first_row + row}" for row in range(rows) for column in range(columns)]
+        islands += band
         first_row += rows
     if not islands:
         raise Miss("the settings give no spare island")
-    return islands, set(tcl.splitlist(setting(tcl, "spare_tied_high")))
+    axi_flops = int(setting(tcl, "spare_axi_flops")) if tcl.eval("info exists spare_axi_flops") == "1" else 0
+    return islands, band, set(tcl.splitlist(setting(tcl, "spare_tied_high"))), axi_flops
 
 
 def row_areas(design, masters):
@@ -763,8 +790,21 @@ def farthest_row_point(areas, centres):
     return worst, worst_at, max(worst, 0.0)
 
 
+def clk_flop(island):
+    return f"spare_{island}_{SPARE_FLOP}_0"
+
+
+def axi_flop(island):
+    return f"spare_{island}_{SPARE_FLOP}_1"
+
+
+def cell_centre(design, masters, instance):
+    llx, lly, urx, ury = cell_box(design, masters, instance)
+    return (llx + urx) / 2, (lly + ury) / 2
+
+
 def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains, list_file, used_file=None):
-    islands, tied_high = spare_settings(tcl)
+    islands, band, tied_high, axi_count = spare_settings(tcl)
     listed = read_spare_list(list_file)
     used = read_used_list(used_file) if used_file else {}
     units = design["units"]
@@ -776,6 +816,10 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
             for index in range(count):
                 expected[f"spare_{island}_{cell}_{index}"] = (island, cell)
     present = {unescape(name): name for name in design["components"] if unescape(name).startswith("spare_")}
+    axi_islands = [island for island in band if axi_flop(island) in present or axi_flop(island) in listed] \
+        if axi_count else []
+    for island in axi_islands:
+        expected[axi_flop(island)] = (island, SPARE_FLOP)
     problems = [f"{unescape(name)} twice in the DEF" for name in design["duplicates"]
                 if unescape(name).startswith("spare_")]
     problems += [f"{name} is no island's cell" for name in sorted(set(present) - set(expected))]
@@ -794,8 +838,15 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
     grids = " ".join("x".join(tcl.splitlist(grid)) for grid in tcl.splitlist(setting(tcl, "spare_grids")))
     report.figure("spare islands complete", f"{len(complete)} of {len(islands)}",
                   len(complete) == len(islands), f"grids {grids}")
-    report.figure("spare cells by name and master", f"{len(found)} of {len(expected)}",
-                  not problems, ", ".join(problems[:4]))
+    if axi_count:
+        report.figure(f"band islands with a flop on {AXI_CLOCK_PORT}", str(len(axi_islands)),
+                      len(axi_islands) == axi_count,
+                      f"{axi_count} expected" + (f": {' '.join(axi_islands)}" if axi_islands else ""))
+    total = len(islands) * sum(SPARE_ISLAND.values()) + axi_count
+    if len(axi_islands) < axi_count:
+        problems.append(f"{axi_count - len(axi_islands)} {AXI_CLOCK_PORT} flops missing")
+    report.figure("spare cells by name and master", f"{len(found)} of {total}",
+                  not problems and len(found) == total, ", ".join(problems[:4]))
     if used_file:
         check_used(report, design, netlist, expected, found, used)
 
@@ -814,8 +865,8 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
         if name not in found:
             continue
         component = design["components"][found[name]]
-        box = cell_box(design, masters, found[name])
-        boxes.setdefault(island, []).append(box)
+        if island not in axi_islands or name != axi_flop(island):
+            boxes.setdefault(island, []).append(cell_box(design, masters, found[name]))
         x, y = component["location"][0] / units, component["location"][1] / units
         if abs(x - entry["site"][0]) > 5e-4 or abs(y - entry["site"][1]) > 5e-4:
             problems.append(f"{name} at ({x:.3f}, {y:.3f}), listed at "
@@ -824,6 +875,9 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
             problems.append(f"{name} is {component['status'] or 'unplaced'}")
         else:
             placed += 1
+
+    # An island's centre is that of its own 13 cells, so the axi_clk flop
+    # added at a row's end leaves the centre where the spare stage put it
     centres = {}
     for island, cell_boxes in boxes.items():
         centre = ((min(box[0] for box in cell_boxes) + max(box[2] for box in cell_boxes)) / 2,
@@ -834,8 +888,22 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
         if any(abs(centre[0] - cx) > 5e-4 or abs(centre[1] - cy) > 5e-4 for cx, cy in listed_centres):
             problems.append(f"island {island} centred at ({centre[0]:.3f}, {centre[1]:.3f}), "
                             f"listed at {sorted(listed_centres)}")
+    ends = []
+    for island in axi_islands:
+        if axi_flop(island) not in found or island not in boxes:
+            continue
+        llx, lly, urx, ury = cell_box(design, masters, found[axi_flop(island)])
+        row = [box for box in boxes[island] if abs(box[1] - lly) < 5e-4]
+        west = [llx - box[2] for box in row if box[2] <= llx + 5e-4]
+        east = [box[0] - urx for box in row if box[0] >= urx - 5e-4]
+        if not row or len(row) not in (len(west), len(east)):
+            problems.append(f"{axi_flop(island)} not at an end of a row of its island")
+        elif min(west or east) > 5e-4:
+            problems.append(f"{axi_flop(island)} {min(west or east):.3f} um off its island's row")
+        else:
+            ends.append(f"{axi_flop(island)} at the {'east' if west else 'west'} end of a row")
     report.figure("spare cells at their listed sites, fixed", f"{placed} of {len(expected)}",
-                  not problems and placed == len(expected), ", ".join(problems[:3]))
+                  not problems and placed == len(expected), ", ".join(problems[:3] or ends))
 
     # Ties and open outputs
     tie_problems, open_problems = [], []
@@ -897,17 +965,22 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
                   not open_problems and open_outputs == outputs, ", ".join(open_problems[:3]))
 
     # Flops: data, scan enable, clock and chain
-    gates = [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
-    gated = level == "mlse_tile"
-    if gated and len(gates) != 1:
-        raise Miss(f"{len(gates)} clock gates in the tile, the root gate expected alone")
-    flops = {island: found.get(f"spare_{island}_{SPARE_FLOP}_0") for island in islands}
-    data, enable, clock, chained = [], [], [], []
+    # In the top the band's flops take the free-running clk, those of the
+    # channel and the strip (far flops) clk behind their column's gate, and
+    # the register file's extra flops axi_clk
+    roles = {}
+    for island in islands:
+        roles[clk_flop(island)] = (island, "tile" if level == "mlse_tile" else "band" if island in band else "far")
+    for island in axi_islands:
+        roles[axi_flop(island)] = (island, "axi")
+    flops = {name: found.get(name) for name in roles}
+    data, enable, chained = [], [], []
+    clocks = {}
     used_clocks, used_clock_problems = [], []
-    for island, flop in flops.items():
+    for name, flop in flops.items():
         if flop is None:
             continue
-        name = unescape(flop)
+        island, _ = roles[name]
         net = netlist.net_of.get((flop, "D"))
         if name not in used and net != f"spare_{island}_low":
             data.append(f"{name}/D on {unescape(net) if net else 'nothing'}")
@@ -917,16 +990,15 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
             enable.append(f"{name}/SE from {root}" + (f" through {len(passed)} gates" if passed else "")
                           + (" inverted" if inverters % 2 else ""))
         root, passed, inverters = netlist.trace(flop, "CLK")
-        through = ", ".join(unescape(gate) for gate in passed) or "no gate"
         if name in used:
             # A used flop is a register of the change, with a D and a clock
             # of its own, but it stays on scan_en and on its chain
+            through = ", ".join(unescape(gate) for gate in passed) or "no gate"
             used_clocks.append(f"{name} on {root} through {through}")
             if root not in design["pins"] or inverters % 2:
                 used_clock_problems.append(f"{name}/CLK from {root}" + (" inverted" if inverters % 2 else ""))
-        elif root != CLOCK_PORT or passed != (gates if gated else []) or inverters % 2:
-            clock.append(f"{name}/CLK from {root} through {through}" + (" inverted" if inverters % 2 else ""))
-            changed.add(name)
+        else:
+            clocks[name] = (root, passed, inverters)
         index = chain_of.get(flop)
         if index is None:
             chained.append(f"{name} on no chain")
@@ -935,27 +1007,26 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
         if end is None or bus_of(end) != ("scan_out", index) or length > CHAIN_MAX:
             chained.append(f"{name} on scan_in[{index}] of {length} flops to {unescape(end) if end else 'nothing'}")
     count = sum(1 for flop in flops.values() if flop)
-    free = sum(1 for flop in flops.values() if flop and unescape(flop) not in used)
+    free = sum(1 for name, flop in flops.items() if flop and name not in used)
     if used_file:
-        report.figure("spare flops free", f"{free} of {len(islands)}", True,
-                      f"{count - free} used")
+        report.figure("spare flops free", f"{free} of {len(flops)}", True, f"{count - free} used")
         report.figure("used spare flops clocked from a port", f"{count - free - len(used_clock_problems)} "
                       f"of {count - free}", not used_clock_problems,
                       ", ".join(used_clock_problems[:3] or used_clocks))
         label = "free flops"
     else:
         label = "spare flops"
-    kept = len(islands) - (count - free)
+    kept = len(flops) - (count - free)
     report.figure(f"{label} with D on the island's low net", f"{free - len(data)} of {kept}",
-                  not data and count == len(islands), ", ".join(data[:3]))
-    report.figure("spare flops with SE from scan_en", f"{count - len(enable)} of {len(islands)}",
-                  not enable and count == len(islands), ", ".join(enable[:3]))
-    where = "behind the root gate" if gated else "with no clock gate"
-    report.figure(f"{label} on {CLOCK_PORT} {where}", f"{free - len(clock)} of {kept}",
-                  not clock and count == len(islands),
-                  ", ".join(clock[:3]) or (unescape(gates[0]) if gated else ""))
-    report.figure("spare flops on chains to their scan_out", f"{count - len(chained)} of {len(islands)}",
-                  not chained and count == len(islands), ", ".join(chained[:3]))
+                  not data and count == len(flops), ", ".join(data[:3]))
+    report.figure("spare flops with SE from scan_en", f"{count - len(enable)} of {len(flops)}",
+                  not enable and count == len(flops), ", ".join(enable[:3]))
+    if level == "mlse_tile":
+        changed |= check_tile_spare_clocks(report, design, clocks, kept, label)
+    else:
+        changed |= check_top_spare_clocks(report, design, netlist, roles, flops, clocks, used, axi_count)
+    report.figure("spare flops on chains to their scan_out", f"{count - len(chained)} of {len(flops)}",
+                  not chained and count == len(flops), ", ".join(chained[:3]))
     if used_file:
         report.figure("spare cells changed but not listed as used", str(len(changed)), not changed,
                       ", ".join(f"{name} is not in {os.path.basename(used_file)}" for name in sorted(changed)[:4]))
@@ -963,15 +1034,171 @@ def check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, ch
     # Reach from the rows, on the islands' centres in the DEF
     if not centres:
         raise Miss("no spare island placed")
-    worst, worst_at, upper = farthest_row_point(row_areas(design, masters), list(centres.values()))
+    areas = row_areas(design, masters)
+    worst, worst_at, upper = farthest_row_point(areas, list(centres.values()))
     report.figure("farthest row point from an island centre", f"{worst:.3f} um",
                   upper <= SPARE_REACH and len(centres) == len(islands),
                   f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
                   f"at most {SPARE_REACH:.0f} um, {len(centres)} centres")
+
+    # Reach of each clock's free flops, on the flops' own centres. A flop
+    # counts for the clock that its pin traces to, whatever its name says.
+    flop_centres = {name: cell_centre(design, masters, flop) for name, flop in flops.items() if flop}
+    free_clk = {name: flop_centres[name] for name in clocks if clocks[name][0] == CLOCK_PORT}
+    # A change that takes a flop takes its reach, so on a changed layout
+    # (--used) the reach of each clock is reported and the lost points listed
+    if level == "mlse_top":
+        title = f"farthest row point from a free {CLOCK_PORT} spare flop"
+        held = "reported after a change" if used_file else f"at most {SPARE_REACH:.0f} um"
+        if free_clk:
+            worst, worst_at, upper = farthest_row_point(areas, list(free_clk.values()))
+            report.figure(title, f"{worst:.3f} um", upper <= SPARE_REACH or bool(used_file),
+                          f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
+                          f"{held}, {len(free_clk)} flops")
+        else:
+            report.figure(title, "none free", False)
+        free_axi = [flop_centres[name] for name in clocks if clocks[name][0] == AXI_CLOCK_PORT]
+        check_register_file_reach(report, design, masters, free_axi, bool(used_file))
+    elif used_file and free_clk:
+        worst, worst_at, upper = farthest_row_point(areas, list(free_clk.values()))
+        report.figure("farthest row point from a free spare flop", f"{worst:.3f} um", True,
+                      f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
+                      f"{len(free_clk)} flops, reported")
     if used_file:
-        free_centres = {island: centre for island, centre in centres.items()
-                        if flops.get(island) and unescape(flops[island]) not in used}
-        check_lost_reach(report, design, masters, centres, free_centres)
+        before = {name: centre for name, centre in flop_centres.items() if roles[name][1] != "axi"}
+        check_lost_reach(report, design, masters, before, free_clk, roles)
+
+
+def check_tile_spare_clocks(report, design, clocks, kept, label):
+    """Every free flop of the tile on clk behind the root gate alone."""
+    gates = [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
+    if len(gates) != 1:
+        raise Miss(f"{len(gates)} clock gates in the tile, the root gate expected alone")
+    wrong = {}
+    for name, (root, passed, inverters) in clocks.items():
+        if root != CLOCK_PORT or passed != gates or inverters % 2:
+            through = ", ".join(unescape(gate) for gate in passed) or "no gate"
+            wrong[name] = f"{name}/CLK from {root} through {through}" + (" inverted" if inverters % 2 else "")
+    report.figure(f"{label} on {CLOCK_PORT} behind the root gate", f"{len(clocks) - len(wrong)} of {kept}",
+                  not wrong and len(clocks) == kept, ", ".join(list(wrong.values())[:3]) or unescape(gates[0]))
+    return set(wrong)
+
+
+def check_top_spare_clocks(report, design, netlist, roles, flops, clocks, used, axi_count):
+    """Clock of each free flop of the top by its role. Before the clock tree
+    every flop hangs on its port's net. After it the far flops pass exactly
+    one far gate, whose enable and test enable are judged as well."""
+    far_gates = {}
+    for name in design["components"]:
+        match = FAR_GATE.match(unescape(name))
+        if match:
+            far_gates[name] = int(match.group(1))
+    port_nets = {port: netlist.net_of.get(("PIN", port)) for port in (CLOCK_PORT, AXI_CLOCK_PORT)}
+    if None in port_nets.values():
+        raise Miss(f"no net on the {CLOCK_PORT} or {AXI_CLOCK_PORT} port")
+    buffered = [port for port, net in port_nets.items()
+                if any(instance != "PIN" and netlist.repeater(instance) for instance, _ in netlist.loads.get(net, []))]
+    built = bool(far_gates or buffered)
+    report.figure("spare flop clocks judged", "after the clock tree" if built else "before the clock tree", True,
+                  f"{len(far_gates)} far gates, "
+                  + (f"buffers on {' and '.join(buffered)}" if buffered else "no buffer on the clock ports"))
+
+    wrong = {}
+    for name, (root, passed, inverters) in clocks.items():
+        role = roles[name][1]
+        port = AXI_CLOCK_PORT if role == "axi" else CLOCK_PORT
+        if not built:
+            net = netlist.net_of.get((flops[name], "CLK"))
+            if net != port_nets[port]:
+                wrong[name] = f"{name}/CLK on {unescape(net) if net else 'nothing'}"
+            continue
+        if role == "far":
+            right = len(passed) == 1 and FAR_GATE.match(unescape(passed[0]))
+        else:
+            right = not passed
+        if root != port or not right or inverters % 2:
+            through = ", ".join(unescape(gate) for gate in passed) or "no gate"
+            wrong[name] = f"{name}/CLK from {root} through {through}" + (" inverted" if inverters % 2 else "")
+
+    if built:
+        rules = {"band": f"on {CLOCK_PORT} with no clock gate", "far": f"on {CLOCK_PORT} behind one far gate",
+                 "axi": f"on {AXI_CLOCK_PORT} with no clock gate"}
+    else:
+        rules = {"band": f"on the {CLOCK_PORT} port's net", "far": f"on the {CLOCK_PORT} port's net",
+                 "axi": f"on the {AXI_CLOCK_PORT} port's net"}
+    titles = {"band": "band", "far": "far", "axi": "register file"}
+    for role, rule in rules.items():
+        names = [name for name, (_, owner_role) in roles.items() if owner_role == role and name not in used]
+        wanted = len(names)
+        if role == "axi":
+            wanted = axi_count - sum(1 for name in used if name in roles and roles[name][1] == "axi")
+        misses = [wrong[name] for name in names if name in wrong]
+        right = sum(1 for name in names if name in clocks) - len(misses)
+        gates = {unescape(clocks[name][1][0]) for name in names if built and role == "far"
+                 and name in clocks and clocks[name][1]}
+        report.figure(f"{'free ' if used else ''}{titles[role]} spare flops {rule}", f"{right} of {wanted}",
+                      not misses and right == wanted, ", ".join(misses[:3]) or (f"{len(gates)} gates" if gates else ""))
+
+    # Enables of the far gates
+    if built:
+        problems, faulty = [], set()
+        for gate, column in sorted(far_gates.items(), key=lambda item: item[1]):
+            name = unescape(gate)
+            master = design["components"][gate]["master"]
+            known = len(problems)
+            if not master.startswith("ICG"):
+                problems.append(f"{name} is a {master}")
+            else:
+                owner, pin, inverters = netlist.source(gate, "ENA")
+                if owner is None:
+                    problems.append(f"{name}/ENA is open")
+                elif owner == "PIN":
+                    problems.append(f"{name}/ENA from port {unescape(pin)}")
+                elif netlist.master(owner).startswith(TIE_PREFIX):
+                    problems.append(f"{name}/ENA on tie cell {unescape(owner)}")
+                else:
+                    match = COLUMN_RESET.match(unescape(owner))
+                    if not match or int(match.group(1)) != column or pin != "QN" \
+                            or "CLK" not in netlist.masters[netlist.master(owner)]["pins"]:
+                        problems.append(f"{name}/ENA from {unescape(owner)}/{pin}, "
+                                        f"not QN of u_fanout.column_reset_n[{column}]")
+                    elif inverters % 2:
+                        problems.append(f"{name}/ENA from {unescape(owner)}/{pin} inverted")
+                owner, pin, inverters = netlist.source(gate, "SE")
+                if owner is None:
+                    problems.append(f"{name}/SE is open")
+                elif owner != "PIN" and netlist.master(owner).startswith(TIE_PREFIX):
+                    problems.append(f"{name}/SE on tie cell {unescape(owner)}")
+                elif owner != "PIN" or pin != SCAN_ENABLE_PORT or inverters % 2:
+                    problems.append(f"{name}/SE from {unescape(owner)}/{pin}" + (" inverted" if inverters % 2 else ""))
+            if len(problems) > known:
+                faulty.add(gate)
+        far = any(role == "far" for _, role in roles.values())
+        columns = " ".join(str(column) for column in sorted(far_gates.values())) or "none"
+        report.figure("far gates on column reset QN and scan_en", f"{len(far_gates) - len(faulty)} of "
+                      f"{len(far_gates)}", not problems and (bool(far_gates) or not far),
+                      ", ".join(problems[:3]) or f"columns {columns}")
+    return set(wrong)
+
+
+def check_register_file_reach(report, design, masters, flops, reported=False):
+    """Distance from every placed cell of the register file to the nearest
+    free axi_clk spare flop, centre to centre. After a change it is reported
+    only."""
+    cells = [(unescape(name), cell_centre(design, masters, name)) for name, component in design["components"].items()
+             if unescape(name).startswith(REGISTER_FILE) and component["location"] is not None]
+    if not cells:
+        raise Miss(f"no placed cell of {REGISTER_FILE}*")
+    label = f"farthest {REGISTER_FILE}* cell from a free {AXI_CLOCK_PORT} flop"
+    if not flops:
+        report.figure(label, "none free", False, f"{len(cells)} of {len(cells)} cells beyond {SPARE_REACH:.0f} um")
+        return
+    distances = [(min(abs(x - fx) + abs(y - fy) for fx, fy in flops), name, (x, y)) for name, (x, y) in cells]
+    worst, name, (x, y) = max(distances)
+    beyond = sum(1 for distance, _, _ in distances if distance > SPARE_REACH)
+    report.figure(label, f"{worst:.3f} um", not beyond or reported,
+                  f"{name} at ({x:.3f}, {y:.3f}), {beyond} of {len(cells)} cells beyond "
+                  f"{SPARE_REACH:.0f} um, {len(flops)} flops{', reported after a change' if reported else ''}")
 
 
 def check_used(report, design, netlist, expected, found, used):
@@ -1002,18 +1229,13 @@ def check_used(report, design, netlist, expected, found, used):
                   not problems, ", ".join(problems[:3]))
 
 
-def check_lost_reach(report, design, masters, centres, free_centres):
-    """Reach of the islands that keep a free spare flop, and the row points
-    that had one within reach before the change and have none now."""
+def check_lost_reach(report, design, masters, centres, free_centres, roles):
+    """Row points that had a spare flop within reach before the change and
+    have none now, by the island whose flop was taken."""
     if not free_centres:
         raise Miss("no spare flop left free")
     areas = row_areas(design, masters)
-    worst, worst_at, upper = farthest_row_point(areas, list(free_centres.values()))
-    report.figure("farthest row point from a free spare flop", f"{worst:.3f} um", True,
-                  f"at ({worst_at[0]:.3f}, {worst_at[1]:.3f}), bound {upper:.3f}, "
-                  f"{len(free_centres)} centres, reported")
-
-    taken = {island: centre for island, centre in centres.items() if island not in free_centres}
+    taken = {name: centre for name, centre in centres.items() if name not in free_centres}
     everyone = list(centres.values())
     free = list(free_centres.values())
 
@@ -1025,7 +1247,7 @@ def check_lost_reach(report, design, masters, centres, free_centres):
                 and free_distance((x, y)) > SPARE_REACH)
 
     def owner(point):
-        return min(taken, key=lambda island: abs(point[0] - taken[island][0]) + abs(point[1] - taken[island][1]))
+        return min(taken, key=lambda name: abs(point[0] - taken[name][0]) + abs(point[1] - taken[name][1]))
 
     # Row middles sampled near the flops taken
     units = design["units"]
@@ -1059,8 +1281,9 @@ def check_lost_reach(report, design, masters, centres, free_centres):
         return
     report.figure(label, f"{len(points) * LOST_STEP * height:.1f} um2 of rows", True,
                   f"sampled every {LOST_STEP} um along the row middles, reported")
-    for island in sorted(taken, key=lambda name: tuple(int(part) for part in name.split("_"))):
-        near = [point for point in points if owner(point) == island]
+    for name in sorted(taken, key=lambda name: tuple(int(part) for part in roles[name][0].split("_"))):
+        island = roles[name][0]
+        near = [point for point in points if owner(point) == name]
         if not near:
             continue
         xs, ys = [x for x, _ in near], [y for _, y in near]

@@ -97,8 +97,9 @@ if {$part eq "abstract"} {
 # ============================================================================
 # Spare cells
 # ============================================================================
-# The count is held to the islands of the settings' grids, so that a spare
-# cell lost or renamed after placement stops the hand-off
+# The count is held to the islands of the settings' grids and the extra
+# flops on axi_clk, so that a spare cell lost or renamed after placement
+# stops the hand-off
 if {$part eq "spare"} {
     set build [file dirname $final]
     source flow/settings/platform.tcl
@@ -111,19 +112,29 @@ if {$part eq "spare"} {
     foreach grid $spare_grids {
         incr islands [expr {[lindex $grid 0] * [lindex $grid 1]}]
     }
+    set axi_flops [expr {[info exists spare_axi_flops] ? $spare_axi_flops : 0}]
 
     read_db $final.odb
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
     set spares {}
+    set extra  {}
     foreach inst [$block getInsts] {
         if {[regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]]} {
             dict set spares [$inst getName] $inst
         }
+        if {[regexp "^spare_\[0-9\]+_\[0-9\]+_${spare_flop_cell}_1\$" [$inst getName]]} {
+            lappend extra [$inst getName]
+        }
     }
-    if {![dict size $spares] || [dict size $spares] != $islands * $island_cells} {
-        error "$level has [dict size $spares] spare cells, expected $islands islands of $island_cells"
+    set expected [expr {$islands * $island_cells + $axi_flops}]
+    if {![dict size $spares] || [dict size $spares] != $expected || [llength $extra] != $axi_flops} {
+        error "$level has [dict size $spares] spare cells, [llength $extra] of them extra flops,\
+            expected $islands islands of $island_cells and $axi_flops extra flops"
+    }
+    if {$axi_flops} {
+        puts "spare cells: flops on $spare_axi_clock [lsort -dictionary $extra]"
     }
 
     # Cells used by a metal-only change
