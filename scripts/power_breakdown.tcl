@@ -15,7 +15,9 @@
 #
 # A register's internal power is given twice: with the bench's activity, and
 # with its data pins and outputs held still, which leaves the part that its
-# clock pin draws.
+# clock pin draws. The last column, spare, is 1 for the spare cells and for
+# every clock cell whose sinks, through repeaters and gates, are all spare
+# flops.
 
 set level    $::env(POWER_LEVEL)
 set build    $::env(POWER_BUILD)
@@ -55,38 +57,68 @@ proc master_kind {master} {
     return logic
 }
 
-# Clock network: walk from each clock port through repeaters and gates
+# Clock network: walk from each clock port through repeaters and gates,
+# keeping the loads of every clock cell
 set clock_cells [dict create]
+set clock_loads [dict create]
+set sink_kinds  [dict create]
 set clock_sinks 0
 foreach port {clk axi_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { continue }
-    set nets [list [$bterm getNet]]
+    set nets [list [list [$bterm getNet] {}]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net driver
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
+            set name [$inst getName]
             set kind [master_kind [$inst getMaster]]
+            if {$driver ne {}} {
+                dict lappend clock_loads $driver $name
+            }
             if {$kind in {repeater gate}} {
-                if {[dict exists $clock_cells [$inst getName]]} { continue }
-                dict set clock_cells [$inst getName] $kind
+                if {[dict exists $clock_cells $name]} { continue }
+                dict set clock_cells $name $kind
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend nets [list [$output getNet] $name]
                     }
                 }
             } elseif {$kind in {register block}} {
                 incr clock_sinks
+                dict set sink_kinds $name $kind
             } else {
-                error "power breakdown: [$inst getName] ([[$inst getMaster] getName]) lies on a clock net"
+                error "power breakdown: $name ([[$inst getMaster] getName]) lies on a clock net"
             }
         }
     }
 }
 if {![dict size $clock_cells] || !$clock_sinks} {
     error "power breakdown: no clock network found"
+}
+
+# Clock cells that serve spare flops alone. A cell with no sink below it
+# serves none, so it is not counted.
+set serves_spares [dict create]
+proc serves_spares {name} {
+    if {[dict exists $::serves_spares $name]} {
+        return [dict get $::serves_spares $name]
+    }
+    dict set ::serves_spares $name 0
+    set loads [expr {[dict exists $::clock_loads $name] ? [dict get $::clock_loads $name] : {}}]
+    set result 0
+    foreach load $loads {
+        if {[dict exists $::clock_cells $load]} {
+            set result [serves_spares $load]
+        } else {
+            set result [expr {[dict get $::sink_kinds $load] eq "register" && [string match spare_* $load]}]
+        }
+        if {!$result} { break }
+    }
+    dict set ::serves_spares $name $result
+    return $result
 }
 
 proc unit_of {name} {
@@ -100,6 +132,7 @@ proc unit_of {name} {
 set scene [sta::cmd_scene]
 set rows {}
 set registers {}
+set spare_of [dict create]
 foreach inst [sta::network_leaf_instances] {
     set name [string map {\\ {}} [get_full_name $inst]]
     set db_inst [$block findInst $name]
@@ -125,11 +158,19 @@ foreach inst [sta::network_leaf_instances] {
     } else {
         set class logic
     }
+    if {[string match spare_* $name]} {
+        set spare 1
+    } elseif {[dict exists $clock_cells $name]} {
+        set spare [serves_spares $name]
+    } else {
+        set spare 0
+    }
     set power [sta::instance_power $inst $scene]
     if {[llength $power] != 4} {
         error "power breakdown: no power for $name"
     }
     lappend rows [list $name [get_property $inst ref_name] $class [unit_of $name] {*}$power]
+    dict set spare_of $name $spare
 }
 
 # Registers with their data still: the part of internal power that the
@@ -148,11 +189,20 @@ foreach inst $registers {
 }
 
 set table [open $out w]
-puts $table "instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_internal_w"
+puts $table "instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_internal_w\tspare"
+set spare_cells 0
+set spare_clock_cells 0
 foreach row $rows {
     set name [lindex $row 0]
     set clock_pin [expr {[dict exists $still $name] ? [dict get $still $name] : 0.0}]
-    puts $table [join [concat $row [list $clock_pin]] \t]
+    set spare [dict get $spare_of $name]
+    if {[string match spare_* $name]} {
+        incr spare_cells
+    } elseif {$spare} {
+        incr spare_clock_cells
+    }
+    puts $table [join [concat $row [list $clock_pin $spare]] \t]
 }
 close $table
 puts "power breakdown: [llength $rows] cells, [dict size $clock_cells] on clock nets, $clock_sinks clock sinks"
+puts "power breakdown: $spare_cells spare cells, $spare_clock_cells clock cells that serve spare flops alone"

@@ -19,8 +19,8 @@ CELL_MODELS = "tests/cell_models.v"
 BENCH = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb.sv"]
 POWER_SCRIPT = "scripts/power_ratio.tcl"
 BREAKDOWN_SCRIPT = "scripts/power_breakdown.tcl"
-BREAKDOWN_COLUMNS = ("instance", "cell", "class", "unit", "internal_w", "switching_w", "leakage_w", "total_w",
-                     "clock_pin_internal_w")
+POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w", "clock_pin_internal_w")
+BREAKDOWN_COLUMNS = ("instance", "cell", "class", "unit") + POWER_COLUMNS + ("spare",)
 BREAKDOWN_CLASSES = ("clock_tree", "clock_gate", "register", "hold", "repair", "logic")
 OWN_GROUPS = ("Sequential", "Combinational", "Clock")
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_start_ns", "workload_end_ns")}
@@ -119,10 +119,13 @@ def read_breakdown(path):
                 raise CheckError(f"{path} line {number} not understood")
             row = dict(zip(BREAKDOWN_COLUMNS, words))
             try:
-                for column in BREAKDOWN_COLUMNS[4:]:
+                for column in POWER_COLUMNS:
                     row[column] = 1e3 * float(row[column])
             except ValueError:
                 raise CheckError(f"{path} line {number} not understood")
+            if row["spare"] not in ("0", "1"):
+                raise CheckError(f"{path} line {number} not understood")
+            row["spare"] = row["spare"] == "1"
             rows.append(row)
     if not rows:
         raise CheckError(f"{path} holds no cell")
@@ -173,6 +176,78 @@ def print_breakdown(level, rows, reported, failures):
     print(f"FIGURE {level}_breakdown_total_mw {total:.4f}")
     if abs(total - reported) > 0.001 * max(reported, 1e-9):
         failures.append(f"{level}: breakdown sums to {total:.4f} mW, the power report to {reported:.4f} mW")
+
+
+def spare_cost(rows_by_window, paths):
+    """Cells of the top's spare cost by kind, with their power in each window.
+    Both windows ran on one layout, so they must name the same cells."""
+    cells = {}
+    for window, rows in rows_by_window.items():
+        names = set()
+        for row in rows:
+            spare_name = row["instance"].startswith("spare_")
+            if spare_name and not row["spare"]:
+                raise CheckError(f"{paths[window]}: spare cell {row['instance']} not marked spare")
+            if not row["spare"]:
+                continue
+            if spare_name:
+                kind = "spare cells"
+            elif row["class"] == "clock_gate":
+                kind = "clock gates"
+            elif row["class"] == "clock_tree":
+                kind = "other clock cells"
+            else:
+                raise CheckError(f"{paths[window]}: {row['instance']} of class {row['class']} marked spare")
+            names.add(row["instance"])
+            entry = cells.setdefault(kind, {})
+            entry.setdefault(row["instance"], {})[window] = row["total_w"]
+        if not any(name.startswith("spare_") for name in names):
+            raise CheckError(f"{paths[window]}: no spare cell found")
+    for entry in cells.values():
+        for name, power in entry.items():
+            if set(power) != set(rows_by_window):
+                raise CheckError(f"{name} is marked spare in the {' and '.join(sorted(power))} breakdown alone")
+    return cells
+
+
+def print_spare_cost(cells, own_idle, own_workload, idle_total, max_points, failures):
+    """The top's own idle ratio with and without its spare cost."""
+    print()
+    print("mlse_top: spare cost of its own idle ratio, mW at TT")
+    print(f"{'cells':<24} {'count':>7} {'idle mW':>9} {'workload mW':>12}")
+    cost = {"idle": 0.0, "workload": 0.0}
+    count = 0
+    for kind in ("spare cells", "clock gates", "other clock cells"):
+        entry = cells.get(kind, {})
+        idle = sum(power["idle"] for power in entry.values())
+        workload = sum(power["workload"] for power in entry.values())
+        print(f"{kind:<24} {len(entry):>7} {idle:>9.3f} {workload:>12.3f}")
+        cost["idle"] += idle
+        cost["workload"] += workload
+        count += len(entry)
+    print(f"{'together':<24} {count:>7} {cost['idle']:>9.3f} {cost['workload']:>12.3f}")
+    if abs(idle_total - own_idle) > 0.001 * max(own_idle, 1e-9):
+        failures.append(f"mlse_top: idle breakdown sums to {idle_total:.4f} mW, the power report to {own_idle:.4f} mW")
+
+    print()
+    print(f"{'figure':<28} {'idle mW':>9} {'workload mW':>12} {'ratio':>7}")
+    ratios = []
+    for label, idle, workload in (("top, own cells", own_idle, own_workload),
+                                  ("top, without the spare cost", own_idle - cost["idle"],
+                                   own_workload - cost["workload"])):
+        if workload <= 0:
+            failures.append(f"{label}: no workload power")
+            return
+        ratios.append(100.0 * idle / workload)
+        print(f"{label:<28} {idle:>9.3f} {workload:>12.3f} {ratios[-1]:>6.2f}%")
+    points = ratios[0] - ratios[1]
+    print(f"spare cost {points:.2f} points of the ratio, at most {max_points}")
+    print(f"FIGURE mlse_top_spare_cost_idle_mw {cost['idle']:.4f}")
+    print(f"FIGURE mlse_top_spare_cost_workload_mw {cost['workload']:.4f}")
+    print(f"FIGURE mlse_top_spare_cost_ratio_without_pct {ratios[1]:.2f}")
+    print(f"FIGURE mlse_top_spare_cost_points {points:.2f}")
+    if points > max_points:
+        failures.append(f"mlse_top: spare cost is {points:.2f} points of the idle ratio, at most {max_points}")
 
 
 def tile_instances(netlist):
@@ -244,8 +319,15 @@ def main():
                         help="also give the tile's power over the whole workload run")
     parser.add_argument("--breakdown", action="store_true",
                         help="also split the workload power of the tile and of the top's own cells by cause")
+    parser.add_argument("--spare-cost", action="store_true",
+                        help="also give the top's idle ratio without its spare cells and the clock cells "
+                             "that serve spare flops alone; implies --breakdown")
+    parser.add_argument("--max-spare-points", type=float, default=0.5,
+                        help="the specification's limit of the spare cost, in points of the top's idle ratio")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each tool run")
     arguments = parser.parse_args()
+    if arguments.spare_cost:
+        arguments.breakdown = True
     began = time.monotonic()
     if arguments.period_ns is None:
         with open(os.path.join(ROOT, "design.json"), encoding="utf-8") as handle:
@@ -387,6 +469,19 @@ def main():
                            POWER_PERIOD_PS=f"{1000 * period_ns:g}")
                 run([CHECKS, "layout", BREAKDOWN_SCRIPT], arguments.timeout, f"{level} power breakdown", env)
                 breakdowns[level] = read_breakdown(out)
+
+        # The top's spare cost, from its breakdown in both windows
+        spare_cells = None
+        if arguments.spare_cost:
+            paths = {"workload": os.path.join(work, "mlse_top_breakdown.tsv"),
+                     "idle": os.path.join(work, "mlse_top_breakdown_idle.tsv")}
+            env = dict(os.environ, POWER_LEVEL="mlse_top", POWER_BUILD=levels["mlse_top"],
+                       POWER_SAIF=activity["idle"], POWER_SCOPE=scopes["mlse_top"], POWER_OUT=paths["idle"],
+                       POWER_PERIOD_PS=f"{1000 * period_ns:g}")
+            run([CHECKS, "layout", BREAKDOWN_SCRIPT], arguments.timeout, "mlse_top idle power breakdown", env)
+            spare_rows = {"workload": breakdowns["mlse_top"], "idle": read_breakdown(paths["idle"])}
+            spare_cells = spare_cost(spare_rows, paths)
+            spare_idle_total = sum(row["total_w"] for row in spare_rows["idle"])
     except (CheckError, OSError) as error:
         print(f"power ratio: cannot run: {error}")
         print("POWER RATIO FAIL")
@@ -467,6 +562,9 @@ def main():
         ratio_line(label, idle, workload, arguments.limit_pct, failures)
     for level, rows in breakdowns.items():
         print_breakdown(level, rows, own[(level, "workload")], failures)
+    if spare_cells is not None:
+        print_spare_cost(spare_cells, own[("mlse_top", "idle")], own[("mlse_top", "workload")], spare_idle_total,
+                         arguments.max_spare_points, failures)
     if arguments.max_block_mw is not None:
         if "block" not in figures:
             failures.append("block: no workload power to compare with the budget")
