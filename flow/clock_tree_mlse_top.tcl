@@ -382,12 +382,23 @@ set port_box [[$block findBTerm clk] getBBox]
 new_cell $clock_root_buffer $tap_inputs \
     [list [expr {double([$port_box xCenter]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - 3.0}]] clk_root
 
-# axi_clk: its registers stand around the pin, one leaf for each group
+# axi_clk: one leaf for each group, with the line, at the centre of the
+# registers in front of its gates, and the root at the pin. The register
+# file stands 50 to 85 um west of the pin. With its leaves at the pin, the
+# leaf with the read data registers came 13 ps earlier on the routed wires
+# than its estimate, and the clk to axi_clk skew read 30.4 ps.
 set port_box    [[$block findBTerm axi_clk] getBBox]
 set axi_x       [expr {double([$port_box xCenter]) / $dbu}]
 set axi_y       [expr {double([$port_box yMin]) / $dbu - 3.0}]
+set xs {}
+set ys {}
+foreach iterm [dict get $free_sinks axi_clk] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+}
 set leaf_inputs {}
-dict for {column inputs} [add_leaves axi_clk [dict get $free_sinks axi_clk] [list $axi_x] $axi_y] {
+dict for {column inputs} [add_leaves axi_clk [dict get $free_sinks axi_clk] [list [mean $xs]] [mean $ys]] {
     lappend leaf_inputs {*}$inputs
 }
 new_cell $clock_root_buffer $leaf_inputs [list $axi_x $axi_y] axi_clk_root
