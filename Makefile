@@ -444,7 +444,24 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	    || { tail -8 $(BUILD)/$(TOP)/reports/power_spare_cost.txt; status=1; }; \
 	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \
 	$(PYTHON) scripts/clock_skew_check.py --tool "$(call layout,)" || status=1; \
+	$(MAKE) far-gates || status=1; \
 	exit $$status
+
+# The top's far spare gates and flops in both modes at SS and FF, with the
+# tiles by their views as sign-off times the top
+FAR_GATES := $(BUILD)/$(TOP)/reports/far_gates.txt
+
+.PHONY: far-gates
+far-gates: $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FILES)
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	rm -f $(FAR_GATES)
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILES=views FLAT_BUILD=$(BUILD) GATE_OUT=$(FAR_GATES) \
+	        $(call layout,scripts/far_gate_timing.tcl) > $(BUILD)/$(TOP)/logs/far_gates_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(BUILD)/$(TOP)/logs/far_gates_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(FAR_GATES)
+	test "$$(grep -c ' misses 0$$' $(FAR_GATES))" = 4
 
 signoff:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "make signoff needs a clean checkout"; exit 1; }
