@@ -75,53 +75,27 @@ create_blockage -soft -region [list $core_margin $core_margin \
 # ============================================================================
 # Pins
 # ============================================================================
-proc ports_matching {patterns} {
-    set names {}
-    foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set name [$port getName]
-        set bus $name
-        regexp {^(.+)\[[0-9]+\]$} $name -> bus
-        foreach pattern $patterns {
-            if {[string match $pattern $bus]} {
-                lappend names $name
-                break
-            }
-        }
+# Every signal pin stands where release 1.4's view put it, from the table
+# that scripts/pin_table.py wrote from that view, and is fixed. The layout
+# tool's pin placer follows the netlist, and after ECO 2 went into the RTL
+# it moved 153 pins of the north, east and west edges within their regions.
+set table [open $pin_table]
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match "pin\t*" $line]} {
+        continue
     }
-    return $names
-}
-
-# Sample streams on the south edge, each tile's beneath its own column: the
-# tile of row 0 on the column's western half, that of row 1 on its eastern
-# half, each in bit order
-dict for {index inst} $tiles {
-    set column [expr {$index / 2}]
-    set half   [expr {$tile_width / 2}]
-    set left   [expr {$origin_x + $column * $pitch_x + ($index % 2) * $half + 1}]
-    set right  [expr {$left + $half - 2}]
-    set names  [list "sample_valid\[$index\]" "sample_last\[$index\]"]
-    for {set bit 0} {$bit < 16} {incr bit} {
-        lappend names "sample_data\[[expr {16 * $index + $bit}]\]"
+    lassign [split $line \t] name layer x y width height
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "floorplan: $pin_table names $name, which is no port"
     }
-    lappend names "sample_ready\[$index\]"
-    set_io_pin_constraint -pin_names $names -region bottom:$left-$right
-    set_io_pin_constraint -pin_names $names -group -order
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
 }
-
-# Clocks and resets at the middle of the north edge, the AXI4-Lite slave and
-# the interrupt around them
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching $centre_pins] \
-    -region top:[expr {$middle - $centre_width / 2}]-[expr {$middle + $centre_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching $north_pins] \
-    -region top:[expr {$middle - $north_width / 2}]-[expr {$middle + $north_width / 2}]
-
-# Error events on the east edge beside the band, scan on the west edge
-set_io_pin_constraint -pin_names [ports_matching $east_pins] \
-    -region right:$band_bottom-[expr {$die_height - $core_margin}]
-set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:*
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $table
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: port [$port getName] has no place in $pin_table"
+    }
+}
+puts "floorplan: $placed pins placed from $pin_table"

@@ -51,14 +51,10 @@ set row_min_width     14
 # ============================================================================
 # Pins
 # ============================================================================
-set pin_layer_horizontal M4
-set pin_layer_vertical   M5
-set centre_pins     {clk rst_n axi_clk axi_rst_n}
-set north_pins      {s_axi_* irq}
-set east_pins       {event_*}
-set west_pins       {scan_*}
+# Pins come from the table of release 1.4's view. The clocks and resets
+# stand within this width in um of the north edge's middle.
+set pin_table       constraints/mlse_top.pins.tsv
 set centre_width    12.0
-set north_width     140.0
 
 # ============================================================================
 # Power grid
@@ -132,11 +128,6 @@ set spare_block_halo  $tile_halo
 set spare_axi_flops   2
 set spare_axi_clock   axi_clk
 set spare_axi_unit    u_regs.*
-
-# Region that holds the register file within the flops' reach: rows within
-# this height in um of the flops, and a margin in um for the cells' width
-set spare_axi_region_half_height 7.0
-set spare_axi_region_margin      1.0
 
 # ============================================================================
 # Placement
