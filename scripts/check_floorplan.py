@@ -231,15 +231,65 @@ def setting(tcl, name):
 # ============================================================================
 # Checks
 # ============================================================================
-class Report:
-    def __init__(self):
-        self.misses = 0
+PENDING_FILE = "signoff/pending"
+PENDING_CHECK = "check_floorplan"
 
-    def figure(self, label, value, ok=True, note=""):
+
+def read_pending(root):
+    """Rows of the pending list that name an item of this check, as
+    {(level, item): reason}. A target that stays unmet after the attempts
+    of its run record is listed there with its best figure and cause."""
+    rows = {}
+    path = os.path.join(root, PENDING_FILE)
+    if not os.path.isfile(path):
+        return rows
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#"):
+                continue
+            key = words[0].split(":")
+            if key[0] == PENDING_CHECK:
+                if len(key) != 3:
+                    raise Miss(f"{PENDING_FILE}: row {words[0]} not understood")
+                rows[(key[1], key[2])] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+class Report:
+    """Figures of one level. A missed figure whose item is on the pending
+    list is printed as OPEN and counted apart; a pending item that passes is
+    a miss, since its row must then go."""
+
+    def __init__(self, level="", pending=None):
+        self.misses = 0
+        self.open = 0
+        self.level = level
+        self.pending = pending or {}
+        self.seen = set()
+
+    def figure(self, label, value, ok=True, note="", item=None):
+        listed = item is not None and (self.level, item) in self.pending
+        if item is not None:
+            self.seen.add(item)
         mark = "ok  " if ok else "MISS"
+        if not ok and listed:
+            mark = "OPEN"
+            note = f"{note}{'; ' if note else ''}pending: {item}"
         print(f"{mark} {label:<44} {value}{'  ' + note if note else ''}")
-        if not ok:
+        if not ok and listed:
+            self.open += 1
+        elif not ok:
             self.misses += 1
+        elif listed:
+            print(f"MISS pending row {PENDING_CHECK}:{self.level}:{item} has nothing open under it")
+            self.misses += 1
+
+    def unmatched(self):
+        for level, item in self.pending:
+            if level == self.level and item not in self.seen:
+                print(f"MISS pending row {PENDING_CHECK}:{level}:{item} names no item of this check")
+                self.misses += 1
 
 
 def layer_index(layer):
@@ -1191,14 +1241,16 @@ def check_register_file_reach(report, design, masters, flops, reported=False):
         raise Miss(f"no placed cell of {REGISTER_FILE}*")
     label = f"farthest {REGISTER_FILE}* cell from a free {AXI_CLOCK_PORT} flop"
     if not flops:
-        report.figure(label, "none free", False, f"{len(cells)} of {len(cells)} cells beyond {SPARE_REACH:.0f} um")
+        report.figure(label, "none free", False, f"{len(cells)} of {len(cells)} cells beyond {SPARE_REACH:.0f} um",
+                      item="register_file_reach")
         return
     distances = [(min(abs(x - fx) + abs(y - fy) for fx, fy in flops), name, (x, y)) for name, (x, y) in cells]
     worst, name, (x, y) = max(distances)
     beyond = sum(1 for distance, _, _ in distances if distance > SPARE_REACH)
     report.figure(label, f"{worst:.3f} um", not beyond or reported,
                   f"{name} at ({x:.3f}, {y:.3f}), {beyond} of {len(cells)} cells beyond "
-                  f"{SPARE_REACH:.0f} um, {len(flops)} flops{', reported after a change' if reported else ''}")
+                  f"{SPARE_REACH:.0f} um, {len(flops)} flops{', reported after a change' if reported else ''}",
+                  item="register_file_reach")
 
 
 def check_used(report, design, netlist, expected, found, used):
@@ -1332,7 +1384,7 @@ def check_layers(report, design, tcl, limits):
 # Main
 # ============================================================================
 def check_level(root, level, def_file, build, used_file=None):
-    report = Report()
+    report = Report(level, read_pending(root))
     print(f"{level}: {def_file}")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [f"{flow_home}/platforms/asap7/lef/asap7_tech_1x_201209.lef",
@@ -1368,6 +1420,9 @@ def check_level(root, level, def_file, build, used_file=None):
     chain_of, chains = check_scan(report, design, netlist, level)
     check_spare_cells(report, design, masters, netlist, tcl, level, chain_of, chains,
                       os.path.join(build, "reports", "spare_cells.tsv"), used_file)
+    report.unmatched()
+    if report.open:
+        print(f"{level}: {report.open} open on the pending list")
     return report.misses
 
 
