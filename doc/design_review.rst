@@ -221,3 +221,41 @@ edited top, named below.
                    file lose their only spare flop within 20   with the points that lost a spare flop.
                    um.
    ====  ========  ==========================================  ==========================================  ==========================================
+
+6. Review of the revision B plan
+================================
+
+The plan of release 2.0 takes ECO 2 into the RTL, rebuilds the top with a
+full set of spare cells, gates the far spare flops' clock and adds spare
+flops on ``axi_clk`` by the register file. It was reviewed once, by cases
+worked through the clock gates in both modes, the reach of each clock's
+flops and the tile's free-clock logic. Three faults were shown, and the plan
+was changed. Each is covered by the check or note named below, with the runs
+of record 38.
+
+.. table:: Review of the revision B plan
+
+   ====  ========  ==========================================  ==========================================  ==========================================
+   ID    Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==========================================
+   B1    high      Each far gate's enable tied low by a        The gate's enable is the column's copy of   Sign-off of the top in both modes (its
+                   ``TIELOx1`` with ``scan_en`` at 0 in        the ``clk`` reset, a real signal: open      clock and constraint checks), ``make
+                   functional mode: a timer that takes the     during reset, shut otherwise, with          far-gates`` (every far flop clocked, the
+                   tie as a constant stops the clock at the    ``scan_en`` as test enable. A later change  enables and the far scan inputs timed at
+                   six gates, so the 18 far flops become       drives the enable with the reset OR its     SS and FF in func and shift), the scan
+                   unclocked registers with unconstrained      own enable.                                 shift simulation, and the spare cost of
+                   scan inputs, and their stitches get no                                                  the idle ratio with the far trees quiet
+                   shift hold repair in the flow.                                                          (``power_ratio.py --spare-cost``)
+   B2    medium    Moving the flop of the two band islands     Every band island keeps its ``clk`` flop,   The floorplan check's reach per clock on
+                   nearest ``u_regs`` to ``axi_clk`` leaves    and the two islands nearest the register    the revision B top, seen to fail on the
+                   band around the register file with no       file each take one more flop on             top of release 1.3, which has no
+                   ``clk`` spare flop within 20 um, while a    ``axi_clk``. Reach is held per clock: row   ``axi_clk`` flop
+                   reach target that counts a flop of either   points to a ``clk`` flop, register-file
+                   clock still passes.                         cells to an ``axi_clk`` flop.
+   B3    low       Every tile spare flop sits behind the       The tile is not rebuilt. The integration    The integration notes of release 2.0
+                   root gate, shut while a tile loads its      notes state that the tile's free-clock      (section 12.5); no run, since the tile is
+                   settings at record start, so a fix there    logic has no spare flop, and the next tile  unchanged
+                   that needs one register gets a flop that    layout takes the flop of the islands
+                   sees no edge, while the reach target        nearest its pin areas from the free clock.
+                   counts it as present.
+   ====  ========  ==========================================  ==========================================  ==========================================

@@ -616,7 +616,8 @@ Every cell name ends in ``_ASAP7_75t_R``.
    ===========  ======  =====  ====  =====
 
 Revision B adds one ``SDFHx1`` to each of the two band islands nearest the
-register file, so its top holds 496 spare cells. The tile is one layout
+register file (islands 4_2 and 5_2), so its top holds 496 spare cells, 40
+of them flops, and the block 2,056. The tile is one layout
 placed twelve times, so a change in its metal changes every tile alike.
 
 The scan chains of release 1.3 hold the spare flops, as listed below. The
@@ -634,9 +635,27 @@ ports and the clocks of the chains are those of section 7.1.
    ===================  ======================  =====================================
 
 In revision B the top's chains also hold the two registers of ECO 2, now in
-the RTL, and the two ``axi_clk`` spare flops. The ports and clocks of the
-chains stay those of section 7.1, and their lengths are given in the run
-record of revision B. Scan patterns must be made for those chains.
+the RTL, and the two ``axi_clk`` spare flops, as listed below. The ports and
+clocks of the chains stay those of section 7.1. Scan patterns must be made
+for those chains.
+
+.. table:: Scan chains of revision B (run 92)
+
+   ===================  ======================  =====================================
+   Chains               Flops per chain         Flops
+   ===================  ======================  =====================================
+   12 in tile k         200 or 201              2,405 in each tile, 10 of them spare
+   28 in the top        168 (``axi_clk``) to    7,116, 40 of them spare
+                        258
+   all 172              at most 258             35,976, all shifted by the scan shift
+                                                check
+   ===================  ======================  =====================================
+
+In the top of revision B every row point lies within 19.93 um of a free
+``clk`` spare flop. The register file's cells are not all within 20 um of
+an ``axi_clk`` spare flop: 105 of its 1,111 cells stand farther, up to
+134.19 um, at its address inverters beside the AXI pins of the east half of
+the north edge (Allspice-MLSE block specification, section 12.4).
 
 A spare flop in a tile is clocked behind the tile's root clock gate, so it
 receives clock edges only while that gate is open (Allspice-MLSE block

@@ -972,8 +972,9 @@ listed below.
 In release 1.3 these cells ran on the free-running ``clk`` and took most of
 the spare cells' cost in idle (section 12.7). In revision B each column's
 driver stands behind one clock gate, ``clk_far_gate_<c>`` (``ICGx1``), which
-the clock tree step places in front of it at the column's tap. The counts of
-revision B's far tree are given in its run record.
+the clock tree step places in front of it at the column's tap. Behind the
+six gates of revision B stand 6 drivers, 35 delay cells and 12 far leaves
+(run 92).
 
 The enable of ``clk_far_gate_<c>`` is the ``QN`` output of the column's copy
 of the ``clk`` reset, ``u_fanout.column_reset_n[c]`` (the column stage of
@@ -1058,8 +1059,8 @@ flop.
 
 The floorplan check measures the farthest point of each level's rows from
 the nearest island centre on the final layout. The figures of release 1.3
-are given below. The tile of revision B is not rebuilt, and the top's
-figures of revision B, for each clock, are given in its run record.
+are given below. The tile of revision B is not rebuilt. The top's figures
+of revision B for each clock follow the table.
 
 .. table:: Reach of the islands (runs 61 and 62)
 
@@ -1073,6 +1074,24 @@ figures of revision B, for each clock, are given in its run record.
 The tile's farthest point lies on the west edge of the core between two
 islands of the west column, and the top's on the north edge of the band
 between two islands.
+
+.. table:: Reach of the top of revision B for each clock (run 92)
+
+   ==========================================  ==========  =====================  =========
+   Figure                                      Farthest    At (um)                Limit
+   ==========================================  ==========  =====================  =========
+   row point to an island centre               19.79 um    (132.138, 226.800)     20 um
+   row point to a free ``clk`` spare flop      19.93 um    (131.490, 226.800)     20 um
+   ``u_regs`` cell to a free ``axi_clk``       134.19 um   (211.599, 221.535)     20 um
+   spare flop
+   ==========================================  ==========  =====================  =========
+
+The last figure misses. The register file spreads 160 um along the band,
+with its address inverters beside the AXI pins at ``x`` = 217 um and its
+``clk`` side beside the units that it serves, and 105 of its 1,111 cells
+stand over 20 um from both flops. Held in a placement region within the
+flops' reach, it cost the AXI address inputs 21 ps of setup with the pins
+of release 1.4, so the target stays open (record 38).
 
 The islands of the tile of run 61 are shown below.
 
@@ -1129,8 +1148,16 @@ below.
 
 The top of revision B keeps its 28 chains and their ports. Its chains also
 hold ``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED``, which are registers of
-its RTL, and the two ``axi_clk`` spare flops. Their figures are given in the
-run record of revision B.
+its RTL, and the two ``axi_clk`` spare flops, as listed below.
+
+.. table:: Scan chains of the top of revision B (run 92)
+
+   =====  ======  ==================  ==========================================
+   Level  Chains  Flops per chain     Flops shifted by the scan shift check
+   =====  ======  ==================  ==========================================
+   top    28      168 (``axi_clk``)   35,976 with the twelve tiles, of which 160
+                  to 258              spare
+   =====  ======  ==================  ==========================================
 
 12.7 Cost
 ---------
@@ -1197,10 +1224,37 @@ share, the workload rose by 0.098 mW outside the spare cost, which takes
 
 The figures above are those of release 1.3. In revision B the far trees
 stand behind their gates and draw no clock power in idle or at full load,
-and the cost gains the six gates and the two ``axi_clk`` flops. The aim for
-revision B is a spare cost of at most 0.5 points of the top's idle ratio,
-the figure that release 1.3 planned for its spare flops. Its figures, and
-the area of its 496 spare cells, are given in its run record.
+and the cost gains the six gates and the two ``axi_clk`` flops. The spare
+cost may take at most 0.5 points of the top's idle ratio, the figure that
+release 1.3 planned for its spare flops. The power script measures it with
+``--spare-cost``, which marks every spare cell and every clock cell whose
+sinks are all spare flops by walking the clock network, and reads them in
+both windows. The figures of revision B are given below. Its 496 spare
+cells take 54.46 um2.
+
+.. table:: Spare cost of the top of revision B at TT, 870 ps (run 92)
+
+   ============================================  ==========  ==========
+   Cells                                         Idle        Workload
+   ============================================  ==========  ==========
+   496 spare cells                               0.029 mW    0.029 mW
+   6 far gates                                   0.003 mW    0.003 mW
+   53 drivers, delay cells and far leaves        0.000 mW    0.000 mW
+   together                                      0.032 mW    0.032 mW
+   ============================================  ==========  ==========
+
+.. table:: Idle ratio of the top of revision B (run 92)
+
+   ================================  ==========  ==========  =======
+   Figure                            Idle        Workload    Ratio
+   ================================  ==========  ==========  =======
+   top's own cells                   0.963 mW    7.810 mW    12.33%
+   top, without the spare cost       0.931 mW    7.778 mW    11.96%
+   ================================  ==========  ==========  =======
+
+The spare cost is 0.36 points. The far flops and the cells behind the gates
+see no edge after reset, and nearly all of the 0.032 mW is drawn at the
+clock pins of the twenty band flops and the two ``axi_clk`` flops.
 
 13. Revision B of the top (release 2.0)
 =======================================
@@ -1251,7 +1305,7 @@ other.
 Release 1.4 is rebuilt from its own commit (``git checkout 97e9728``, then
 ``make signoff``), which holds the stage, patches and sign-off configuration
 of ECO 2. The method of a metal-only change is given in Allspice-MLSE ECOs,
-section 1. The figures of the revision B layout are given in its run record.
+section 1. The figures of the revision B layout are given in record 38.
 
 14. RTL freeze
 ==============

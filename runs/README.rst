@@ -95,12 +95,30 @@ means the figure does not apply to the stage.
    74   top         97e9728  sign-off PASS       +1.2    0      +13.3  0         0      5,023      release 1.4, the release 1.3 top as run 62
    75   edited top  97e9728  sign-off PASS       +1.2    0      +11.0  0         0      5,023      release 1.4, ECO 2 as run 72, record 36
    76   edited top  fdf7922  timing trace        -       -      +11.0  -         -      -          clk leaf rerouted by ECO 2, synchronizer -3.38 ps, record 37
+   77   top         (wt)     placement           -       -      -      -         -      -          revision B, axi_clk flops at 4_2, 5_2: 95 u_regs cells over 20 um
+   78   top         (wt)     routed repair       -9.3    -      -      0         -      -          stopped: scan output 168; far gates upset a band line, 27.8 ps
+   79   top         (wt)     routed repair       -21.8   -      -      0         -      -          setup repair on routed wires may buffer; taken back
+   80   top         (wt)     routed repair       -0.8    -      -      0         -      -          band line trim counts later leaves (scratch); worst leaf 7.0 ps
+   81   top         40b1d8b  final               +9.3    0      +13.1  0         -      -          register file in a region within reach: 18.60 um
+   82   top         40b1d8b  sign-off FAIL       +9.4    0      +12.8  0         0      4,977      axi_clk leaf slew 65.2 ps at TT; skew check 30.36 ps
+   83   top         2740653  final               +10.2   0      +14.0  0         -      -          axi_clk leaves at their registers' centre: skew 15.28 ps
+   84   tile        2740653  sign-off PASS       +1.5    0      +4.3   0         0      2,332      layout of release 1.3, report renewed for the RTL change
+   85   top         2740653  sign-off (stopped)  -       -      -      -         -      -          25 checks passed, stopped once run 87 found pins moved
+   86   top         2740653  own checks          -       -      -      -         -      -          all pass; spare cost 0.37 points
+   87   top         2740653  LEF pins            -       -      -      -         -      -          FAIL: 153 pins moved by the pin placer
+   88   top         (wt)     routed repair       -21.3   -      -      0         -      -          release 1.4's pins fixed, region: AXI address inputs after hold repair
+   89   top         (wt)     routed repair       -21.3   -      -      0         -      -          region a suggestion only (scratch): layout of run 88
+   90   top         (wt)     routed repair       -4.9    -      -      0         -      -          registers alone in the region (scratch): 66 cells over 20 um
+   91   top         (wt)     final               +5.3    0      +13.9  0         -      -          no region, release 1.4's pins (scratch): reach 134.19 um
+   92   top         1a54504  sign-off PASS       +6.1    0      +13.8  0         0      5,026      revision B adopted: spare cost 0.36 points, record 38
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its
 configuration, in the working tree on commit b5e79a6 (runs 65 to 70) and
-51a1c55 (run 71); record 35 gives each version's change. Run 70's stage and
-run 72's configuration are the files that commit f0d855c holds. The edited
+51a1c55 (run 71), where record 35 gives each version's change, or on the
+revision B scripts in the making or in scratch copies of them (runs 77 to 80
+and 88 to 91, record 38). Run 70's stage and run 72's configuration are the
+files that commit f0d855c holds. The edited
 top's slacks of runs 65 to 70 come from the stage's own sessions, which time
 the sign-off's constraints at one corner each, and those of runs 71 and 72
 from sign-off.
