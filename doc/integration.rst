@@ -43,9 +43,13 @@ Release 2.0 lays the top out again as revision B, with the function of
 ECO 2 in its RTL, a full set of spare cells, a clock gate in front of the
 spare flops outside the band in each column, and two spare flops on
 ``axi_clk`` near the register file (Allspice-MLSE block specification,
-section 13). The tile is the layout of release 1.3, reproduced. The figures
-of revision B are given in its run record, and the tables below that name
-runs of earlier releases hold those releases' figures.
+section 13). The tile is the layout of release 1.3, reproduced. The top of
+revision B is run 92 and the tile's sign-off run 84 (record 38). Its signal
+pins stand at release 1.4's places, fixed from a table written from that
+release's view, so section 3 holds. Its sign-off reads 157.96 mW at TT over
+the sustained workload and 1.33% of static IR drop, and the project's skew
+check reads 25.41 ps between clk and axi_clk registers at SS. The tables below that name runs of earlier
+releases hold those releases' figures.
 
 2. Outline and placement
 ========================

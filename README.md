@@ -13,73 +13,72 @@ error counters and the error-event stream. It is built as two hardened ASAP7
 levels at 870 ps (1.149 GHz) at the SS corner, and the same layout serves a
 part at 952 ps (1.05 GHz).
 
-<img src="doc/images/mlse_top_eco2_route.png" alt="Routed top of release 1.4 with its twelve tiles" width="320">
+<img src="doc/images/mlse_top_revb_route.png" alt="Routed top of revision B with its twelve tiles" width="320">
 
-The routed top of release 1.4, 295.272 x 227.880 um: the layout of release
-1.3 with ECO 2 wired into its spare cells, its twelve tiles in two rows of
-six and its own logic in the band along the north edge (commit f0d855c,
-run 72, drawn by `make picture-top-eco`).
+The routed top of revision B (release 2.0), 295.272 x 227.880 um: its twelve
+tiles in two rows of six and its own logic in the band along the north edge,
+with the pins of release 1.4 (commit 1a54504, run 92, drawn by `make
+picture-top`).
 
-**Status:** release 1.4 makes ECO 2, a metal-only change of the released
-top of release 1.3 that adds a live flag for dropped error events
-(`STATUS[2]`) and an interrupt cause for it (`IRQ_ENABLE[1]`), built from 28
-of the top's spare cells and new wires alone (interface description,
-section 3.4; specification, section 13). The tile, the release 1.3
-databases and every limit are unchanged, and `make` still rebuilds release
-1.3. The edited top passed its own sign-off configuration at 870 ps, with
-its frozen table holding ports, pins, outline, placement, base layers and
-the clock tree (one reclocked spare flop excepted) to the release, and no
-cell added, removed, moved or resized (run 72, record 35). Its masks differ
-from release 1.3 in M2 to M7 and V1 to V6 alone. The release run of release
-1.4 from a clean clone of commit 97e9728 gave SIGNOFF PASS for all three
-(runs 73 to 75, record 36).
+**Status:** release 2.0 is revision B of the top. ECO 2 of release 1.4, a
+live flag for dropped error events (`STATUS[2]`) and an interrupt cause for
+it (`IRQ_ENABLE[1]`), is now part of the RTL, the testbench and the
+documents (interface description, section 3.4; specification, sections 8 and
+13). The top is laid out again with all 494 spare cells of release 1.3 free,
+the clock of its 18 far spare flops behind one gate per column on the
+column's `clk` reset copy, and two more spare flops on `axi_clk` by the
+register file (specification, section 12). The tile's layout is release
+1.3's. Both levels give SIGNOFF PASS at 870 ps with the locked limits (runs
+84 and 92, record 38). One target is open: the register file's reach to its
+`axi_clk` spare flops, which three attempts missed (signoff/pending).
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs 61 (tile) and 62 (top) of
-commit 16cac49 at 870 ps, run 72 of the edited top on the layout of commit
-f0d855c, and the own checks of each (records 33 and 35), from sign-off
-unless the last column names an own check.
+Every figure below comes from the sign-off of the tile (run 84, commit
+2740653, the layout of release 1.3) and of the top (run 92, commit
+1a54504), and from `make own-checks` on those layouts (record 38), from
+sign-off unless the last column names an own check.
 
-| Target | Limit | Tile | Top, release 1.3 | Edited top, release 1.4 | Source |
-|---|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +1.45 ps | +1.24 ps | +1.24 ps | sign-off |
-| Hold slack at FF | >= 0 | +4.34 ps | +13.27 ps | +10.99 ps | sign-off |
-| Flat timing across the hierarchy, netlists | >= 0 | | setup +1.21 ps, hold +4.38 ps | setup +1.21 ps, hold +4.38 ps | own check (flat timing) |
-| Flat timing across the hierarchy, tile views | >= 0 | | setup +1.21 ps, hold +13.37 ps | setup +1.21 ps, hold +11.03 ps | own check (flat timing) |
-| Far tiles' scan outputs, flat setup | >= 0 | | +13.37 ps (netlists), +14.09 ps (views) | +13.58 ps, +13.65 ps | own check (flat timing) |
-| Cells added, removed, moved or resized by the ECO | 0 | | | 0, 0, 0, 0 (116 nets rerouted) | sign-off (frozen, goals) |
-| Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | 27.59 GSym/s | sign-off (bench) |
-| Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | 67,287 um2 | sign-off (goals) |
-| Tile utilization, routed and at global route | 62% +/- 1 | 62.61% and 62.61%, cell area 2,331.8 um2 with 14.14 um2 of islands | | | floorplan check |
-| Spare-cell islands, reach of every row point | <= 20 um | 10 islands, 19.68 um | 38 islands, 19.79 um | 19.79 um; 26.27 um to an island with a free flop | floorplan check |
-| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | 6.156 / 6.210 um | floorplan check |
-| SLVT share | <= 25% | 6.09% | 6.01% | 6.01% | own check |
-| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.54 mW | 158.3 mW (block) | 158.3 mW (block) | sign-off |
-| Sustained power at TT, 952 ps | <= 153.97 mW | 11.46 mW | 145.40 mW (block) | 145.40 mW (block) | own check (power script) |
-| Idle / full-load power | <= 15% | 5.54% | 14.33% (own cells), 5.97% (block) | 14.30%, 5.97% | own check |
-| Static IR drop, sustained load | 1% tile, 2% top | 0.33% | 1.45% | 1.45% | sign-off |
-| Top hold cells | reported | | 2,087 (2,221 in release 1.2) | 2,087 | flow netlist |
-| Clock gates closed in idle stretches | all, spec. 10.1 | 12 tile root gates | 77 gates | 77 gates | own check (gating) |
-| clk to axi_clk register skew | <= 30 ps | | 22.0 ps (SS), 13.9 ps (FF) | 27.69 ps (SS), 23.88 ps (FF) | own check |
-| Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | | own check on the routed DEF |
-| Scan chains, spare flops included | <= 300 flops | 201 | 258 | 258 (axi_clk chain 166) | scan shift check |
-| Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | 100% / 95% | sign-off |
-| Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | 99.7% / 99.4% | sign-off |
+| Target | Limit | Tile | Top, release 2.0 | Source |
+|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +1.45 ps | +6.08 ps | sign-off |
+| Hold slack at FF | >= 0 | +4.34 ps | +13.82 ps | sign-off |
+| Flat timing across the hierarchy, netlists | >= 0 | | setup +1.29 ps, hold +4.38 ps | own check (flat timing) |
+| Flat timing across the hierarchy, tile views | >= 0 | | setup +4.35 ps, hold +13.94 ps | own check (flat timing) |
+| Far tiles' scan outputs, flat setup | >= 0 | | +4.94 ps (netlists), +14.66 ps (views) | own check (flat timing) |
+| Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | sign-off (bench) |
+| Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | sign-off (goals) |
+| Ports, pin sides, pin order, outline | as release 1.4 | | equal, every pin at its place | `scripts/lef_pins.py` on the hand-off LEF |
+| Tile utilization, routed | 62% +/- 1 | 62.61%, cell area 2,331.8 um2 with 14.14 um2 of islands | | floorplan check |
+| Spare-cell reach of every row point to an island centre | <= 20 um | 19.68 um | 19.79 um | floorplan check |
+| Reach of every row point to a free `clk` spare flop | <= 20 um | | 19.93 um | floorplan check |
+| Reach of every `u_regs` cell to a free `axi_clk` spare flop | <= 20 um | | **134.19 um, open** (105 of 1,111 cells over 20 um) | floorplan check, signoff/pending |
+| Far spare flops clocked and timed in both modes | all | | 18 of 18, gate enables +146.3 ps hold at FF | own check (far gates), sign-off |
+| Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check |
+| SLVT share | <= 25% | 6.09% | 6.35% | own check |
+| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.54 mW | 157.96 mW (block) | sign-off |
+| Sustained power at TT, 952 ps | <= 153.97 mW | 11.46 mW | 145.11 mW (block) | own check (power script) |
+| Idle / full-load power | <= 15% | 5.54% | 12.33% (own cells), 5.85% (block) | own check |
+| Spare cost of the top's idle ratio | <= 0.5 points | | 0.36 points (12.33% with, 11.96% without) | own check (power script) |
+| Static IR drop, sustained load | 1% tile, 2% top | 0.33% | 1.33% | sign-off |
+| Top hold cells | reported | | 1,722 (2,087 in release 1.3) | flow netlist |
+| Clock gates closed in idle stretches | all, spec. 10.1 | every gate in 12 runs | every gate in 12 runs | own check (gating) |
+| clk to axi_clk register skew | <= 30 ps | | 25.41 ps (SS), 6.29 ps (FF) | own check |
+| Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
+| Scan chains, spare flops included | <= 300 flops | 201 | 258 (`axi_clk` chain 168) | scan shift check |
+| Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | sign-off |
+| Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
 
-The block holds 222,818 placed cells: 15,922 in each tile (9,872 RVT,
-5,081 LVT, 969 SLVT) and 31,754 in the top's own logic, of which 2,087 are
-hold cells. The islands add 130 cells to each tile and 494 to the top, of
-which ECO 2 uses 28. The top's idle ratio rose from 10.95% to 14.33% in
-release 1.3, of which 3.0 points are the spare cells and the clock cells
-that serve only the spare flops outside the band (0.273 mW in idle; 11.34%
-without them, specification section 12). The setup slacks of +1.45 ps
-(tile) and +1.24 ps (top) are the thinnest margins of the block: the
-tile's sits on an FFE product inside it, the top's on an AXI input that
-hold repair at FF pads against the fast corner's reference register
-(record 32). ECO 2 taps no net of the AXI input paths within 50 ps of their
-clock, and sign-off reads that path at +1.239 ps on the edited top against
-+1.242 ps on the release (record 35).
+The block holds 222,555 placed cells: 15,922 in each tile (9,872 RVT,
+5,081 LVT, 969 SLVT) and 31,491 in the top's own logic, of which 1,722 are
+hold cells. The islands add 130 cells to
+each tile and 496 to the top. The far gates take the spare cost of the top's
+idle ratio from 3.0 points in release 1.3 to 0.36, since the far drivers,
+delay lines, leaves and flops see no edge after reset. The thinnest setup
+margin of the block is the tile's +1.45 ps on an FFE product inside it
+(+1.29 ps in flat timing); the top's own worst is +6.08 ps on the result
+counting of `u_count`, and the AXI input that set release 1.3's +1.24 ps
+is no longer the worst (record 38).
 
 ## Closed and open
 
@@ -133,9 +132,36 @@ setup on the edited database, the edited top's sign-off configuration with
 its frozen table, its equivalence proof, the release's own checks on it
 (the floorplan check exempts the listed used cells and was seen to fail on
 a used cell left off the list), the layer comparison of the two GDS,
-seen to fail on a moved cell, and its hand-off views (record 35).
+seen to fail on a moved cell, and its hand-off views (record 35), all of
+which stay in commit 97e9728.
+
+For release 2.0: the leaf trace of release 1.4's hold loss at the clk reset
+synchronizer, whose capture leaf ECO 2's reroute took 3.18 ps later (record
+37); ECO 2 in the RTL, the testbench and the documents, and its stage,
+patches and configuration out of main; the far gates on the column reset
+copies; the two `axi_clk` spare flops; the band lines' trim, which counts
+the later leaves of a line; the `axi_clk` leaves at their registers; the
+pins fixed at release 1.4's places from a table written from its view; the
+floorplan check's reach per clock and far-gate structure, seen to fail on
+release 1.3's top; the power script's spare cost, seen to fail on release
+1.3's top; `make far-gates`, seen to fail on release 1.3's top; the LEF pin
+comparison, seen to fail on two swapped pins (record 38).
 
 Open, each with its record in `runs/`:
+
+- Not every cell of the register file lies within 20 um of an `axi_clk`
+  spare flop: 105 of its 1,111 cells stand farther, up to 134.19 um, at its
+  address inverters beside the AXI pins at x = 217 um. Held in a placement
+  region within the flops' reach, the register file met the target and
+  closed with the pin placer's pins, but with release 1.4's pins the routed
+  hold repair took setup at SS to -21.3 ps on its address inputs, and
+  holding its registers alone left 66 cells out and missed setup by 4.9 ps.
+  The item stands in `signoff/pending`, and the floorplan check prints it as
+  OPEN (record 38).
+- Routed hold repair runs at FF alone and cannot see setup at SS, so where
+  its buffers go on a shared input it can take a long branch under the
+  margin; the stage then stops. This ended three of revision B's layouts
+  (record 38).
 
 - The tile's Liberty view states a minimum period of 869.958 ps, its worst
   register-to-register setup path timed at 305 ps of clock slew, the last
@@ -144,19 +170,16 @@ Open, each with its record in `runs/`:
   path keeps +1.27 to +1.38 ps at the slews that the top delivers, +1.29 ps
   in flat timing and +1.45 ps in the tile's sign-off. A change inside the
   tile that costs more than 0.04 ps on that path fails the top's sign-off
-  first. Release 1.4 changes no base layout, so this stays (record 34).
-- ECO 2 takes the edited top's worst hold at FF from +13.27 to +10.99 ps,
-  on the clk reset synchronizer, whose capture leaf is the one that the
-  reclocked spare flop left; how that leaf's arrival moved was not traced.
-  The clk to axi_clk skew rose to 27.69 ps at SS against 30 ps, now set by
-  the DROPPED flop at the band's east end against `irq`. The tap on
-  `drop_count[2]` keeps 5.5 ps of its 30.9 ps, and the flow's own final
-  report, in its session of both corners, reads +0.14 ps there (record 35).
-- Two spare flops are used, so points near islands 4_2 and 16_2 (146 um2 of
-  rows) have no free spare flop within 20 um, and the worst distance to a
-  free flop is 26.27 um. Scan patterns of release 1.3 do not fit a part
-  with ECO 2, since two chains change length (integration notes, section 13).
-
+  first. Release 2.0 does not lay the tile out again, so this stays (record
+  34).
+- The tile's spare flops all sit behind its root clock gate, so its
+  free-clock logic (port registers and segment control) has no spare flop
+  that is clocked while the gate is shut; the next tile layout is to take
+  the flop of the islands nearest its pin areas from the free clock
+  (integration notes, section 12.5).
+- Scan patterns of release 1.3 or 1.4 do not fit the top of revision B,
+  whose chains hold the two registers of ECO 2 and the two `axi_clk` spare
+  flops (integration notes, section 12.1).
 - The top's `axi_clk` port budgets count from one of two registers that lie
   equally near the mean arrival at FF, 0.5 ps from it and within 0.01 ps of
   each other, and an AXI output padded against one reads about 12 ps lower
@@ -164,14 +187,8 @@ Open, each with its record in `runs/`:
   constraints are not changed (record 28). The stage summaries of the
   routed repair and the final step still read hold in a session of both
   corners, 10 to 14 ps above the fast corner alone on the AXI outputs.
-- Hold repair at FF alone pads the AXI inputs, which took the top's worst
-  setup at SS from +10.1 to +1.2 ps; the stage stops if setup at SS falls
-  below its margin of 0 ps (record 32). The tile's worst setup, +1.45 ps,
-  lies on an FFE product inside it. Both are the block's thinnest margins.
-- The top's own idle ratio is 14.33% against 15%. The spare cells and the
-  clock cells of the spare flops outside the band take 3.0 points of it
-  (specification, section 12), more than the plan's 0.5 points, since those
-  flops need leaves, drivers and delay lines of their own.
+- The tile's worst setup, +1.45 ps, lies on an FFE product inside it, the
+  block's thinnest margin.
 - The flow's own timing sessions keep the layout tool's model of inputs that
   switch together, which flat timing turns off; on the top's own paths it
   reads up to 34.9 ps below flat timing (record 27).
@@ -183,11 +200,11 @@ Open, each with its record in `runs/`:
 - Four property names of the timer that three own-check scripts use are
   refused by the installed OpenROAD (record 21); the scripts run in the
   layout tool.
-- Top mutant 107 survives the sign-off's mutant check. It leaves the seed
-  unit's matrix gate open after a record of no segment, which the clock gate
-  check catches, but it changes no port in any run, and the sign-off's bench
-  may not read inside the design. No proof was made (`tb/README.rst`,
-  section 3).
+- Top mutant 108 (107 before ECO 2 was in the RTL) survives the sign-off's
+  mutant check. It leaves the seed unit's matrix gate open after a record of
+  no segment, which the clock gate check catches, but it changes no port in
+  any run, and the sign-off's bench may not read inside the design. No proof
+  was made (`tb/README.rst`, section 3).
 - The clock gate check reads the gate enables and `record_active` inside the
   design, so it is a check of its own and does not count for the sign-off's
   mutants or coverage. Its cut-off window is one cycle looser than the
@@ -208,36 +225,37 @@ Open, each with its record in `runs/`:
 - The sign-off command's mutant check stopped once in CI on commit 21803b8
   with "Text file busy" when it started one of its own run scripts. It is a
   fault of the command, and it has not come back in later CI runs.
-- The design has 222,818 placed cells with 12 tiles, against the
+- The design has 222,555 placed cells with 12 tiles, against the
   requirements' figure of about 325,000. The tile came out at 15,000 cells
   against an estimate of 25,000, 12 is the largest tile count accepted, and
   no logic was added to reach a size (first runs record).
 
 ## Releases
 
-Release 1.4 makes ECO 2 on the released top of release 1.3: a live flag for
-dropped error events (`STATUS[2]`, DROPPED) and an interrupt cause for it
-(`IRQ_ENABLE[1]`), built from 28 spare cells of the top and new wires, with
-every instance, its cell and its site as in release 1.3 (interface
-description, section 3.4; specification, section 13; integration notes,
-section 13). The tile, the RTL, the testbench and the layout scripts of
-release 1.3 are unchanged; the ECO is kept as patches in `eco/` and the
-scripted stage `flow/eco_top.tcl`, and `make signoff` builds release 1.3 and
-then the edited top under `build/eco`. The edited top's masks differ from
-release 1.3 in M2 to M7 and V1 to V6 alone. Its sign-off power at TT over
-the sustained workload is 158.3 mW at 870 ps, and the power script gives
-145.40 mW at 952 ps. A part without ECO 2 is served by the views of release
-1.3.
+Release 2.0 is revision B of the top. ECO 2 of release 1.4 is in the RTL,
+the testbench and the counter-limit bench, as its three patches applied
+unchanged. The top is laid out again with 496 free spare cells: the 18 far
+spare flops are clocked behind one gate per column, enabled by the column's
+`clk` reset copy with `scan_en` as test enable, and the two band islands
+nearest the register file each hold a second flop on `axi_clk` (interface
+description, section 3.4; specification, sections 12 and 13; integration
+notes, section 12). The tile's layout, the outline, the ports and their
+places, the 870 ps grade and every limit are those of release 1.4. Sign-off
+power at TT over the sustained workload is 157.96 mW at 870 ps, and the
+power script gives 145.11 mW at 952 ps. The release run of release 2.0,
+from a clean clone, is record 39.
 
-Release 1.4 is commit 97e9728. To rebuild it: `git checkout 97e9728`, then
-`make signoff` from a clean checkout with `build/` empty; the edited top and
-its views are then under `build/eco/mlse_top`. From a clean clone of
-97e9728, `make signoff` exited 0 after 43 minutes with SIGNOFF PASS for the
-tile, the release top and the edited top, the own checks of both tops
-passed and the hand-off views of both were written, with the layouts of
-runs 61, 62 and 72 byte for byte (runs 73 to 75, record 36), and `.ci/run`
-passed in 9.4 minutes. The commit after 97e9728 adds only the release run's
-record.
+Release 1.4 is commit 97e9728, and it stays buildable from there: `git
+checkout 97e9728`, then `make signoff` from a clean checkout with `build/`
+empty builds release 1.3's layouts and the edited top of ECO 2 under
+`build/eco/mlse_top`, with the ECO's stage, patches and sign-off
+configuration of that commit. It made ECO 2 on the released top of release
+1.3 from 28 spare cells and new wires, with every instance, its cell and its
+site as in release 1.3; the edited top's masks differ from release 1.3 in M2
+to M7 and V1 to V6 alone. From a clean clone of 97e9728, `make signoff`
+exited 0 after 43 minutes with SIGNOFF PASS for the tile, the release top
+and the edited top (runs 73 to 75, record 36), and `.ci/run` passed in 9.4
+minutes.
 
 Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top (13
 RVT cells each: gates with their inputs tied and outputs open, and one scan
@@ -327,12 +345,7 @@ Release 1.0 is commit ea2beff (runs 21 and 22).
 | SPEF from the final extraction | `mlse_tile.spef` | `mlse_top.spef` | |
 | Liberty timing model | `mlse_tile_{SS,TT,FF}.lib` | `mlse_top_{SS,TT,FF}.lib` | SS, TT, FF |
 | SDC | `mlse_tile.{func,shift}.sdc` | `mlse_top.{func,shift}.sdc` | func, shift |
-| Spare cells: instance, cell, x, y, orientation | `mlse_tile.spare_cells.tsv` (130) | `mlse_top.spare_cells.tsv` (494) | |
-
-`make eco-views` writes the same views of the edited top of ECO 2 into
-`build/eco/mlse_top/handoff/`, from its final database and with the tile's
-views of release 1.3. Its spare-cell list leaves out the 28 cells that ECO 2
-uses and holds 466.
+| Spare cells: instance, cell, x, y, orientation | `mlse_tile.spare_cells.tsv` (130) | `mlse_top.spare_cells.tsv` (496) | |
 
 Each Liberty corner is written in a session of its own, from constraints
 without input drivers, and carries the level's derates in its setup and hold
@@ -347,12 +360,9 @@ that the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, coverage and mutants of the tile and the top, counter limits, clock gate check, mutant proof, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence of the tile and the top, hand-off views, ECO 2 through routing with its equivalence proof, and the bench and mutants of the patched RTL |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's own checks and the hand-off views, then the same for the edited top of ECO 2 |
-| `make eco-top` | ECO 2 on the released top's routed database, its final files and GDS, under `build/eco/mlse_top` |
-| `make equiv-top-eco` | the proof that the edited top equals the patched RTL |
-| `make eco-checks` | the project's own checks on the edited top |
-| `make eco-masks`, `make eco-views` | the changed layers of the edited top's GDS, and its hand-off views |
+| `make ci` | bench, coverage and mutants of the tile and the top, counter limits, clock gate check, mutant proof, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence of the tile and the top, and hand-off views |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's own checks and the hand-off views |
+| `make far-gates` | the top's far spare gates and flops timed in both modes at SS and FF |
 | `make views` | the hand-off views of both levels |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make gating-check` | the clock gate check in the idle stretches of the bench's runs |
@@ -365,6 +375,6 @@ Documents: `doc/specification.rst` (the block specification with its
 floorplan and clocking), `doc/interface.rst` (ports and registers),
 `doc/integration.rst` (integration notes for the chip),
 `doc/design_review.rst` (review findings and their coverage),
-`eco/README.rst` (the ECOs and the patched bench's checks),
+`eco/README.rst` (the method of a metal-only change, and ECO 2 of release 1.4),
 `tb/README.rst` (testbench runs), `tests/proofs/README.rst` (proofs of
 surviving mutants). Runs: `runs/`.
