@@ -245,13 +245,15 @@ of record 38.
                    six gates, so the 18 far flops become       drives the enable with the reset OR its     SS and FF in func and shift), the scan
                    unclocked registers with unconstrained      own enable.                                 shift simulation, and the spare cost of
                    scan inputs, and their stitches get no                                                  the idle ratio with the far trees quiet
-                   shift hold repair in the flow.                                                          (``power_ratio.py --spare-cost``)
+                   shift hold repair in the flow.                                                          (``power_ratio.py --spare-cost``), run
+                                                                                                           92
    B2    medium    Moving the flop of the two band islands     Every band island keeps its ``clk`` flop,   The floorplan check's reach per clock on
                    nearest ``u_regs`` to ``axi_clk`` leaves    and the two islands nearest the register    the revision B top, seen to fail on the
                    band around the register file with no       file each take one more flop on             top of release 1.3, which has no
                    ``clk`` spare flop within 20 um, while a    ``axi_clk``. Reach is held per clock: row   ``axi_clk`` flop
                    reach target that counts a flop of either   points to a ``clk`` flop, register-file
-                   clock still passes.                         cells to an ``axi_clk`` flop.
+                   clock still passes.                         cells to an ``axi_clk`` flop.               (run 92). The register file's reach
+                                                                                                           misses and stands on the pending list
    B3    low       Every tile spare flop sits behind the       The tile is not rebuilt. The integration    The integration notes of release 2.0
                    root gate, shut while a tile loads its      notes state that the tile's free-clock      (section 12.5); no run, since the tile is
                    settings at record start, so a fix there    logic has no spare flop, and the next tile  unchanged

@@ -111,6 +111,8 @@ means the figure does not apply to the stage.
    90   top         (wt)     routed repair       -4.9    -      -      0         -      -          registers alone in the region (scratch): 66 cells over 20 um
    91   top         (wt)     final               +5.3    0      +13.9  0         -      -          no region, release 1.4's pins (scratch): reach 134.19 um
    92   top         1a54504  sign-off PASS       +6.1    0      +13.8  0         0      5,026      revision B adopted: spare cost 0.36 points, record 38
+   93   tile        001d597  sign-off PASS       +1.5    0      +4.3   0         0      2,332      release 2.0, make signoff from a clean clone, as release 1.3
+   94   top         001d597  sign-off PASS       +6.1    0      +13.8  0         0      5,026      release 2.0, the layout of run 92, record 39
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its

@@ -242,8 +242,17 @@ description, section 3.4; specification, sections 12 and 13; integration
 notes, section 12). The tile's layout, the outline, the ports and their
 places, the 870 ps grade and every limit are those of release 1.4. Sign-off
 power at TT over the sustained workload is 157.96 mW at 870 ps, and the
-power script gives 145.11 mW at 952 ps. The release run of release 2.0,
-from a clean clone, is record 39.
+power script gives 145.11 mW at 952 ps.
+
+Release 2.0 is commit 001d597. To rebuild it: `git checkout 001d597`, then
+`make signoff` from a clean checkout with `build/` empty. From a clean clone
+of 001d597, `make signoff` exited 0 after 28 minutes with SIGNOFF PASS for
+both levels, every own check passed (the register file's reach printed as
+open, as listed) and the hand-off views of both levels were written. The
+tile's files matched release 1.3's and the top's those of run 92 byte for
+byte, and the top's LEF view matched release 1.4's (runs 93 and 94, record
+39), and `.ci/run` passed in 8.9 minutes. The commits after 001d597 add
+records and documents alone.
 
 Release 1.4 is commit 97e9728, and it stays buildable from there: `git
 checkout 97e9728`, then `make signoff` from a clean checkout with `build/`
