@@ -30,14 +30,14 @@ the same scripts, as the reproducible-layouts record asks:
 
 .. table:: Tile files of the release run against release 1.3
 
-   ===============  ==================  ==================
-   File             Release 2.0         Release 1.3
-   ===============  ==================  ==================
-   ``6_final.def``  71f852351971865f…   71f852351971865f…
-   ``6_final.v``    dcdbc20dc33c674a…   dcdbc20dc33c674a…
-   ``6_final.spef`` 54e45635be270e36…   54e45635be270e36…
-   ``6_final.gds``  7f4755050367f0e6…   7f4755050367f0e6…
-   ===============  ==================  ==================
+   ================  ===================  ===================
+   File              Release 2.0          Release 1.3
+   ================  ===================  ===================
+   ``6_final.def``   71f852351971865f…    71f852351971865f…
+   ``6_final.v``     dcdbc20dc33c674a…    dcdbc20dc33c674a…
+   ``6_final.spef``  54e45635be270e36…    54e45635be270e36…
+   ``6_final.gds``   7f4755050367f0e6…    7f4755050367f0e6…
+   ================  ===================  ===================
 
 The top's final DEF, netlist, SPEF and GDS are byte for byte those of run
 92 in the working build, so the layout of release 2.0 is that of record 38.
