@@ -90,7 +90,8 @@ gating-check:
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
 	$(STAMP) $$@ --text "$$(SYNTH_VERSION)" --text "threads $(THREADS)" \
-	    --list $(RTL_LISTS)/files_$(2).f $(SYNTH_SCRIPT) constraints/$(1).func.sdc constraints/$(1).sdc
+	    --list $(RTL_LISTS)/files_$(2).f $(SYNTH_SCRIPT) constraints/$(1).func.sdc constraints/$(1).sdc \
+	    $$(wildcard constraints/$(1).reference.tcl)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@mkdir -p $(BUILD)/$(1)/logs

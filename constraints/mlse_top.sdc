@@ -14,7 +14,8 @@ create_clock -name clk     -period $clk_period     [get_ports clk]
 create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+set clk_hold_uncertainty 8
+set_clock_uncertainty -hold  $clk_hold_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 60 [get_clocks axi_clk]
 set_clock_uncertainty -hold  60 [get_clocks axi_clk]
 
@@ -33,10 +34,12 @@ set_load 5 [all_outputs]
 # Port budgets
 # ============================================================================
 # Budgets count from the mean clock arrival at the registers, which the
-# reference pin gives once the clock tree is built.
+# reference pin gives once the clock tree is built. The AXI budgets take it
+# from the AXI port register nearest the mean, and no budget from a spare
+# flop (constraints/mlse_top.reference.tcl).
 source /opt/signoff/sdc.tcl
-set clk_outside     [at_mean_arrival clk]
-set axi_clk_outside [at_mean_arrival axi_clk]
+source constraints/mlse_top.reference.tcl
+set clk_outside [port_reference clk]
 
 # Sample streams, clk
 set stream_inputs  [get_ports {sample_valid[*] sample_last[*] sample_data[*]}]
@@ -60,6 +63,7 @@ set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wda
                             s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
                             s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set axi_clk_outside [port_reference axi_clk [concat $axi_inputs $axi_outputs]]
 set_input_delay  {*}$axi_clk_outside -max 950 $axi_inputs
 set_input_delay  {*}$axi_clk_outside -min 0   $axi_inputs
 set_output_delay {*}$axi_clk_outside -max 950 $axi_outputs
