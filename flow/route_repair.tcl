@@ -23,10 +23,12 @@
 # ROUTE_REPAIR_PART: power, slew and setup at both corners, then hold at the
 # fast corner, then setup again at both, since hold repair sees no slow corner.
 #
-# Where that last session finds setup under the margin, the hold cells that
-# put their paths there are taken back, and each hold end behind them gets
-# delay cells at its own input pin instead, within its setup room at SS. A
-# further session of the fast corner alone judges the hold of those ends.
+# Where that last session finds an end under its own setup margin (the
+# level's register and output margins, else the routed margin), the hold
+# cells that put their paths there are taken back, and each hold end behind
+# them gets delay cells at its own input pin instead, within its setup room
+# at SS. A further session of the fast corner alone judges the hold of those
+# ends.
 
 source flow/load.tcl
 
@@ -103,6 +105,54 @@ proc setup_slack {} {
     sta::time_sta_ui [sta::worst_slack_cmd max]
 }
 
+# Setup margin of an end: the level's own margin for its register or output
+# where the SLVT step gives one, else the routed setup margin
+source flow/vt_recover.tcl
+proc end_setup_margin {name} {
+    set margin ""
+    set slash [string last / $name]
+    if {$slash < 0 && [info exists ::route_vt_output_margins]} {
+        set margin [vt_register_margin $name $::route_vt_output_margins]
+    } elseif {$slash >= 0 && [info exists ::route_vt_setup_margins]} {
+        set margin [vt_register_margin [string range $name 0 [expr {$slash - 1}]] $::route_vt_setup_margins]
+    }
+    expr {$margin eq "" ? $::route_setup_margin : $margin}
+}
+
+proc largest_setup_margin {} {
+    set largest $::route_setup_margin
+    foreach table {route_vt_setup_margins route_vt_output_margins} {
+        if {[info exists ::$table]} {
+            foreach {pattern margin} [set ::$table] {
+                set largest [expr {max($largest, $margin)}]
+            }
+        }
+    }
+    return $largest
+}
+
+# Least setup slack over the ends' own margins, through a pin or over the
+# design; ends beyond every margin are not read
+proc setup_gap {{through ""}} {
+    set largest [largest_setup_margin]
+    set options [list -path_delay max -slack_max $largest -group_path_count 100000 -endpoint_path_count 1]
+    if {$through ne ""} {
+        lappend options -through $through
+    }
+    set gap ""
+    foreach path [find_timing_paths {*}$options] {
+        set end [get_full_name [get_property $path endpoint]]
+        set path_gap [expr {[get_property $path slack] - [end_setup_margin $end]}]
+        if {$gap eq "" || $path_gap < $gap} {
+            set gap $path_gap
+        }
+    }
+    if {$gap eq ""} {
+        set gap [expr {$through eq "" ? [setup_slack] - $largest : $largest}]
+    }
+    return $gap
+}
+
 # Pin or port of a timing end by its full name
 proc end_object {name} {
     regsub -all {[][$\\]} $name {\\&} pattern
@@ -128,6 +178,53 @@ proc output_iterm {inst} {
 # The database keeps the escapes of bus brackets in flat names, the timer not
 proc output_pin {inst} {
     end_object [string map {\\ {}} [$inst getName]]/[[[output_iterm $inst] getMTerm] getName]
+}
+
+# Ends keep a hold margin of their class. Repair pads every end to
+# route_hold_margin, so in the sessions that judge hold each port group's
+# earliest delay (0 in the constraints) is moved by the rest of its margin,
+# and the registers that tile outputs reach take the rest of theirs as
+# hold uncertainty on their clock pins.
+proc hold_class_margins {} {
+    if {[info exists ::route_hold_port_margins]} {
+        foreach {group margin} $::route_hold_port_margins {
+            if {![info exists ::$group] || ![llength [set ::$group]]} {
+                error "route repair: the constraints give no port group $group"
+            }
+            set ports [set ::$group]
+            set outside [expr {[string match axi_* $group] ? $::axi_clk_outside : $::clk_outside}]
+            set extra [expr {$margin - $::route_hold_margin}]
+            if {[get_property [lindex $ports 0] direction] eq "input"} {
+                set_input_delay {*}$outside -min [expr {-$extra}] $ports
+            } else {
+                set_output_delay {*}$outside -min [expr {-$extra}] $ports
+            }
+        }
+    }
+    if {[info exists ::route_hold_tile_output_margin]} {
+        set extra [expr {$::route_hold_tile_output_margin - $::route_hold_margin}]
+        set outputs [get_pins -of_objects [get_cells -filter "ref_name == mlse_tile" *] -filter "direction == output"]
+        if {![llength $outputs]} {
+            error "route repair: no tile output pin"
+        }
+        set clock_pins [dict create]
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            foreach clock_pin [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock"] {
+                dict set clock_pins [get_full_name $clock_pin] $clock_pin
+            }
+        }
+        dict for {name clock_pin} $clock_pins {
+            set clocks [lmap object [get_property $clock_pin clocks] { get_name $object }]
+            if {$clocks ne "clk"} {
+                error "route repair: $name behind a tile output is clocked by $clocks, not clk alone"
+            }
+            set_clock_uncertainty -hold [expr {$::clk_hold_uncertainty + $extra}] $clock_pin
+        }
+        puts "route repair: [dict size $clock_pins] registers behind tile outputs keep $::route_hold_tile_output_margin ps of hold"
+    }
 }
 
 proc read_figures {path} {
@@ -250,7 +347,7 @@ if {$part eq "reading"} {
     open_stage 5_2_route_repair_setup propagated
     read_stage_parasitics 5_2_route_repair_setup
     set file [open $build/5_2_route_repair_setup.slack w]
-    puts $file [setup_slack]
+    puts $file [setup_gap]
     close $file
 }
 
@@ -260,6 +357,7 @@ if {$part eq "reading"} {
 if {$part eq "hold"} {
     open_stage 5_2_route_repair_setup propagated
     read_stage_parasitics 5_2_route_repair_setup
+    hold_class_margins
 
     set places [cell_places]
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -284,6 +382,7 @@ if {$part eq "hold"} {
 if {$part eq "hold_ends"} {
     open_stage 5_2_route_repair propagated
     read_stage_parasitics 5_2_route_repair
+    hold_class_margins
 
     set names [open $build/5_2_route_repair.ends]
     set figures [open $build/5_2_route_repair.ends_hold w]
@@ -311,8 +410,8 @@ if {$part eq "timing"} {
     set file [open $build/5_2_route_repair_setup.slack]
     set before [string trim [read $file]]
     close $file
-    set after [setup_slack]
-    puts "route repair: setup [format %.1f $after] ps at the slow corner after hold repair, [format %.1f $before] ps before"
+    set after [setup_gap]
+    puts "route repair: setup [format %.1f $after] ps over the ends' margins at the slow corner after hold repair, [format %.1f $before] ps before"
 
     # Hold cells that took an end under the setup margin: the buffers that the
     # hold session added, and the cells that it resized, which its input
@@ -320,7 +419,7 @@ if {$part eq "timing"} {
     # a buffer on a shared AXI address input a delay cell, 43 ps at SS.
     set takeback {}
     set restore [dict create]
-    if {$after < $route_setup_margin} {
+    if {$after < 0} {
         set earlier [dict create]
         set def [open $build/5_2_route_repair_setup.def]
         set inside 0
@@ -340,7 +439,7 @@ if {$part eq "timing"} {
         foreach inst [[ord::get_db_block] getInsts] {
             if {[dict exists $earlier [$inst getName]]} {
                 set master [dict get $earlier [$inst getName]]
-                if {$master ne [[$inst getMaster] getName] && [get_property [output_pin $inst] slack_max] < $route_setup_margin} {
+                if {$master ne [[$inst getMaster] getName] && [setup_gap [output_pin $inst]] < 0} {
                     dict set restore $inst $master
                 }
                 continue
@@ -351,7 +450,7 @@ if {$part eq "timing"} {
                     incr inputs
                 }
             }
-            if {$inputs == 1 && [get_property [output_pin $inst] slack_max] < $route_setup_margin} {
+            if {$inputs == 1 && [setup_gap [output_pin $inst]] < 0} {
                 lappend takeback $inst
             }
         }
@@ -418,8 +517,8 @@ if {$part eq "timing"} {
         save_stage 5_2_route_repair
         extract_stage 5_2_route_repair
         read_stage_parasitics 5_2_route_repair
-        set taken [setup_slack]
-        puts "route repair: [llength $takeback] hold cells removed and [dict size $restore] resized back, setup [format %.1f $taken] ps at the slow corner"
+        set taken [setup_gap]
+        puts "route repair: [llength $takeback] hold cells removed and [dict size $restore] resized back, setup [format %.1f $taken] ps over the ends' margins at the slow corner"
 
         # Delay cells at each short end's own pin, judged again at the fast
         # corner alone after routing. A cell's gain in hold is read in this
@@ -447,7 +546,7 @@ if {$part eq "timing"} {
             # A branch that routing took under the setup margin gives back its last cell
             set giveback {}
             dict for {name cells} $branches {
-                if {[llength $cells] && [get_property [end_object $name] slack_max] < $route_setup_margin} {
+                if {[llength $cells] && [get_property [end_object $name] slack_max] < [end_setup_margin $name]} {
                     lappend giveback [lindex $cells end]
                     dict set branches $name [lrange $cells 0 end-1]
                     dict set listed $name "branch delay over the setup room"
@@ -473,7 +572,7 @@ if {$part eq "timing"} {
                     continue
                 }
                 set end [end_object $name]
-                if {[get_property $end slack_max] < $route_setup_margin} {
+                if {[get_property $end slack_max] < [end_setup_margin $name]} {
                     dict set listed $name "no setup room"
                     continue
                 }
@@ -492,7 +591,7 @@ if {$part eq "timing"} {
                     set fitted ""
                     foreach cell $hold_delay_cells {
                         replace_cell $inst $cell
-                        if {[get_property $end slack_max] < $route_setup_margin} {
+                        if {[get_property $end slack_max] < [end_setup_margin $name]} {
                             break
                         }
                         set fitted $cell
@@ -526,7 +625,7 @@ if {$part eq "timing"} {
         report_stage 5_2_route_repair
 
         # Figures of every end behind the cells taken back
-        set after [setup_slack]
+        set after [setup_gap]
         set negative {}
         puts $report "\nEnds behind them: hold at FF alone before the take-back, after it and after the"
         puts $report "branch cells, and setup at SS before the take-back and after the branch cells (ps)"
@@ -546,7 +645,7 @@ if {$part eq "timing"} {
                 lappend negative $name
             }
         }
-        puts $report [format "\nWorst setup at SS: %.2f ps before hold repair, %.2f after it, %.2f after the take-back" \
+        puts $report [format "\nLeast setup at SS over the ends' own margins: %.2f ps before hold repair, %.2f after it, %.2f after the take-back" \
             $before $after_hold $after]
         close $report
         set branched [llength [lsearch -all -not -exact [dict values $branches] {}]]
@@ -556,7 +655,7 @@ if {$part eq "timing"} {
         }
     }
 
-    if {$after < $route_setup_margin && $after < $before} {
-        error "route repair: hold repair took setup at the slow corner from [format %.1f $before] to [format %.1f $after] ps"
+    if {$after < 0 && $after < $before} {
+        error "route repair: hold repair took setup over the ends' margins at the slow corner from [format %.1f $before] to [format %.1f $after] ps"
     }
 }

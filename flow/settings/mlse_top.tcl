@@ -243,13 +243,31 @@ set route_recover_margin     10
 set route_recover_thresholds {200 120 80 60 50}
 
 # Hold on routed wires, with the parasitics that sign-off extracts, is
-# repaired again at the ends under this margin in ps, in a session of the
-# fast corner alone, which reads the port paths as flat timing does. The
-# axi_clk budget counts from one of two registers that lie equally near the
-# mean at FF, and an AXI output padded against one reads about 12 ps lower
-# against the other. The margin covers that and the 2 ps that routing the
+# repaired again in a session of the fast corner alone, which reads the port
+# paths as flat timing does. Every end keeps the 2 ps that routing the
 # new cells takes (record 28).
-set route_hold_margin        14
+set route_hold_margin        2
+
+# Port ends keep more. A port's hold counts from a reference register near
+# the mean arrival, and another candidate within 1 ps of the mean moved the
+# AXI inputs by 0.78 ps on release 2.1's layout but the AXI outputs by up
+# to 14.06 ps, since the outputs share a long part of their clock path with
+# some candidates and not with others. The AXI outputs keep that and the
+# 2 ps of routing, the other ports 1 ps of reference change and the 2 ps
+# (record 43).
+set route_hold_port_margins {
+    axi_outputs     16.1
+    axi_inputs      3.0
+    stream_inputs   3.0
+    event_inputs    3.0
+    stream_outputs  3.0
+    event_outputs   3.0
+}
+
+# Flat timing with the tiles' netlists read the worst end behind a tile
+# output 1.92 ps below the tile views (13.48 against 15.40 ps, run 111), so
+# the registers that tile outputs reach keep that and the 2 ps of routing
+set route_hold_tile_output_margin 4.0
 
 # Setup on routed wires is repaired again on the paths under this margin in
 # ps, changing a few cells at a time
@@ -257,6 +275,15 @@ set route_setup_margin       0
 # Paths to and from the tiles' pins keep their cells, since flat timing
 # reads them with the tiles' netlists some ps worse than the views
 set route_recover_skip_blocks 1
+
+# Global routes are timed on estimates from the extraction rules, which
+# read the clock trees within 4 ps of the final parasitics, where the
+# platform's wire values read them 20 to 40 ps late
+set route_estimate_rules 1
+
+# Hold is repaired there before setup, since setup repair gave back all its
+# work for hold slack when ends missed hold before it (record 43)
+set route_hold_first 1
 
 # On global routes the paths that fail setup are mostly the far tiles' scan
 # outputs to the west edge, which need repeaters that a repair of a few
