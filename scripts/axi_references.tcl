@@ -6,7 +6,8 @@
 # arrival lies within the window (AXI_REFERENCE_WINDOW, 1 ps) of the mean of
 # axi_clk is taken as the budgets' reference in turn, and the hold slack of
 # each AXI output and of each AXI input's worst path is read against it. The
-# report goes to reports/axi_references.txt, or to AXI_REFERENCE_REPORT.
+# report goes to reports/axi_references.txt, or to AXI_REFERENCE_REPORT, and
+# the outputs' readings against every candidate to a .tsv beside it.
 
 set ::env(FLOW_CORNERS) fast
 source flow/load.tcl
@@ -39,6 +40,9 @@ read_spef $build/6_final.spef
 # ============================================================================
 set mean   [mean_clock_arrival axi_clk]
 set chosen [lindex $axi_clk_outside 3]
+if {$chosen eq "" || [is_spare_flop $chosen]} {
+    error "axi references: the constraints' axi_clk reference is [expr {$chosen eq "" ? "missing" : [get_full_name $chosen]}], not a port register"
+}
 set stock  [lindex [at_mean_arrival axi_clk] 3]
 set candidates {}
 foreach pin [port_registers axi_clk [concat $axi_inputs $axi_outputs]] {
@@ -101,7 +105,7 @@ set own [port_hold]
 # Report
 # ============================================================================
 set report [open $report_file.tmp w]
-puts $report "AXI port hold of $level at FF alone, functional mode, final parasitics"
+puts $report "AXI port hold of $level at FF alone, functional mode, final parasitics (scripts/axi_references.tcl)"
 puts $report [format "Mean arrival of axi_clk at its registers: %.2f ps" $mean]
 puts $report "Reference of the constraints:     [get_full_name $chosen]"
 puts $report "Register nearest the mean of all: [get_full_name $stock]"
@@ -146,4 +150,24 @@ puts $report "\nAXI ports without a timed hold path: [expr {[llength $untimed] ?
 puts $report [format "\nWidest drop from the constraints' reading to another candidate: %.2f ps (%s)" $widest $widest_port]
 close $report
 file rename -force $report_file.tmp $report_file
+
+# Every AXI output's hold against every candidate, one row for each
+set outputs {}
+foreach name [lsort -dictionary [lmap port $axi_outputs {get_full_name $port}]] {
+    if {[dict exists $own $name]} {
+        lappend outputs $name
+    }
+}
+set matrix [open [file rootname $report_file].tsv w]
+puts $matrix "# Hold slack in ps at FF alone of each AXI output against each candidate reference, written by scripts/axi_references.tcl"
+puts $matrix [join [concat reference offset_ps $outputs] "\t"]
+foreach candidate $candidates {
+    lassign $candidate name pin time
+    set row [list $name [format %.2f [expr {$time - $mean}]]]
+    foreach port $outputs {
+        lappend row [format %.2f [dict get $readings $name $port]]
+    }
+    puts $matrix [join $row "\t"]
+}
+close $matrix
 puts "axi references: [llength $candidates] candidates, widest drop [format %.2f $widest] ps, report in $report_file"
