@@ -130,6 +130,15 @@ means the figure does not apply to the stage.
    109  top         1d6f23c  sign-off            +10.4   0      +13.9  0         0      5,065      release 2.1 top, record 41
    110  tile        1c772e0  sign-off PASS       +2.8    0      +4.2   0         0      2,335      release 2.1, make signoff from a clean clone, as run 108
    111  top         1c772e0  sign-off PASS       +10.4   0      +13.9  0         0      5,065      release 2.1, the layout of run 109, record 42
+   112  top         7faaacc  global route        -0.1    -      +0.5   0         -      -          trace: release 2.1 without the gate, 233 hold cells at global route, record 43
+   113  top         7faaacc  global route        -15.6   -      +0.5   0         -      -          trace: release 2.1 with release 2.0's views, 219 cells, record 43
+   114  top         001d597  global route        -0.8    -      +0.3   0         -      -          trace: release 2.0 with run 108's views, 345 cells, record 43
+   115  top         (wt)     global route        -152.4  -      -      0         -      -          routes from the extraction rules: setup repair taken back, record 43
+   116  top         (wt)     global route        +17.0   0      +0.3   0         -      -          rules, hold repaired first: 136 hold cells at global route, record 43
+   117  top         24a123e  sign-off PASS       +11.0   0      +2.2   0         0      5,052      release 2.2 top: 1,282 hold cells, record 44
+   118  tile        (wt)     routed repair       +2.4    -      +4.2   0         -      -          take-back case, release 2.1's stage keeps the cell, record 43
+   119  tile        (wt)     routed repair       +0.3    -      +4.2   0         -      -          take-back case, the new stage takes it back, record 43
+   120  top         (wt)     final               +0.3    0      +3.9   0         -      -          setup repair a few cells at a time at global route, record 44
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its
@@ -138,7 +147,10 @@ configuration, in the working tree on commit b5e79a6 (runs 65 to 70) and
 revision B scripts in the making or in scratch copies of them (runs 77 to 80
 and 88 to 91, record 38), or on the scripts of release 2.1 in the making or
 in scratch copies of them (runs 95, 97, 98 to 100, 103 to 107, records 40
-and 41; runs 95, 97 to 100 and 106 with 4 threads). Run 70's stage and run 72's configuration are the
+and 41; runs 95, 97 to 100 and 106 with 4 threads), or on the scripts of
+release 2.2 in the making or in scratch copies of them (runs 115, 116 and
+118 to 120, records 43 and 44; runs 118 and 119 with 4 threads). Runs 112
+to 114 ran the commits named with the patches that record 43 gives. Run 70's stage and run 72's configuration are the
 files that commit f0d855c holds. The edited
 top's slacks of runs 65 to 70 come from the stage's own sessions, which time
 the sign-off's constraints at one corner each, and those of runs 71 and 72
