@@ -300,3 +300,38 @@ covered by the check, report or run named, with the runs of records 40 and
                                                                reset copy.                                 behind the gate (run 109)
    ====  ========  ==========================================  ==========================================  ==========================================
 
+
+8. Review of the release 2.2 plan
+=================================
+
+The plan of release 2.2 recovers the top's hold cells at their causes,
+with the tile of release 2.1. It was reviewed once, by the cases below.
+Each is covered by the check, report or run named, with the runs of
+records 43 and 44.
+
+.. table:: Review of the release 2.2 plan
+
+   ====  ========  ==========================================  ==========================================  ==========================================
+   ID    Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==========================================
+   E1    high      With the tile frozen at run 108, the        The target is the top's own sustained       Sign-off's power by instance on the
+                   block's power cannot return to release      power at TT below release 2.1's 7.62 mW;    release top: the top's own 7.60 mW against
+                   2.0's 157.96 mW by recovering hold cells,   the block is held to the 165.6 mW limit.    7.62 (release 2.1) and 7.45 mW (release
+                   so a block target would be missed by the                                                2.0); the block 158.52 mW (run 117,
+                   job it is set for.                                                                      record 44)
+   E2    medium    A 2 ps routed margin on every end leaves    Input ports keep 3 ps, registers behind     Sign-off hold (+2.15 ps) and flat hold at
+                   an AXI input padded to 2 ps, routed and     tile outputs 4 ps, register-to-register     FF with netlists and views (+2.24 ps);
+                   read against another candidate reference    ends 2 ps.                                  AXI inputs at least +5.80 ps against every
+                   below 0 at FF in flat timing.                                                           candidate, stream inputs into the tiles
+                                                                                                           +7.09 ps flat (run 117, record 44)
+   E3    medium    A spare flop among the candidate            The constraints' lookup takes the AXI       The AXI readings against every port
+                   reference registers of the AXI budgets      reference from the AXI port registers       register within 1 ps of the mean (runs
+                   shares little of the AXI outputs' clock     alone; the AXI output margin covers the     111 and 117, record 43), the script's stop
+                   path, and an output padded against another  spread of their readings across the         on a spare-flop reference (record 43), and
+                   reference can read negative against it.     candidates (16.1 ps).                       the AXI outputs' least hold, +15.39 ps
+                                                                                                           against any candidate (run 117)
+   E4    medium    Applying each change alone to release 2.0   Each change is also removed alone from      The trace record with arrivals at FF and
+                   cannot reproduce the register file moved    release 2.1, and the tile views with the    hold cells at global route by unit after
+                   by the cover, so the trace may find no      cover that they give are one step.          each step (runs 112 to 114, record 43)
+                   cause.
+   ====  ========  ==========================================  ==========================================  ==========================================

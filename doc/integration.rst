@@ -62,6 +62,14 @@ project's skew check reads 12.45 ps between clk and axi_clk registers at SS
 (run 109). The tables below
 that name runs of earlier releases hold those releases' figures.
 
+Release 2.2 lays out the top again with release 2.1's tile, ports and pin
+places (Allspice-MLSE block specification, section 15). Its clock trees are
+release 2.1's: the insertion delays of section 5.2 moved by at most 3.2 ps
+(run 117 against run 111), and the skew check reads 9.30 ps at SS and
+15.06 ps at FF between clk and axi_clk registers. The top holds 1,282 hold
+cells against 2,362, most of them for the 60 ps hold uncertainty of
+``axi_clk`` (section 5.3 gives the port budgets' reference).
+
 2. Outline and placement
 ========================
 
@@ -71,7 +79,7 @@ that name runs of earlier releases hold those releases' figures.
 The block is a rectangle of 295.272 x 227.880 um (67,287 um2, 1.30:1) with
 its origin at the south-west corner. Its core is set in by 1.080 um on every
 side. The outline has been fixed since RTL freeze (Allspice-MLSE block
-specification, section 15).
+specification, section 16).
 
 The twelve tiles stand in two rows of six, all in orientation R0. Each tile
 is 42.228 x 96.120 um. The tiles repeat at 48.384 um across and 102.330 um
@@ -322,6 +330,15 @@ of a port register from it, as listed below.
    ===========  ================  ======================
 
 No port register stands more than 9.2 ps from the mean of its clock.
+
+From release 2.2 the timer takes the ``axi_clk`` arrival from the AXI port
+register nearest the mean of all ``axi_clk`` registers, and never from a
+spare flop (``constraints/mlse_top.reference.tcl``). An AXI output's hold
+depends on how much of its clock path it shares with that register: on
+release 2.1's layout another port register within 1 ps of the mean read an
+AXI output up to 14.06 ps lower (record 43). The block keeps 16.1 ps of hold
+on every AXI output against its own reference, and at least 15.39 ps
+against every candidate (run 117).
 
 A neighbour whose registers are clocked at that arrival gets its whole
 budget. Any difference between the two clock arrivals is taken from the

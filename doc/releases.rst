@@ -42,8 +42,8 @@ sustained workload.
 
 A release is rebuilt from its own commit, given in the table of section 1.
 ``make signoff`` must start from a clean checkout with ``build/`` empty. For
-release 2.0 the steps are these, and release 2.1 is rebuilt the same way
-from 1c772e0:
+release 2.0 the steps are these, and releases 2.1 and 2.2 are rebuilt the
+same way from their commits:
 
 .. code-block:: sh
 
@@ -53,10 +53,38 @@ from 1c772e0:
 Where a release builds more than its two levels, its section below says
 what it builds and where.
 
-3. Release 2.1
+3. Release 2.2
 ==============
 
 3.1 Changes
+-----------
+
+Release 2.2 lays out the top again to recover its hold cells, with release
+2.1's tile (run 108, rebuilt byte for byte), the RTL, the testbench, the
+outlines, the ports and their places. The top's global routes are timed
+from the extraction rules, which read its clock trees within 4 ps of the
+final parasitics where the platform's wire values read them 20 to 40 ps
+late, and hold is repaired there before setup. Routed hold keeps 2 ps on
+every end, 3 ps on ports, 4 ps on the registers behind tile outputs and
+16.1 ps on the AXI outputs. The take-back after routed hold repair judges
+each end against its own setup margin, and the AXI budgets count from an
+AXI port register, never from a spare flop (Allspice-MLSE block
+specification, section 15; Allspice-MLSE integration notes, section 5.3).
+
+The items that release 2.2 closed are listed below.
+
+* The rise of the top's hold cells at global route, traced by change and
+  to the global route step's wire estimates (record 43): 797 cells there
+  against 136 now, and 2,362 in all against 1,282.
+* The take-back against the tile's own register margins, shown on a bad
+  input (runs 118 and 119).
+* The AXI output margin, set from the readings against every candidate
+  reference, and a lookup that leaves out the spare flops.
+
+4. Release 2.1
+==============
+
+4.1 Changes
 -----------
 
 Release 2.1 lays out both levels again with the RTL, the testbench, the
@@ -91,7 +119,7 @@ are those of release 2.0. Sign-off power at TT over the sustained workload
 is 158.55 mW at 870 ps, and the power script gives 145.62 mW at 952 ps
 (runs 109 and 111).
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 From a clean clone of 1c772e0, ``make signoff`` exited 0 after 31 minutes
@@ -102,10 +130,10 @@ were written. The final files of both levels matched those of runs 108 and
 sides, order and outline (the top's byte for byte). ``.ci/run`` passed in
 10.7 minutes. The commits after 1c772e0 add records and documents alone.
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 2.0 is revision B of the top. ECO 2 of release 1.4, a live flag for
@@ -142,7 +170,7 @@ The items that release 2.0 closed are listed below.
   1.3's top, and the LEF pin comparison, seen to fail on two swapped pins
   (record 38).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 From a clean clone of 001d597, ``make signoff`` exited 0 after 28 minutes
@@ -153,10 +181,10 @@ hand-off views of both levels were written. The tile's files matched release
 matched release 1.4's. ``.ci/run`` passed in 8.9 minutes. The commits after
 001d597 add records and documents alone.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.4 made ECO 2 on the released top of release 1.3 from 28 spare
@@ -179,7 +207,7 @@ The items that release 1.4 closed are listed below.
   left off the list. The layer comparison was seen to fail on a moved cell.
   All of these stay in commit 97e9728.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.4 stays buildable from 97e9728. There ``make signoff`` builds
@@ -190,10 +218,10 @@ signoff`` exited 0 after 43 minutes with SIGNOFF PASS for the tile, the
 release top and the edited top (runs 73 to 75, record 36), and ``.ci/run``
 passed in 9.4 minutes.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top. Each
@@ -225,7 +253,7 @@ The items that release 1.3 closed are listed below.
 * The spare flops outside the top's band on leaves of their own (record 32).
 * ``make signoff`` from a clean clone (record 33).
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 The layouts of release 1.3 are those of commit 16cac49, which only
@@ -236,10 +264,10 @@ same layouts and figures as runs 61 and 62 (runs 63 and 64, record 33).
 ``.ci/run`` passed in 11.7 minutes. The commit after cebbb07 adds only the
 release run's record.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.2 closes the design of release 1.1 at 870 ps (1.149 GHz) at SS,
@@ -270,7 +298,7 @@ The items that release 1.2 closed are listed below.
 * ``make signoff`` and ``make ci`` ran from clean clones of the release
   commit d369af8 (record 26).
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Release 1.2 stays buildable from d369af8, and its layouts carry no spare
@@ -285,7 +313,7 @@ Commit af3d4a7, named as release 1.2 first, signs off the same layouts
 files wrote the periods as 0.870 and 1.740 where their generator writes
 0.87 and 1.74, and d369af8 writes them as the generator does.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 lays both levels out again from the RTL with ECO 1 folded in
@@ -306,8 +334,8 @@ hand-off views were written (runs 40 and 41, record 20), and ``make ci``
 passed in 11.8 minutes. The commit after it adds only the release run's
 record and excerpts.
 
-9. Release 1.0.2
-================
+10. Release 1.0.2
+=================
 
 Release 1.0.2 added the clock gate check, the tile's own bench, and ECO 1,
 the tile's cut-off fix, which mended the fault that the tile's bench found
@@ -319,7 +347,7 @@ minutes with SIGNOFF PASS for both levels after ECO 1 and SIGNOFF OPEN for
 the released levels (runs 30 to 33, record 16). Its ECO targets
 (``make eco-views``) write the ECO's hand-off views under ``build/eco``.
 
-10. Release 1.0.1
+11. Release 1.0.1
 =================
 
 Release 1.0.1 changed no design file, constraint or layout script against
@@ -333,7 +361,7 @@ sign-off command's mutant check with "Text file busy" when the command
 started one of its own run scripts. It is a fault of the command, and it
 has not come back in later CI runs.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 is the first release of both levels, at 952 ps. It is commit

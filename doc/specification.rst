@@ -859,7 +859,7 @@ utilization within one point.
                                        1.30:1
    ==========  ======================  ===========================================================
 
-The outlines are fixed at RTL freeze (section 15).
+The outlines are fixed at RTL freeze (section 16).
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
@@ -1406,7 +1406,93 @@ cell further. Synthesis drives 20 constant ``D`` pins of ``u_lms.levels``
 from one ``TIELO``, and the top of run 109 holds 21 such tie cells
 (``tie_fix<n>``). The figures of both layouts are given in record 41.
 
-15. RTL freeze
+15. Release 2.2
+===============
+
+Release 2.2 lays out the top again to recover its hold cells, with the RTL,
+testbench, outlines, ports and pin places, the 870 ps grade and every limit
+of release 2.1. The tile is release 2.1's (run 108), rebuilt byte for byte.
+Release 2.1's top carried 2,362 hold cells against release 2.0's 1,722, and
+the whole rise came at global route (record 41). Record 43 traces it to the
+global route step's wire estimates, and the changes below act at that cause
+and at the routed margins.
+
+.. table:: Release 2.2 against release 2.1
+
+   ===============================  =============================  ==============================================
+   Item                             Release 2.1                    Release 2.2
+   ===============================  =============================  ==============================================
+   global route step of the top     routes timed on the            routes timed from the extraction rules, hold
+                                    platform's wire values,        repaired before setup
+                                    setup repaired first
+   routed hold margin               14 ps at every end             2 ps, ports 3 ps, AXI outputs 16.1 ps,
+                                                                   registers behind tile outputs 4 ps
+   take-back after routed hold      setup under 0 ps               setup under the end's own margin
+   repair
+   reference of the AXI budgets     register nearest the mean      AXI port register nearest the mean; never a
+                                    of all ``axi_clk`` registers   spare flop
+   top hold cells (tree / global    1,129 / 797 / 436              1,129 / 136 / 17
+   route / routed)
+   ===============================  =============================  ==============================================
+
+15.1 Hold repair
+----------------
+
+Hold is repaired in three places at the top. Behind the clock tree it is
+repaired on placed wire estimates, where most cells serve the 60 ps hold
+uncertainty of ``axi_clk`` (875 of the 1,129 pad ``u_regs``). At global
+route it is repaired again on the routes. With the platform's wire values,
+the routes read the ``clk`` tree's cells 20 to 40 ps later than extraction
+does, unevenly by branch, and the step padded skews and resized paths for
+setup misses that the routed layout never has. The top's routes are
+therefore estimated from the extraction rules, which read every group of
+clock cells and registers within 4 ps of the final parasitics. The step
+repairs hold before setup, because the setup repair takes its work back
+where that costs hold slack and took back all of it when ends missed hold
+before it (run 115). The tile keeps its step as it was.
+
+On routed wires hold is repaired in a session of the fast corner alone.
+Every end keeps 2 ps, which routing the new cells takes. The other margins
+depend on the class of the end.
+
+.. table:: Routed hold margins of the top
+
+   ==============================  ======  ================================================
+   Ends                            Margin  Reason
+   ==============================  ======  ================================================
+   every end                       2 ps    routing the new cells
+   AXI outputs                     16.1    a reference register within 1 ps of the mean
+                                           moved an AXI output's hold by up to 14.06 ps
+   other ports                     3.0     a reference register within 1 ps of the mean
+                                           moved an input's hold by up to 0.78 ps
+   registers behind tile outputs   4.0     flat timing with the tiles' netlists read these
+                                           ends up to 1.92 ps below the tile views
+   ==============================  ======  ================================================
+
+The repair session moves each port group's earliest delay by the rest of
+its margin, and gives the registers behind tile outputs the rest of theirs
+as hold uncertainty on their clock pins. Neither change reaches the
+constraints of any other session.
+
+After routed hold repair a setup check at SS takes back every cell that
+the repair added or resized and through which an end lies under its own
+setup margin: the margin of its register or output class in the SLVT step
+(4.0 ps on the tile's FFE products, 2.5 ps on its other registers, -5.0 ps
+on its scan outputs), or else the routed setup margin (0 ps). The top has
+no class margins, so its ends are judged against 0 ps as before.
+
+15.2 Reference of the port budgets
+----------------------------------
+
+The budgets count from the mean clock arrival at the registers, which the
+timer takes from one reference register. The AXI budgets take the AXI port
+register nearest the mean of ``axi_clk``. The ``clk`` budgets take the
+register nearest the mean of ``clk``, as before, unless that is a spare
+flop, when the next register is taken. A spare flop hangs on a delay line
+of its own that only aims at the mean, and a change may reclock it, so it
+never serves as a reference.
+
+16. RTL freeze
 ==============
 
 The RTL is frozen at commit 8246d97. The outlines below are fixed from then

@@ -13,43 +13,45 @@ error counters and the error-event stream. It is built as two hardened ASAP7
 levels at 870 ps (1.149 GHz) at the SS corner, and the same layout serves a
 part at 952 ps (1.05 GHz).
 
-<img src="doc/images/mlse_top_2_1_route.png" alt="Routed top of release 2.1 with its twelve tiles" width="320">
+<img src="doc/images/mlse_top_2_2_route.png" alt="Routed top of release 2.2 with its twelve tiles" width="320">
 
-The routed top of release 2.1, 295.272 x 227.880 um: its twelve tiles in two
+The routed top of release 2.2, 295.272 x 227.880 um: its twelve tiles in two
 rows of six and its own logic in the band along the north edge, with the
-pins of release 1.4 (commit 1d6f23c, run 109, drawn by `make picture-top`).
+pins of release 1.4 (commit 24a123e, run 117, drawn by `make picture-top`).
 
-**Status:** release 2.1 lays out both levels again with the RTL, ports and
-pin places of release 2.0. The tile takes ten spare flops of its own on the
-free clock and a setup margin by SLVT swaps, so that its view's minimum
-period leaves the top +2.82 ps. The top's register file takes seven spare
-flops of its own behind one clock gate on the `axi_clk` reset copy, and
-routed hold repair takes back the hold cells that cost setup at SS. Both
-levels give SIGNOFF PASS at 870 ps with the locked limits, and no item is
-pending. Release 2.1 is commit 1c772e0, and its release run from a clean
-clone passed (runs 110 and 111, records 40 to 42). The release history
-(`doc/releases.rst`) gives every release with its commit, its runs and its
-rebuild steps.
+**Status:** release 2.2 lays out the top again to recover its hold cells,
+with release 2.1's tile, ports and pin places. The top's global routes are
+timed from the extraction rules with hold repaired before setup, routed hold
+keeps a margin by class of end, the take-back judges each end against its
+own setup margin, and the AXI budgets count from an AXI port register. The
+top holds 1,282 hold cells against release 2.1's 2,362 (records 43 and
+44). Both levels give SIGNOFF PASS at 870 ps with the locked limits in the
+working build (runs 108 and 117), and no item is pending. The figures below
+come from that build; the release run from a clean clone follows the
+release commit. Release 2.1 (commit 1c772e0) and release 2.0 (001d597)
+still build. The release history (`doc/releases.rst`) gives every release
+with its commit, its runs and its rebuild steps.
 
 ## 1. Targets and results
 
-Every figure below comes from the release run of release 2.1, commit
-1c772e0: the sign-off of the tile (run 110) and of the top (run 111) and
-the own checks of `make signoff` (record 42), on the layouts of runs 108 and
-109 byte for byte (record 41), from sign-off unless the last column names
-an own check.
+Every figure below comes from the working build of commit 24a123e: the
+sign-off of the top (run 117) beside the tile's sign-off of run 108's
+layout (run 110, byte for byte the same tile), and `make own-checks` on both
+layouts (records 41 and 44), from sign-off unless the last column names an
+own check.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +2.84 ps | +10.42 ps | sign-off |
-| Hold slack at FF | >= 0 | +4.20 ps | +13.89 ps | sign-off |
+| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +2.84 ps | +11.00 ps | sign-off |
+| Hold slack at FF | >= 0 | +4.20 ps | +2.15 ps | sign-off |
 | Minimum-period slack on the tile's clock pin at the top | >= +2 ps | view 867.181 ps | +2.82 ps | sign-off |
-| Flat timing across the hierarchy, netlists | >= 0 | | setup +0.84 ps, hold +4.22 ps | own check (flat timing) |
-| Flat timing across the hierarchy, tile views | >= 0 | | setup +7.08 ps, hold +13.95 ps | own check (flat timing) |
-| Far tiles' scan outputs, flat setup | >= 0 | | +0.84 ps (netlists), +7.08 ps (views) | own check (flat timing) |
+| Flat timing across the hierarchy, netlists | >= 0 | | setup +2.82 ps, hold +2.24 ps | own check (flat timing) |
+| Flat timing across the hierarchy, tile views | >= 0 | | setup +11.01 ps, hold +2.24 ps | own check (flat timing) |
+| Far tiles' scan outputs, flat setup | >= +0.84 ps | | +28.32 ps (netlists), +30.92 ps (views) | own check (flat timing) |
+| AXI outputs' hold against every candidate reference | >= 0 | | +15.39 ps | `scripts/axi_references.tcl` |
 | Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | sign-off (bench) |
 | Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | sign-off (goals) |
-| Ports, pin sides, pin order, outline | as release 2.0 | equal | equal, LEF byte for byte | `scripts/lef_pins.py` on the hand-off LEF |
+| Ports, pin sides, pin order, outline | as release 2.1 | LEF byte for byte | LEF byte for byte | `scripts/lef_pins.py` on the hand-off LEF |
 | Tile utilization, global route and routed | 62% +/- 1 | 62.71% and 62.71% | | floorplan check |
 | Reach of every row point to an island centre | <= 20 um | 19.68 um | 19.79 um | floorplan check |
 | Reach of every row point to a `clk` spare flop | <= 20 um | 19.28 um | 19.93 um | floorplan check |
@@ -57,22 +59,23 @@ an own check.
 | Reach of every `u_regs` cell to an `axi_clk` spare flop | <= 20 um | | 18.04 um (7 flops) | floorplan check |
 | Spare flops clocked and timed in both modes | all | 20 of 20 | 45 of 45, gate enables timed at SS and FF | own check (far gates), sign-off |
 | Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check |
-| SLVT share | <= 25% | 6.14% | 7.04% | own check |
-| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.58 mW | 158.55 mW (block) | sign-off |
-| Sustained power at TT, 952 ps | <= 153.97 mW | | 145.62 mW (block) | own check (power script) |
-| Idle / full-load power | <= 15% | 5.68% | 12.14% (own cells), 5.99% (block) | own check |
-| Spare cost of each level's idle ratio | <= 0.5 points | 0.10 points | 0.35 points | own check (power script) |
+| SLVT share | <= 25% | 6.14% | 8.04% | own check |
+| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.58 mW | 158.52 mW (block) | sign-off |
+| Top's own sustained power at TT, 870 ps | < 7.62 mW (release 2.1) | | 7.60 mW (release 2.0: 7.45 mW) | sign-off, by instance |
+| Sustained power at TT, 952 ps | <= 153.97 mW | | 145.68 mW (block) | own check (power script) |
+| Idle / full-load power | <= 15% | 5.68% | 12.11% (own cells), 5.99% (block) | own check |
+| Spare cost of each level's idle ratio | <= 0.5 points | 0.10 points | 0.34 points | own check (power script) |
 | Static IR drop, sustained load | 1% tile, 2% top | 0.34% | 1.33% | sign-off |
-| Hold cells | reported | 26 | 2,362 (1,722 in release 2.0) | flow netlist |
+| Hold cells (tree / global route / routed) | top <= 1,500 | 26 (21 / 5 / 0) | 1,282 (1,129 / 136 / 17), 108.72 um2; 2,362 in release 2.1 | `scripts/hold_cells_by_stage.py` |
 | Clock gates closed in idle stretches | all, spec. 10.1 | every gate in 12 runs | every gate in 12 runs | own check (gating) |
-| clk to axi_clk register skew | <= 30 ps | | 12.45 ps (SS), 15.83 ps (FF) | own check |
+| clk to axi_clk register skew | <= 30 ps | | 9.30 ps (SS), 15.06 ps (FF) | own check |
 | Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
 | Scan chains, spare flops included | <= 300 flops | 204 | 258 (`axi_clk` chain 173) | scan shift check |
 | Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | sign-off |
 | Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
 
-The block holds 223,356 placed cells: 15,932 in each tile (9,789 RVT,
-5,165 LVT, 978 SLVT) and 32,172 in the top's own logic, of which 2,362 are
+The block holds 223,190 placed cells: 15,932 in each tile (9,789 RVT,
+5,165 LVT, 978 SLVT) and 32,006 in the top's own logic, of which 1,282 are
 hold cells. The spare cells are 140 in each tile (130 in islands, 10 free-clock
 flops) and 501 in the top (494 in islands, 7 `axi_clk` flops).
 
@@ -93,11 +96,12 @@ in the release history.
 
 Open, each with its figure and its record in `runs/` or its document:
 
-- The far tiles' scan outputs are the block's thinnest paths: +0.84 ps flat with netlists on `scan_out[108]` of tile 9 (+4.94 ps in release 2.0), though every tile scan output is now held at -5 ps of the tile's flow budget (record 41).
-- The top's hold cells rose from 1,722 to 2,362, all at global route, in front of `u_fanout` and `u_regs`, where the top's trees reached some registers 11 to 25 ps off release 2.0's arrivals. The cause was not traced (record 41).
-- The routed take-back judges setup against the flow's margin of 0 ps, not the tile's own register margins, so a routed hold cell in front of an FFE product could take part of that margin unseen; no tile layout of this release added one (record 40).
-- Scan patterns of earlier releases do not fit release 2.1, whose chains hold the ten free-clock flops of each tile and the seven `axi_clk` flops of the top (integration notes, section 12.1).
-- The top's `axi_clk` port budgets count from one of two registers about 0.5 ps from the mean arrival at FF and within 0.01 ps of each other, and an AXI output reads up to 15.19 ps lower against one than against the other. The 14 ps routed hold margin covers this, and the stage summaries read hold 10 to 14 ps above the fast corner alone on the AXI outputs (record 28).
+- Hold keeps little in hand at the top: +2.15 ps at sign-off and +2.24 ps flat, since routed hold repair keeps 2 ps on register-to-register ends where release 2.1 kept 14 ps; ports and the registers behind tile outputs keep more (record 43).
+- The top's global route step buffered the far tiles' scan outputs with 985 cells, mostly SLVT, which draw 0.21 mW and take the top's SLVT share from 7.04% to 8.04%. They took those outputs from +0.84 ps to +28.32 ps flat; a repair without them left +0.26 ps in the flow (run 120, record 44).
+- The top's own power reads 7.60 mW at sign-off (7.62 mW in release 2.1) but 8.00 mW in the power script (7.94 mW). Both read the workload window of the same bench run; the cause of their 0.3 to 0.4 mW difference, which every release shows, was not traced, and the margin under release 2.1 is 0.02 mW at sign-off (record 44).
+- The trace runs of the hold cells reached global route only and were not routed (runs 112 to 114, record 43).
+- Scan patterns of releases before 2.1 do not fit release 2.1 or 2.2, whose chains hold the ten free-clock flops of each tile and the seven `axi_clk` flops of the top (integration notes, section 12.1).
+- The AXI outputs' hold depends on how much clock path they share with the reference register, which moved them by up to 14.06 ps between port registers within 1 ps of the mean on release 2.1's layout. Routed hold keeps 16.1 ps on them, and they read at least +15.39 ps against every candidate on release 2.2's layout (record 43).
 - The flow's own timing sessions keep the layout tool's model of inputs that switch together, which flat timing turns off, and read up to 34.9 ps below flat timing on the top's own paths (record 27).
 - The flow reads the top's setup lower than sign-off on the far tiles' scan outputs, from another reference register (record 18), and sign-off reads some AXI inputs' hold up to 14.45 ps above the fast corner alone, which was not traced (record 28).
 - Four timer property names that three own-check scripts use are refused by the installed OpenROAD, so those scripts run in the layout tool (record 21).
@@ -107,8 +111,8 @@ Open, each with its figure and its record in `runs/` or its document:
 - The flat design's completeness check catches a top net driven by a tile's output pin and left out of the top's parasitics only in flat timing's sessions on the tile views, not in the clock skew check (record 22).
 - The floorplan check reads the DEF, which writes a firm placement as FIXED, and does not judge the islands' clearances from the bit-sliced columns, taps and pins, which the stage keeps (record 31).
 - The tile's empty south-west corner and north-east edge come from its placement density of 0.70 against 0.59 needed (records 11 and 13).
-- The sign-off command's mutant check stopped once in CI on commit 21803b8 with "Text file busy" when it started one of its own run scripts. It is a fault of the command and has not come back in later CI runs (release history, section 10).
-- The design has 223,356 placed cells with 12 tiles against the requirements' figure of about 325,000, since the tile came out at 15,000 cells against an estimate of 25,000, 12 is the largest tile count accepted, and no logic was added to reach a size (record 1).
+- The sign-off command's mutant check stopped once in CI on commit 21803b8 with "Text file busy" when it started one of its own run scripts. It is a fault of the command and has not come back in later CI runs (release history, section 11).
+- The design has 223,190 placed cells with 12 tiles against the requirements' figure of about 325,000, since the tile came out at 15,000 cells against an estimate of 25,000, 12 is the largest tile count accepted, and no logic was added to reach a size (record 1).
 
 ## 3. Hand-off views
 
@@ -132,9 +136,9 @@ the machine's `signoff` command, which is the project's sign-off and a tool
 that the project needs. CI runs it through `.ci/run`, which also needs
 `FLOW_HOME` to hold the ASAP7 platform.
 
-Release 2.1 is built from its commit by `make signoff`, and release 2.0
-still builds from commit 001d597 in the same way (release history, section
-2).
+Release 2.2 is built from its commit by `make signoff`, and releases 2.1
+and 2.0 still build from commits 1c772e0 and 001d597 in the same way
+(release history, section 2).
 
 The main make targets are listed below.
 
