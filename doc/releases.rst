@@ -26,6 +26,7 @@ sustained workload.
    =======  ========  ======  ============  ======  ===============
    Release  Commit    Period  Release runs  Record  Block power, TT
    =======  ========  ======  ============  ======  ===============
+   2.2      f1da399   870 ps  121, 122      45      158.52 mW
    2.1      1c772e0   870 ps  110, 111      42      158.55 mW
    2.0      001d597   870 ps  93, 94        39      157.96 mW
    1.4      97e9728   870 ps  73 to 75      36      158.26 mW
@@ -80,6 +81,23 @@ The items that release 2.2 closed are listed below.
   input (runs 118 and 119).
 * The AXI output margin, set from the readings against every candidate
   reference, and a lookup that leaves out the spare flops.
+
+The tile, the outlines, the ports and their places, the 870 ps grade and
+every limit are those of release 2.1. Sign-off power at TT over the
+sustained workload is 158.52 mW at 870 ps, of which the top's own cells
+draw 7.60 mW, and the power script gives 145.68 mW at 952 ps (runs 117 and
+122).
+
+3.2 Release run
+---------------
+
+From a clean clone of f1da399, ``make signoff`` exited 0 after 33.4 minutes
+with SIGNOFF PASS for both levels (runs 121 and 122, record 45). Every own
+check passed with no pending item, and the hand-off views of both levels
+were written. The final files of both levels matched those of runs 108 and
+117 byte for byte, and the hand-off LEF views of both levels matched
+release 2.1's byte for byte. ``.ci/run`` passed in 10.8 minutes. The commits
+after f1da399 add records and documents alone.
 
 4. Release 2.1
 ==============

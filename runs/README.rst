@@ -139,6 +139,8 @@ means the figure does not apply to the stage.
    118  tile        (wt)     routed repair       +2.4    -      +4.2   0         -      -          take-back case, release 2.1's stage keeps the cell, record 43
    119  tile        (wt)     routed repair       +0.3    -      +4.2   0         -      -          take-back case, the new stage takes it back, record 43
    120  top         (wt)     final               +0.3    0      +3.9   0         -      -          setup repair a few cells at a time at global route, record 44
+   121  tile        f1da399  sign-off PASS       +2.8    0      +4.2   0         0      2,335      release 2.2, make signoff from a clean clone, as run 108
+   122  top         f1da399  sign-off PASS       +11.0   0      +2.2   0         0      5,052      release 2.2, the layout of run 117, record 45
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its

@@ -54,6 +54,27 @@ buffer but left the far tiles' scan outputs at +0.26 ps in the flow's final
 timing, against the +0.84 ps that release 2.1 gives them flat. The buffers
 were kept.
 
+The table gives the hold cells of the two routed attempts by stage and
+padded unit, and their mean insertion delays at FF (``clk`` and ``axi_clk``
+registers, ps). Run 120's power and skew were not read.
+
+.. table:: Routed attempts by stage
+
+   ===  =====================  ================================================  ==========  ==============
+   Run  Cells, tree / global   Global route cells by unit                        Routed      Insertion at
+        route / routed                                                           cells       FF, clk / axi
+   ===  =====================  ================================================  ==========  ==============
+   117  1,129 / 136 / 17       u_regs 70, return 27, tiles 20, other 19          tiles 10,   195.1 / 184.3
+                                                                                 return 6,
+                                                                                 u_fanout 1
+   120  1,129 / 60 / 23        return 27, tiles 20, other 12, u_regs 1           tiles 16,   193.6 / 182.9
+                                                                                 return 6,
+                                                                                 u_fanout 1
+   ===  =====================  ================================================  ==========  ==============
+
+The 69 ``u_regs`` cells that run 120 does not have came with run 117's
+setup repair at global route, whose resized paths then missed hold.
+
 3. Hold cells
 =============
 

@@ -25,20 +25,20 @@ timed from the extraction rules with hold repaired before setup, routed hold
 keeps a margin by class of end, the take-back judges each end against its
 own setup margin, and the AXI budgets count from an AXI port register. The
 top holds 1,282 hold cells against release 2.1's 2,362 (records 43 and
-44). Both levels give SIGNOFF PASS at 870 ps with the locked limits in the
-working build (runs 108 and 117), and no item is pending. The figures below
-come from that build; the release run from a clean clone follows the
-release commit. Release 2.1 (commit 1c772e0) and release 2.0 (001d597)
-still build. The release history (`doc/releases.rst`) gives every release
-with its commit, its runs and its rebuild steps.
+44). Both levels give SIGNOFF PASS at 870 ps with the locked limits, and no
+item is pending. Release 2.2 is commit f1da399, and its release run from a
+clean clone passed (runs 121 and 122, record 45). Release 2.1 (commit
+1c772e0) and release 2.0 (001d597) still build. The release history
+(`doc/releases.rst`) gives every release with its commit, its runs and its
+rebuild steps.
 
 ## 1. Targets and results
 
-Every figure below comes from the working build of commit 24a123e: the
-sign-off of the top (run 117) beside the tile's sign-off of run 108's
-layout (run 110, byte for byte the same tile), and `make own-checks` on both
-layouts (records 41 and 44), from sign-off unless the last column names an
-own check.
+Every figure below comes from the release run of release 2.2, commit
+f1da399: the sign-off of the tile (run 121) and of the top (run 122) and
+the own checks of `make signoff` (record 45), on the layouts of runs 108 and
+117 byte for byte (records 41 and 44), from sign-off unless the last column
+names an own check or script.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
