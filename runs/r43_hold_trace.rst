@@ -93,6 +93,17 @@ the top's tree only through that aim. On the routes' estimates the
 latest return register reads 56 to 65 ps later than placed, against 10 to
 16 ps with the rules.
 
+The three candidates read as follows, as mean arrivals at FF on placed
+estimates. The gate's branch loads the ``axi_clk`` root by 0.8 ps (15.9 ps
+in release 2.0 and without the gate, 16.7 ps with it). The register file
+moved by the cover (run 113 against release 2.1, six flops against seven)
+takes the mean of ``u_regs`` from 183.3 to 185.5 ps, and leaves the global
+route's cells near 220. The tile views alone (run 114) move the tile clock
+pins by 0.1 ps and the ``clk`` registers by at most 1.7 ps, and the
+``axi_clk`` registers 5.4 ps earlier through the tree's aim. None of the
+three moves a group by more than 6 ps on placed estimates, while the
+routes' estimates move the same groups by 10 to 43 ps.
+
 The number of cells does not follow the misses that the step starts from.
 Run 112 starts from the most misses and adds 233 cells, release 2.1 from
 fewer and adds 797. Most of release 2.1's cells came after the step's setup
