@@ -124,7 +124,7 @@ STEPS_$(TILE) := 2_1_floorplan 2_2_power_grid 2_floorplan \
                  4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 STEPS_$(TOP)  := 2_1_floorplan 2_2_power_grid 2_floorplan \
                  3_2_spare_cells 3_3_global_place 3_4_scan_stitch 3_place \
-                 4_1_clock_tree 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
+                 4_1_clock_tree 4_2_scan_gate 4_cts 5_1_global_route 5_route 5_2_route_repair 6_1_fill 6_final
 
 script_2_1_floorplan    := floorplan
 script_2_2_power_grid   := power_grid
@@ -135,6 +135,7 @@ script_3_3_global_place := global_place
 script_3_4_scan_stitch  := scan_stitch
 script_3_place          := detail_place
 script_4_1_clock_tree   := clock_tree
+script_4_2_scan_gate    := scan_gate
 script_4_cts            := repair_timing
 script_5_1_global_route := global_route
 script_5_route          := detail_route
@@ -142,7 +143,7 @@ script_5_2_route_repair := route_repair
 script_6_1_fill         := fill
 script_6_final          := final
 
-STEP_SCRIPTS := $(sort $(foreach step,$(STEPS_$(TILE)),$(script_$(step))))
+STEP_SCRIPTS := $(sort $(foreach step,$(STEPS_$(TILE)) $(STEPS_$(TOP)),$(script_$(step))))
 FLOW_FILES    = $(sort $(shell find flow -type f 2>/dev/null))
 FLOW_SHARED   = $(filter-out flow/picture.tcl $(foreach script,$(STEP_SCRIPTS),flow/$(script).tcl flow/$(script)_%.tcl),$(FLOW_FILES))
 stage_env     = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
@@ -379,10 +380,25 @@ early-tile: $(BUILD)/$(TILE)/3_place.def
 early-top: $(BUILD)/$(TOP)/3_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $<
 
-# The tile's free-clock spare flops come with its clock tree
-check-floorplan: $(BUILD)/$(TILE)/4_1_clock_tree.odb $(BUILD)/$(TOP)/3_place.odb
+# The tile's free-clock spare flops come with its clock tree, and the top's
+# scan output gates in the step behind it
+check-floorplan: $(BUILD)/$(TILE)/4_1_clock_tree.odb $(BUILD)/$(TOP)/4_2_scan_gate.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(TILE) --def $(BUILD)/$(TILE)/4_1_clock_tree.def
-	$(PYTHON) scripts/check_floorplan.py --level $(TOP)
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/4_2_scan_gate.def
+
+# The scan reorder run again on the gated top must leave every gate between
+# its chain's end and its port
+REORDER_GATE := $(BUILD)/scratch_checks/reorder_gate
+
+.PHONY: reorder-gate
+reorder-gate: $(BUILD)/$(TOP)/4_2_scan_gate.odb $(TILE_VIEW_FILES)
+	rm -rf $(REORDER_GATE)
+	mkdir -p $(REORDER_GATE)/$(TOP)/reports $(REORDER_GATE)/$(TILE)
+	cp $< $(REORDER_GATE)/$(TOP)/
+	cp $(BUILD)/$(TOP)/reports/scan_chains.tsv $(REORDER_GATE)/$(TOP)/reports/
+	ln -s $(abspath $(VIEWS)) $(REORDER_GATE)/$(TILE)/views
+	$(call run_logged,$(call stage_env,$(TOP)) FLOW_BUILD=$(REORDER_GATE)/$(TOP) $(call layout,tests/scan_reorder_gate.tcl),$(REORDER_GATE)/reorder_gate.log)
+	tail -1 $(REORDER_GATE)/reorder_gate.log
 
 # ============================================================================
 # Routed layouts
@@ -448,6 +464,8 @@ own-checks: $(BUILD)/$(TILE)/6_final.v $(BUILD)/$(TOP)/6_final.v \
 	$(PYTHON) scripts/flat_timing.py --tool "$(call layout,)" || status=1; \
 	$(PYTHON) scripts/clock_skew_check.py --tool "$(call layout,)" || status=1; \
 	$(MAKE) far-gates || status=1; \
+	$(MAKE) reorder-gate || status=1; \
+	$(MAKE) scan-unload || status=1; \
 	exit $$status
 
 # The top's far spare gates and flops in both modes at SS and FF, with the
@@ -465,6 +483,18 @@ far-gates: $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FI
 	done; done
 	cat $(FAR_GATES)
 	test "$$(grep -c ' misses 0$$' $(FAR_GATES))" = 4
+
+# Delay from scan_en to every scan output at SS, which the tester waits
+# after scan_en rises before it strobes the first unload bit
+SCAN_UNLOAD := $(BUILD)/$(TOP)/reports/scan_unload.tsv
+
+.PHONY: scan-unload
+scan-unload: $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(TOP)/6_final.spef $(TILE_VIEW_FILES)
+	@mkdir -p $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/logs
+	$(call run_logged,FLAT_MODE=shift FLAT_CORNER=slow FLAT_TILES=views FLAT_BUILD=$(BUILD) \
+	    FLAT_SDC=constraints/$(TOP).unload.sdc UNLOAD_OUT=$(SCAN_UNLOAD) \
+	    $(call layout,scripts/scan_unload_delay.tcl),$(BUILD)/$(TOP)/logs/scan_unload.log)
+	tail -1 $(SCAN_UNLOAD)
 
 signoff:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "make signoff needs a clean checkout"; exit 1; }

@@ -3,7 +3,12 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
-open_stage 4_1_clock_tree propagated
+
+# A level may put a step of its own between the tree and this one
+if {![info exists repair_stage_input]} {
+    set repair_stage_input 4_1_clock_tree
+}
+open_stage $repair_stage_input propagated
 
 # Setup is judged at the slow corner and hold at the fast one, both loaded.
 # Setup repair changes only the cells of failing paths: sizing every cell for

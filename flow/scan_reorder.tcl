@@ -16,8 +16,40 @@
 set block [ord::get_db_block]
 set chain_buffers {}
 
+# A scan output's gate: a two-input AND whose other input comes from the
+# scan_en port through buffers alone. The chain passes its other input.
+proc from_scan_en {net} {
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc scan_gate_input {iterm} {
+    set inst [$iterm getInst]
+    if {![string match AND2x* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+    from_scan_en [$other getNet]
+}
+
 # Where a net leads in a chain: the SI pins and scan_out ports behind it and
-# its buffers
+# its buffers and gates
 proc scan_successors {net} {
     set found {}
     set queue [list $net]
@@ -35,6 +67,11 @@ proc scan_successors {net} {
             }
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $iterm
+            } elseif {[scan_gate_input $iterm]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
             } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 dict set ::chain_buffers [[$iterm getInst] getName] 1
                 set output [[[$iterm getInst] findITerm Y] getNet]
@@ -48,8 +85,8 @@ proc scan_successors {net} {
 }
 
 # The pin or port that the chain's last flop drives: the scan_out port, or
-# the input of the buffers that drive it alone. A buffer that also drives
-# logic stays on its net, since moving it would change the logic.
+# the input of the buffers and the gate that drive it alone. A buffer that
+# also drives logic stays on its net, since moving it would change the logic.
 proc chain_tail {port} {
     set tail $port
     set net [$port getNet]
@@ -60,7 +97,21 @@ proc chain_tail {port} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
+            return $tail
+        }
+        set input ""
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+        } else {
+            foreach pin {A B} {
+                set candidate [$driver findITerm $pin]
+                if {$candidate ne "NULL" && [scan_gate_input $candidate]} {
+                    set input $candidate
+                }
+            }
+        }
+        if {$input eq ""} {
             return $tail
         }
         set loads 0
@@ -73,7 +124,7 @@ proc chain_tail {port} {
         if {$loads != 1} {
             return $tail
         }
-        set tail [$driver findITerm A]
+        set tail $input
         set net [$tail getNet]
     }
 }

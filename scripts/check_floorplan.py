@@ -47,6 +47,8 @@ OWN_SITE_FLOP = re.compile(r"^spare_(free|axi)_([0-9]+)$")
 OWN_SITE_KIND = {"mlse_tile": "free", "mlse_top": "axi"}
 FREE_CLOCK_UNITS = ("u_segment.", "u_clock_gate.")
 SCAN_PORTS = ("scan_in", "scan_out", "scan_en")
+# Gate on each of the top's scan outputs, with scan_en on its other input
+SCAN_GATE = re.compile(r"^AND2x[0-9]+_ASAP7_75t_[A-Z]+$")
 # Buffers that repair adds along long wires and hold paths come after the
 # spare-flop cover, so they are reported apart. Port buffers stand at the
 # pins and count.
@@ -594,24 +596,51 @@ class Netlist:
         pins = self.masters[self.master(instance)]["pins"]
         return next(pin for pin, direction in pins.items() if direction == "OUTPUT")
 
+    def enable_gate(self, instance, pin):
+        """Head of the other input of a two-input AND cell entered at pin, as
+        the port name if no inverter or an even number lies on the way, or a
+        description. None if the cell is no such gate."""
+        if not SCAN_GATE.match(self.master(instance)):
+            return None
+        inputs = [other for other, direction in self.masters[self.master(instance)]["pins"].items()
+                  if direction == "INPUT" and other not in ("VDD", "VSS")]
+        if len(inputs) != 2 or pin not in inputs:
+            return None
+        other = next(name for name in inputs if name != pin)
+        owner, head, inverters = self.source(instance, other)
+        if owner is None:
+            return f"{other} open"
+        if owner == "PIN" and inverters % 2 == 0:
+            return head
+        where = head if owner == "PIN" else f"{unescape(owner)}/{head}"
+        return f"{other} from {where}" + (" inverted" if inverters % 2 else "")
+
     def next_links(self, net):
-        """Scan inputs, macro pins and ports that a net reaches through repeaters."""
-        found, pending, seen = [], [net], set()
+        """Scan inputs, macro pins and ports that a net reaches through
+        repeaters and AND gates enabled by scan_en, each with the gates that
+        it passed."""
+        found, pending, seen = [], [(net, ())], set()
         while pending:
-            current = pending.pop()
+            current, gates = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             for instance, pin in self.loads.get(current, []):
                 if instance == "PIN":
                     if bus_of(pin)[0] == "scan_out":
-                        found.append(("PIN", pin))
-                elif pin == "SI" or (self.is_block(instance) and bus_of(pin)[0] == "scan_in"):
-                    found.append((instance, pin))
-                elif self.repeater(instance):
-                    output = self.net_of.get((instance, self.output_pin(instance)))
-                    if output:
-                        pending.append(output)
+                        found.append(("PIN", pin, gates))
+                    continue
+                if pin == "SI" or (self.is_block(instance) and bus_of(pin)[0] == "scan_in"):
+                    found.append((instance, pin, gates))
+                    continue
+                passed = gates
+                if not self.repeater(instance):
+                    if self.enable_gate(instance, pin) != SCAN_ENABLE_PORT:
+                        continue
+                    passed = gates + (instance,)
+                output = self.net_of.get((instance, self.output_pin(instance)))
+                if output:
+                    pending.append((output, passed))
         return found
 
     def trace(self, instance, pin):
@@ -668,13 +697,17 @@ class Netlist:
 def check_scan(report, design, netlist, level):
     """Traces every chain of the level; gives the chain of each flop, each
     chain's length and end, and each flop's scan neighbours (the flop or port
-    ahead of its SI and after its output)."""
+    ahead of its SI and after its output). At the top every chain passes
+    exactly one AND gate enabled by scan_en, between its end and its
+    scan_out, and the tile has none."""
     chains = []
     chain_of = {}
     neighbours = {}
     problems = []
     flops_on_chains = set()
     tile_links = 0
+    gates_to_port = {}
+    misplaced = []
     for pin in sorted(design["pins"], key=lambda name: bus_of(name)[1] or 0):
         bus, index = bus_of(pin)
         if bus != "scan_in":
@@ -688,13 +721,16 @@ def check_scan(report, design, netlist, level):
                 and netlist.is_block(links[0][0]):
             # A tile's chain: its own scan_out of the same bit must come back
             # to this chain's scan_out
-            tile, tile_pin = links[0]
+            tile, tile_pin, gates = links[0]
+            misplaced += [f"{unescape(gate)} ahead of {unescape(tile)}/{tile_pin}" for gate in gates]
             _, bit = bus_of(tile_pin)
             back = netlist.net_of.get((tile, f"scan_out[{bit}]"))
             returns = netlist.next_links(back) if back else []
-            if bus_of(tile_pin)[0] != "scan_in" or returns != [("PIN", f"scan_out[{index}]")]:
+            if bus_of(tile_pin)[0] != "scan_in" or [link[:2] for link in returns] != [("PIN", f"scan_out[{index}]")]:
                 problems.append(f"scan_in[{index}] enters {unescape(tile)}/{tile_pin} "
                                 f"but does not return to scan_out[{index}]")
+            else:
+                gates_to_port[index] = returns[0][2]
             tile_links += 1
             continue
         length, clocks = 0, set()
@@ -704,12 +740,14 @@ def check_scan(report, design, netlist, level):
             if len(links) != 1:
                 problems.append(f"scan_in[{index}]: link {length} reaches {len(links)} scan inputs")
                 break
-            instance, link_pin = links[0]
+            instance, link_pin, gates = links[0]
             if previous[0] != "PIN":
-                neighbours[previous[0]][1] = links[0]
+                neighbours[previous[0]][1] = (instance, link_pin)
             if instance == "PIN":
                 end = link_pin
+                gates_to_port[bus_of(link_pin)[1]] = gates
                 break
+            misplaced += [f"{unescape(gate)} ahead of {unescape(instance)}/{link_pin}" for gate in gates]
             if netlist.is_block(instance):
                 problems.append(f"scan_in[{index}] enters block {unescape(instance)} after {length} flops")
                 break
@@ -743,6 +781,14 @@ def check_scan(report, design, netlist, level):
              if len(clocks) != 1 or None in clocks]
     report.figure("scan chains within one clock domain", f"{len(chains) - len(mixed)} of {len(chains)}",
                   not mixed, ", ".join(mixed[:2]))
+    if level == "mlse_top":
+        check_scan_gates(report, design, netlist, gates_to_port)
+    else:
+        misplaced += [f"{unescape(gate)} ahead of scan_out[{index}]" for index, gates in gates_to_port.items()
+                      for gate in gates]
+    for gate in misplaced:
+        problems.append(f"scan_en gate {gate}, " + ("only the scan outputs take one" if level == "mlse_top"
+                                                     else "none at this level"))
 
     swapped = [name for name, component in design["components"].items()
                if component["master"].startswith("SDFH")]
@@ -753,6 +799,47 @@ def check_scan(report, design, netlist, level):
         report.figure("scan chain trace", problem, False)
     return (chain_of, {index: (length, end) for index, length, end, _ in chains}, neighbours,
             {index: clocks for index, _, _, clocks in chains})
+
+
+def check_scan_gates(report, design, netlist, gates_to_port):
+    """Exactly one AND gate enabled by scan_en on the way from each chain's
+    end to its scan_out, and no such gate elsewhere. The func mode's quiet
+    scan outputs rest on these gates."""
+    ports = sorted(bus_of(pin)[1] for pin in design["pins"] if bus_of(pin)[0] == "scan_out")
+
+    def driver(instance, pin):
+        owner, head, inverters = netlist.source(instance, pin)
+        if owner is None:
+            return "nothing"
+        name = head if owner == "PIN" else f"{unescape(owner)}/{head}"
+        return name + (" inverted" if inverters % 2 else "")
+
+    ungated = []
+    for index in ports:
+        gates = gates_to_port.get(index)
+        if gates is not None and len(gates) == 1:
+            continue
+        note = f"{len(gates)} gates" if gates is not None else "no chain"
+        owner, head, _ = netlist.source("PIN", f"scan_out[{index}]")
+        route = f"route from {driver('PIN', f'scan_out[{index}]')}"
+        if owner not in (None, "PIN") and SCAN_GATE.match(netlist.master(owner)):
+            inputs = [pin for pin, direction in netlist.masters[netlist.master(owner)]["pins"].items()
+                      if direction == "INPUT" and pin not in ("VDD", "VSS")]
+            route += " with " + ", ".join(f"{pin} from {driver(owner, pin)}" for pin in inputs)
+        ungated.append(f"scan_out[{index}] {note}, {route}")
+    report.figure("scan outputs gated by scan_en", f"{len(ports) - len(ungated)} of {len(ports)}",
+                  bool(ports) and not ungated, "; ".join(ungated[:3]))
+
+    on_chains = {gate for gates in gates_to_port.values() for gate in gates}
+    stray = []
+    for name, component in design["components"].items():
+        if name in on_chains or not SCAN_GATE.match(component["master"]):
+            continue
+        pins = [pin for pin, direction in netlist.masters[component["master"]]["pins"].items()
+                if direction == "INPUT" and pin not in ("VDD", "VSS")]
+        if any(netlist.enable_gate(name, pin) == SCAN_ENABLE_PORT for pin in pins):
+            stray.append(unescape(name))
+    report.figure("scan_en gates off the scan output routes", str(len(stray)), not stray, ", ".join(sorted(stray)[:3]))
 
 
 # ============================================================================

@@ -19,6 +19,9 @@ WIDTH = 256
 SCAN_FLOP = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s", re.M)
 SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([01x]+) ([01x]+)$")
 DONE_LINE = re.compile(r"^SCAN DONE (\d+)$")
+DROP_LINE = re.compile(r"^DROP ([01]) ([01x]+) ([01x]+)$")
+QUIET_LINE = re.compile(r"^QUIET ([01]) (\d+) ([01x]+) ([01x]+)$")
+LEFT_LINE = re.compile(r"^LEFT ([01]) ([01x]+)$")
 
 
 class CheckError(Exception):
@@ -126,6 +129,63 @@ def read_shift_log(path, chains, cycles):
     return inputs, outputs
 
 
+def read_quiet_log(path, chains, cycles):
+    """Chain ends and scan outputs of the two rounds with scan_en low: at
+    the fall of scan_en, after each rising and falling edge, and the outputs
+    that ever left 0, chain 0 first."""
+    drops, samples, left = {}, [], {}
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            word = line.split(" ", 1)[0]
+            if word not in ("DROP", "QUIET", "LEFT"):
+                continue
+            match = {"DROP": DROP_LINE, "QUIET": QUIET_LINE, "LEFT": LEFT_LINE}[word].match(line)
+            widths = {"DROP": (2, 3), "QUIET": (3, 4), "LEFT": (2,)}[word]
+            if not match or any(len(match.group(group)) != chains for group in widths):
+                raise CheckError(f"unparsed line in {path}: {line[:120]}")
+            round_index = int(match.group(1))
+            if word == "DROP":
+                drops[round_index] = (match.group(2)[::-1], match.group(3)[::-1])
+            elif word == "QUIET":
+                samples.append((round_index, int(match.group(2)), match.group(3)[::-1], match.group(4)[::-1]))
+            else:
+                left[round_index] = match.group(2)[::-1]
+    if sorted(drops) != [0, 1] or sorted(left) != [0, 1] or len(samples) != 2 * cycles:
+        raise CheckError(f"{path}: {len(drops)} drops, {len(samples)} of {2 * cycles} cycles "
+                         f"and {len(left)} watches with scan_en low logged")
+    return drops, samples, left
+
+
+def check_quiet(drops, samples, left, expected, width):
+    """Every scan output reads 0 with scan_en low, while its chain's end held
+    a 1 when scan_en fell in one round and a 0 in the other."""
+    misses = []
+    quiet, held = 0, 0
+    for port in range(width):
+        name = expected.get(port, ("no chain", 0))[0]
+        values = {drops[round_index][0][port] for round_index in (0, 1)}
+        if values == {"0", "1"}:
+            held += 1
+        else:
+            misses.append(f"scan_out[{port}] {name}: chain end read {'/'.join(sorted(values))} "
+                          "when scan_en fell, not 1 and 0")
+        high = [f"{drops[round_index][1][port]} at the fall in round {round_index}" for round_index in (0, 1)
+                if drops[round_index][1][port] != "0"]
+        for round_index, cycle, rising, falling in samples:
+            for edge, bits in (("rising", rising), ("falling", falling)):
+                if bits[port] != "0":
+                    high.append(f"{bits[port]} after the {edge} edge of cycle {cycle} in round {round_index}")
+        high += [f"off 0 between samples in round {round_index}" for round_index in (0, 1)
+                 if left[round_index][port] != "0"]
+        if high:
+            misses.append(f"scan_out[{port}] {name} with scan_en low: {len(high)} readings not 0, "
+                          + ", ".join(high[:3]))
+        else:
+            quiet += 1
+    return quiet, held, misses
+
+
 def measure(inputs, outputs, chain, longest, source=None):
     """Latency and polarity at which a chain's output repeats the input of
     the chain source, by default its own."""
@@ -159,6 +219,8 @@ def main():
     parser.add_argument("--tile-chain-count", type=int, default=12)
     parser.add_argument("--top-chain-count", type=int, default=28)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
+    parser.add_argument("--quiet-cycles", type=int, default=100,
+                        help="top: cycles of each round with scan_en low, clocks running")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -216,8 +278,16 @@ def main():
         longest = max(length for _, length in expected.values())
         cycles = max(longest, arguments.limit) + arguments.limit + 16
         log = os.path.join(work, "shift.log")
-        ending = run([CHECKS, "simulate", log, "scan_shift_tb", file_list,
-                      f"+chains={width}", f"+cycles={cycles}"], arguments.timeout, "shift simulation")
+        plusargs = [f"+chains={width}", f"+cycles={cycles}"]
+        # The layout flow's timing exception on the top's scan outputs rests
+        # on their gates holding them at 0 whenever scan_en is low
+        quiet_cycles = arguments.quiet_cycles if level == "mlse_top" else 0
+        if level == "mlse_top" and quiet_cycles < 1:
+            raise CheckError("--quiet-cycles must be at least 1 at the top")
+        if quiet_cycles:
+            plusargs += [f"+quiet={quiet_cycles}", f"+fill={longest + 8}"]
+        ending = run([CHECKS, "simulate", log, "scan_shift_tb", file_list] + plusargs,
+                     arguments.timeout, "shift simulation")
         print(ending.strip())
         inputs, outputs = read_shift_log(os.path.join(ROOT, log), width, cycles)
 
@@ -253,6 +323,16 @@ def main():
         print(f"FIGURE scan_chains {width}")
         print(f"FIGURE scan_longest_chain {longest}")
         print(f"FIGURE scan_flops_shifted {measured_total}")
+
+        # Scan outputs with scan_en low
+        if quiet_cycles:
+            drops, samples, left = read_quiet_log(os.path.join(ROOT, log), width, quiet_cycles)
+            quiet, held, misses = check_quiet(drops, samples, left, expected, width)
+            print(f"chain ends at 1 and at 0 when scan_en fell: {held} of {width}")
+            print(f"scan outputs at 0 with scan_en low: {quiet} of {width} over {2 * quiet_cycles} cycles")
+            print(f"FIGURE scan_quiet_outputs {quiet}")
+            print(f"FIGURE scan_quiet_cycles {2 * quiet_cycles}")
+            failures += misses
     except (CheckError, OSError) as error:
         print(f"scan shift {level}: cannot run: {error}")
         print("SCAN SHIFT FAIL")

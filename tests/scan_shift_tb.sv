@@ -14,8 +14,14 @@ module scan_shift_tb;
   logic [WIDTH-1:0] scan_in;
   logic [WIDTH-1:0] scan_out;
   logic [31:0]      state [WIDTH];
+  logic [WIDTH-1:0] chain_ends;
+  logic [WIDTH-1:0] after_rise;
+  logic [WIDTH-1:0] left_zero;
+  logic             watch;
   int               chains;
   int               cycles;
+  int               fill;
+  int               quiet;
 
   scan_shift_dut dut (
     .clk      (clk),
@@ -47,6 +53,13 @@ module scan_shift_tb;
     return text;
   endfunction
 
+  // Any scan output off 0 while watched, between the samples too
+  always @(scan_out or watch)
+    if (watch)
+      for (int chain = 0; chain < chains; chain++)
+        if (scan_out[chain] !== 1'b0)
+          left_zero[chain] = 1'b1;
+
   // Inputs change at the falling edge, outputs are read there too
   initial begin
     if (!$value$plusargs("chains=%d", chains) || !$value$plusargs("cycles=%d", cycles)) begin
@@ -57,6 +70,12 @@ module scan_shift_tb;
       $display("SCAN ERROR %0d chains, at most %0d", chains, WIDTH);
       $finish;
     end
+    if (!$value$plusargs("quiet=%d", quiet))
+      quiet = 0;
+    if (!$value$plusargs("fill=%d", fill))
+      fill = 0;
+    watch = 1'b0;
+    left_zero = '0;
     scan_en = 1'b1;
     scan_in = '0;
     for (int chain = 0; chain < WIDTH; chain++)
@@ -69,6 +88,38 @@ module scan_shift_tb;
         scan_in[chain] = state[chain][0];
       end
       $display("SHIFT %0d %s %s", cycle, bits(scan_in, chains), bits(scan_out, chains));
+    end
+
+    // Scan outputs with scan_en low. Each round first fills every chain with
+    // one value, so that every last flop holds a 1 in one of the two rounds
+    // when scan_en falls.
+    for (int round = 0; round < 2 && quiet > 0; round++) begin
+      for (int cycle = 0; cycle < fill; cycle++) begin
+        @(negedge clk);
+        scan_in = (round == 0) ? '1 : '0;
+      end
+      @(negedge clk);
+      chain_ends = scan_out;
+      scan_en = 1'b0;
+      #0.5;
+      $display("DROP %0d %s %s", round, bits(chain_ends, chains), bits(scan_out, chains));
+      left_zero = '0;
+      watch = 1'b1;
+      for (int cycle = 0; cycle < quiet; cycle++) begin
+        @(posedge clk);
+        #0.5;
+        after_rise = scan_out;
+        @(negedge clk);
+        for (int chain = 0; chain < chains; chain++) begin
+          state[chain] = next_state(state[chain]);
+          scan_in[chain] = state[chain][0];
+        end
+        #0.5;
+        $display("QUIET %0d %0d %s %s", round, cycle, bits(after_rise, chains), bits(scan_out, chains));
+      end
+      watch = 1'b0;
+      $display("LEFT %0d %s", round, bits(left_zero, chains));
+      scan_en = 1'b1;
     end
     $display("SCAN DONE %0d", cycles);
     $finish;

@@ -110,6 +110,15 @@ set scan_excluded    {u_clk_reset.stage* u_axi_reset.stage*}
 # between leaves.
 set scan_by_branch   1
 
+# Behind the tree each chain's end drives its scan_out port through an AND
+# gate with scan_en, so that the routes to the west edge stay at 0 in
+# functional mode and are timed in shift alone. The gates come after the
+# reorder, which leaves every stage up to the tree and the chains' order as
+# they were.
+set scan_gate_cell   AND2x2_ASAP7_75t_R
+set scan_gate_count  172
+set repair_stage_input 4_2_scan_gate
+
 # ============================================================================
 # Spare cells
 # ============================================================================
