@@ -54,6 +54,23 @@ proc timing_clock_pin {endpoint} {
     error "no clock pin times [get_full_name $endpoint]"
 }
 
+# A cell without a clock pin whose outputs the mode holds constant ends a
+# path but pairs with no register: in functional mode a scan output gate,
+# whose other input is scan_en, ends the last flop's scan link
+proc held_constant {endpoint} {
+    set cell [get_property $endpoint instance]
+    if {[llength [get_pins -of_objects $cell -filter "is_register_clock"]]} {
+        return 0
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin $outputs {
+        if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+            return 0
+        }
+    }
+    expr {[llength $outputs] > 0}
+}
+
 proc clock_names {pin} {
     lmap clock [get_property $pin clocks] { get_name $clock }
 }
@@ -74,6 +91,9 @@ foreach cell [all_registers -clock axi_clk -cells] {
             continue
         }
         if {[info exists register_data($endpoint_name)] && ![info exists clk_data($endpoint_name)]} {
+            continue
+        }
+        if {[held_constant $endpoint]} {
             continue
         }
         set clock_pin [timing_clock_pin $endpoint]
