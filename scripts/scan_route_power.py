@@ -18,7 +18,7 @@ import sys
 
 TILE = re.compile(r"^g_tile\[([0-9]+)\]\.u_tile$")
 GATE = re.compile(r"^scan_out_gate_([0-9]+)$")
-GATE_CELL = re.compile(r"^AND2x2_ASAP7_75t_(L|SL|R)$")
+GATE_CELL = re.compile(r"^AND2x[0-9]+_ASAP7_75t_(L|SL|R)$")
 PORT = re.compile(r"^scan_out\[([0-9]+)\]$")
 BIT = re.compile(r"^(.+)\[([0-9]+)\]$")
 POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w")
