@@ -141,6 +141,13 @@ means the figure does not apply to the stage.
    120  top         (wt)     final               +0.3    0      +3.9   0         -      -          setup repair a few cells at a time at global route, record 44
    121  tile        f1da399  sign-off PASS       +2.8    0      +4.2   0         0      2,335      release 2.2, make signoff from a clean clone, as run 108
    122  top         f1da399  sign-off PASS       +11.0   0      +2.2   0         0      5,052      release 2.2, the layout of run 117, record 45
+   123  top         (wt)     route power         -       -      -      -         -      -          scan output routes 0.0287 mW at sign-off, 0.4353 mW by the power script, record 46
+   124  top         e9e2fa3  power reading       -       -      -      -         -      -          power script on run 122's layout: top's own 8.001 mW, record 47
+   125  top         e9e2fa3  power reading       -       -      -      -         -      -          as run 124, tiles simulated from RTL: 7.594 mW against sign-off's 7.595, record 47
+   126  top         (wt)     sign-off FAIL       +12.9   0      +2.8   0         0      4,921      scan outputs gated, scan input exceptions: crossings and constrained fail, record 48
+   127  top         f00eacd  sign-off FAIL       +10.5   0      +3.0   0         0      4,945      scan outputs gated, scan inputs timed: record alone fails (area), record 48
+   128  top         f00eacd  reorder on gates    -       -      -      -         -      -          reorder run again on run 127's gated top: 172 of 172 gates kept, record 48
+   129  top         (wt)     sign-off PASS       +10.5   0      +3.0   0         0      4,945      run 127's layout, figures recorded again, own checks pass, record 48
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its
@@ -151,7 +158,10 @@ and 88 to 91, record 38), or on the scripts of release 2.1 in the making or
 in scratch copies of them (runs 95, 97, 98 to 100, 103 to 107, records 40
 and 41; runs 95, 97 to 100 and 106 with 4 threads), or on the scripts of
 release 2.2 in the making or in scratch copies of them (runs 115, 116 and
-118 to 120, records 43 and 44; runs 118 and 119 with 4 threads). Runs 112
+118 to 120, records 43 and 44; runs 118 and 119 with 4 threads), or on the
+scripts of release 2.3 in the making (runs 123 and 126), or on commit c5e8a68
+with the sign-off figures recorded again (run 129). Runs 124 and 125 ran
+with 4 threads on copies of run 122's layout. Runs 112
 to 114 ran the commits named with the patches that record 43 gives. Run 70's stage and run 72's configuration are the
 files that commit f0d855c holds. The edited
 top's slacks of runs 65 to 70 come from the stage's own sessions, which time
