@@ -155,6 +155,7 @@ come from run 129 and the own checks' from the same layout.
    flat, netlists: setup / hold               +2.82 / +2.24 ps      +2.82 / +2.25 ps
    flat, views: setup / hold                  +11.01 / +2.24 ps     +10.34 / +2.98 ps
    ``clk`` to ``axi_clk`` skew, SS / FF       9.30 / 15.06 ps       12.54 / 13.03 ps
+   AXI outputs' hold, every candidate         +15.39 ps             +15.83 ps
    IR drop                                    1.33%                 1.33%
    sign-off's timed endpoints                 34,684                34,512
    =========================================  ====================  ====================
@@ -172,7 +173,9 @@ since no tile chain end toggles a route in functional mode.
 
 The hold cells by stage and padded unit are in
 ``runs/excerpts/r48_hold_cells_run127.txt`` and the route power in
-``runs/excerpts/r48_scan_route_power_run127.txt``. Both levels' hand-off
+``runs/excerpts/r48_scan_route_power_run127.txt``, and the AXI ports'
+hold against every candidate reference in
+``runs/excerpts/r48_axi_references_run127.txt``. Both levels' hand-off
 LEF views are byte for byte release 2.2's (``runs/excerpts/r48_lef_pins.txt``).
 
 6. Unload time

@@ -13,45 +13,49 @@ error counters and the error-event stream. It is built as two hardened ASAP7
 levels at 870 ps (1.149 GHz) at the SS corner, and the same layout serves a
 part at 952 ps (1.05 GHz).
 
-<img src="doc/images/mlse_top_2_2_route.png" alt="Routed top of release 2.2 with its twelve tiles" width="320">
+<img src="doc/images/mlse_top_2_3_route.png" alt="Routed top of release 2.3 with its twelve tiles" width="320">
 
-The routed top of release 2.2, 295.272 x 227.880 um: its twelve tiles in two
+The routed top of release 2.3, 295.272 x 227.880 um: its twelve tiles in two
 rows of six and its own logic in the band along the north edge, with the
-pins of release 1.4 (commit 24a123e, run 117, drawn by `make picture-top`).
+pins of release 1.4 (commit f00eacd, run 127, drawn by `make picture-top`).
 
-**Status:** release 2.2 lays out the top again to recover its hold cells,
-with release 2.1's tile, ports and pin places. The top's global routes are
-timed from the extraction rules with hold repaired before setup, routed hold
-keeps a margin by class of end, the take-back judges each end against its
-own setup margin, and the AXI budgets count from an AXI port register. The
-top holds 1,282 hold cells against release 2.1's 2,362 (records 43 and
-44). Both levels give SIGNOFF PASS at 870 ps with the locked limits, and no
-item is pending. Release 2.2 is commit f1da399, and its release run from a
-clean clone passed (runs 121 and 122, record 45). Release 2.1 (commit
-1c772e0) and release 2.0 (001d597) still build. The release history
-(`doc/releases.rst`) gives every release with its commit, its runs and its
-rebuild steps.
+**Status:** release 2.3 gates every scan output of the top with `scan_en`,
+with release 2.2's tile, RTL, testbench, ports, pin places and chains. One
+AND gate on each of the 172 scan outputs, next to the chain's end, holds the
+route to the west edge at 0 in functional mode, so those routes are timed
+in shift alone and the global route step no longer buffers them. The top's
+own power falls from 7.595 to 7.376 mW and its SLVT share from 8.04% to
+4.01% (record 48). The 0.4 mW between sign-off's power and the power script
+came from sign-off's tiles simulated from RTL, where `scan_out` is tied to
+0, and is gone with the gates (record 47). Both levels give SIGNOFF PASS at
+870 ps with the locked limits on the working layouts (runs 108 and 129), and
+no item is pending. Release 2.2 (commit f1da399), release 2.1 (1c772e0) and
+release 2.0 (001d597) still build. The release history (`doc/releases.rst`)
+gives every release with its commit, its runs and its rebuild steps.
 
 ## 1. Targets and results
 
-Every figure below comes from the release run of release 2.2, commit
-f1da399: the sign-off of the tile (run 121) and of the top (run 122) and
-the own checks of `make signoff` (record 45), on the layouts of runs 108 and
-117 byte for byte (records 41 and 44), from sign-off unless the last column
-names an own check or script.
+Every figure below comes from the tile of run 108 and the top of run 127
+(commit f00eacd): the top's sign-off and own checks of run 129 and the tile's
+of run 121, whose files the working build reproduced byte for byte (records
+45 and 48), from sign-off unless the last column names an own check or
+script.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +2.84 ps | +11.00 ps | sign-off |
-| Hold slack at FF | >= 0 | +4.20 ps | +2.15 ps | sign-off |
+| Setup slack at SS, 5% OCV, 870 ps | >= 0 | +2.84 ps | +10.48 ps | sign-off |
+| Hold slack at FF | >= 0 | +4.20 ps | +3.00 ps | sign-off |
 | Minimum-period slack on the tile's clock pin at the top | >= +2 ps | view 867.181 ps | +2.82 ps | sign-off |
-| Flat timing across the hierarchy, netlists | >= 0 | | setup +2.82 ps, hold +2.24 ps | own check (flat timing) |
-| Flat timing across the hierarchy, tile views | >= 0 | | setup +11.01 ps, hold +2.24 ps | own check (flat timing) |
-| Far tiles' scan outputs, flat setup | >= +0.84 ps | | +28.32 ps (netlists), +30.92 ps (views) | own check (flat timing) |
-| AXI outputs' hold against every candidate reference | >= 0 | | +15.39 ps | `scripts/axi_references.tcl` |
+| Flat timing across the hierarchy, netlists | >= 0 | | setup +2.82 ps, hold +2.25 ps | own check (flat timing) |
+| Flat timing across the hierarchy, tile views | >= 0 | | setup +10.34 ps, hold +2.98 ps | own check (flat timing) |
+| Scan outputs in `func` | constant | | 0, gated by `scan_en` on 172 of 172 | floorplan check, scan shift check |
+| Scan outputs' setup in `shift` at SS | >= 0 | | +1,928.8 ps | sign-off |
+| Delay from `scan_en` to a scan output at SS | stated | | 938.93 ps (the tester waits 1 ns) | `make scan-unload` |
+| Scan chains in release 2.2's order | all | | 172 of 172 | `scripts/chain_order.py` |
+| AXI outputs' hold against every candidate reference | >= 0 | | +15.83 ps | `scripts/axi_references.tcl` |
 | Sustained symbol rate | >= 25.2 GSym/s | | 27.59 GSym/s | sign-off (bench) |
 | Outline (frozen at RTL freeze) | <= 4,059 / 67,287 um2 | 4,059 um2 | 67,287 um2 | sign-off (goals) |
-| Ports, pin sides, pin order, outline | as release 2.1 | LEF byte for byte | LEF byte for byte | `scripts/lef_pins.py` on the hand-off LEF |
+| Ports, pin sides, pin order, outline | as release 2.2 | LEF byte for byte | LEF byte for byte | `scripts/lef_pins.py` on the hand-off LEF |
 | Tile utilization, global route and routed | 62% +/- 1 | 62.71% and 62.71% | | floorplan check |
 | Reach of every row point to an island centre | <= 20 um | 19.68 um | 19.79 um | floorplan check |
 | Reach of every row point to a `clk` spare flop | <= 20 um | 19.28 um | 19.93 um | floorplan check |
@@ -59,24 +63,25 @@ names an own check or script.
 | Reach of every `u_regs` cell to an `axi_clk` spare flop | <= 20 um | | 18.04 um (7 flops) | floorplan check |
 | Spare flops clocked and timed in both modes | all | 20 of 20 | 45 of 45, gate enables timed at SS and FF | own check (far gates), sign-off |
 | Channels between tiles | <= 10 um | | 6.156 / 6.210 um | floorplan check |
-| SLVT share | <= 25% | 6.14% | 8.04% | own check |
-| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.58 mW | 158.52 mW (block) | sign-off |
-| Top's own sustained power at TT, 870 ps | < 7.62 mW (release 2.1) | | 7.60 mW (release 2.0: 7.45 mW) | sign-off, by instance |
-| Sustained power at TT, 952 ps | <= 153.97 mW | | 145.68 mW (block) | own check (power script) |
-| Idle / full-load power | <= 15% | 5.68% | 12.11% (own cells), 5.99% (block) | own check |
-| Spare cost of each level's idle ratio | <= 0.5 points | 0.10 points | 0.34 points | own check (power script) |
+| SLVT share | <= 25%, top <= 7.04% | 6.14% | 4.01% (8.04% in release 2.2) | own check |
+| Sustained power at TT, 870 ps | <= 165.6 mW (6.00 pJ a symbol) | 12.58 mW | 158.30 mW (block) | sign-off |
+| Top's own sustained power at TT, 870 ps | <= 7.39 mW | | 7.376 mW (release 2.2: 7.595 mW); power script 7.376 mW | sign-off, by instance |
+| Scan output routes' power, sign-off | internal and switching gone | | 0.0025 mW, leakage alone (release 2.2: 0.0287 mW, 0.0146 of it internal and switching) | `scripts/scan_route_power.py` |
+| Sustained power at TT, 952 ps | <= 153.97 mW | | 145.10 mW (block) | own check (power script) |
+| Idle / full-load power | <= 15% | 5.68% | 12.67% (own cells), 5.99% (block) | own check |
+| Spare cost of each level's idle ratio | <= 0.5 points | 0.10 points | 0.37 points | own check (power script) |
 | Static IR drop, sustained load | 1% tile, 2% top | 0.34% | 1.33% | sign-off |
-| Hold cells (tree / global route / routed) | top <= 1,500 | 26 (21 / 5 / 0) | 1,282 (1,129 / 136 / 17), 108.72 um2; 2,362 in release 2.1 | `scripts/hold_cells_by_stage.py` |
+| Hold cells (tree / global route / routed) | top <= 1,500 | 26 (21 / 5 / 0) | 1,255 (1,131 / 99 / 25), 106.26 um2; 1,282 in release 2.2 | `scripts/hold_cells_by_stage.py` |
 | Clock gates closed in idle stretches | all, spec. 10.1 | every gate in 12 runs | every gate in 12 runs | own check (gating) |
-| clk to axi_clk register skew | <= 30 ps | | 9.30 ps (SS), 15.06 ps (FF) | own check |
+| clk to axi_clk register skew | <= 30 ps | | 12.54 ps (SS), 13.03 ps (FF) | own check |
 | Bit-sliced registers at their sites | all | 472 of 472 (FFE delay line 40, path metrics 48, survivors 384) | | own check on the routed DEF |
 | Scan chains, spare flops included | <= 300 flops | 204 | 258 (`axi_clk` chain 173) | scan shift check |
 | Mutants caught (all / control) | 85% / 70% | 100% / 95% | 100% / 95% | sign-off |
 | Lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.4% | sign-off |
 
-The block holds 223,190 placed cells: 15,932 in each tile (9,789 RVT,
-5,165 LVT, 978 SLVT) and 32,006 in the top's own logic, of which 1,282 are
-hold cells. The spare cells are 140 in each tile (130 in islands, 10 free-clock
+The block holds 222,343 placed cells: 15,932 in each tile (9,789 RVT,
+5,165 LVT, 978 SLVT) and 31,159 in the top's own logic (32,006 in release
+2.2), of which 1,255 are hold cells and 172 are scan output gates. The spare cells are 140 in each tile (130 in islands, 10 free-clock
 flops) and 501 in the top (494 in islands, 7 `axi_clk` flops).
 
 ## 2. Closed and open
@@ -84,26 +89,30 @@ flops) and 501 in the top (494 in islands, 7 `axi_clk` flops).
 Closed: the specification, interface, review table and integration notes;
 the reference model and cases; the RTL of every unit, with ECO 1 and ECO 2
 in it; the testbench of twelve runs and the tile's own bench of four;
-synthesis, floorplan, bit-sliced placement, scan, clock trees, routing,
-power recovery, routed repair and GDS at both levels; the sign-off of both
+synthesis, floorplan, bit-sliced placement, scan with its outputs gated by
+`scan_en`, clock trees, routing, power recovery, routed repair and GDS at
+both levels; the sign-off of both
 levels in one run from a clean checkout; the project's own checks
 (bit-sliced sites by group, floorplan, scan shift, four-state simulation,
 clock gates, counter limits, mutant proof, flat timing, clock skew, far
-gates, and the power ratio of the tile, the top and the whole block); the
+gates, scan reorder on the gated top, scan unload delay, and the power ratio
+of the tile, the top and the whole block); the
 hand-off views of both levels. No SDC limits clock-path slew, so no
 clock-slew script is needed. The items that each release closed are listed
 in the release history.
 
 Open, each with its figure and its record in `runs/` or its document:
 
-- Hold keeps little in hand at the top: +2.15 ps at sign-off and +2.24 ps flat, since routed hold repair keeps 2 ps on register-to-register ends where release 2.1 kept 14 ps; ports and the registers behind tile outputs keep more (record 43).
-- The top's global route step buffered the far tiles' scan outputs with 985 cells, mostly SLVT, which draw 0.21 mW and take the top's SLVT share from 7.04% to 8.04%. They took those outputs from +0.84 ps to +28.32 ps flat; a repair without them left +0.26 ps in the flow (run 120, record 44).
-- The top's own power reads 7.60 mW at sign-off (7.62 mW in release 2.1) but 8.00 mW in the power script (7.94 mW). Both read the workload window of the same bench run; the cause of their 0.3 to 0.4 mW difference, which every release shows, was not traced, and the margin under release 2.1 is 0.02 mW at sign-off (record 44).
+- Hold keeps little in hand at the top: +3.00 ps at sign-off and +2.25 ps flat, since routed hold repair keeps 2 ps on register-to-register ends; ports and the registers behind tile outputs keep more (record 43).
+- The top's own power meets its 7.39 mW target by 0.014 mW (7.376 mW, run 129). The buffers that release 2.2's global route step no longer inserts drew 0.297 mW, but the cells that carry their loads again draw 0.078 mW more (record 48).
+- The scan inputs stay timed in `func`, through the SI pin's setup check that the kit's Liberty gives without a condition. An exception on them failed sign-off's crossing and constrained checks (run 126); the global route step now adds no cell on their routes (record 48).
+- The scan shift check's assertion that every scan output reads 0 while `scan_en` is low runs 200 cycles with the bench's other inputs floating, so after the first edge most chain ends are unknown and the 0 comes from four-state logic; no formal proof of the gates was made. The flow's exception on the scan outputs rests on it and on the floorplan check's trace of each gate to `scan_en` (record 48).
+- Sign-off's activity run simulates the tiles from RTL, so it reads no toggling on any tile output that the RTL ties; with the gates, the scan outputs were the only such difference that record 47 found.
 - The trace runs of the hold cells reached global route only and were not routed (runs 112 to 114, record 43).
-- Scan patterns of releases before 2.1 do not fit release 2.1 or 2.2, whose chains hold the ten free-clock flops of each tile and the seven `axi_clk` flops of the top (integration notes, section 12.1).
-- The AXI outputs' hold depends on how much clock path they share with the reference register, which moved them by up to 14.06 ps between port registers within 1 ps of the mean on release 2.1's layout. Routed hold keeps 16.1 ps on them, and they read at least +15.39 ps against every candidate on release 2.2's layout (record 43).
+- Scan patterns of releases before 2.1 do not fit releases 2.1 to 2.3, whose chains hold the ten free-clock flops of each tile and the seven `axi_clk` flops of the top (integration notes, section 12.1). Release 2.3's chains are release 2.2's in order.
+- The AXI outputs' hold depends on how much clock path they share with the reference register, which moved them by up to 14.06 ps between port registers within 1 ps of the mean on release 2.1's layout. Routed hold keeps 16.1 ps on them, and they read at least +15.83 ps against every candidate on release 2.3's layout (records 43 and 48).
 - The flow's own timing sessions keep the layout tool's model of inputs that switch together, which flat timing turns off, and read up to 34.9 ps below flat timing on the top's own paths (record 27).
-- The flow reads the top's setup lower than sign-off on the far tiles' scan outputs, from another reference register (record 18), and sign-off reads some AXI inputs' hold up to 14.45 ps above the fast corner alone, which was not traced (record 28).
+- Sign-off reads some AXI inputs' hold up to 14.45 ps above the fast corner alone, which was not traced (record 28).
 - Four timer property names that three own-check scripts use are refused by the installed OpenROAD, so those scripts run in the layout tool (record 21).
 - Top mutant 108 (107 before ECO 2 was in the RTL) survives the sign-off's mutant check. The clock gate check catches it, but it changes no port in any run, and no proof was made (Allspice-MLSE testbench, section 3).
 - The clock gate check reads the gate enables and `record_active` inside the design, so it does not count for the sign-off's mutants or coverage, and its cut-off window is one cycle looser than the specification where a beat follows the cut (Allspice-MLSE testbench, section 7).
@@ -112,7 +121,7 @@ Open, each with its figure and its record in `runs/` or its document:
 - The floorplan check reads the DEF, which writes a firm placement as FIXED, and does not judge the islands' clearances from the bit-sliced columns, taps and pins, which the stage keeps (record 31).
 - The tile's empty south-west corner and north-east edge come from its placement density of 0.70 against 0.59 needed (records 11 and 13).
 - The sign-off command's mutant check stopped once in CI on commit 21803b8 with "Text file busy" when it started one of its own run scripts. It is a fault of the command and has not come back in later CI runs (release history, section 11).
-- The design has 223,190 placed cells with 12 tiles against the requirements' figure of about 325,000, since the tile came out at 15,000 cells against an estimate of 25,000, 12 is the largest tile count accepted, and no logic was added to reach a size (record 1).
+- The design has 222,343 placed cells with 12 tiles against the requirements' figure of about 325,000, since the tile came out at 15,000 cells against an estimate of 25,000, 12 is the largest tile count accepted, and no logic was added to reach a size (record 1).
 
 ## 3. Hand-off views
 
@@ -136,8 +145,8 @@ the machine's `signoff` command, which is the project's sign-off and a tool
 that the project needs. CI runs it through `.ci/run`, which also needs
 `FLOW_HOME` to hold the ASAP7 platform.
 
-Release 2.2 is built from its commit by `make signoff`, and releases 2.1
-and 2.0 still build from commits 1c772e0 and 001d597 in the same way
+Release 2.3 is built from its commit by `make signoff`, and releases 2.2,
+2.1 and 2.0 still build from commits f1da399, 1c772e0 and 001d597 in the same way
 (release history, section 2).
 
 The main make targets are listed below.
@@ -147,6 +156,8 @@ The main make targets are listed below.
 | `make ci` | bench, coverage and mutants of the tile and the top, counter limits, clock gate check, mutant proof, synthesis, both levels through final layout, early and routed sign-off checks, floorplan check, equivalence of the tile and the top, and hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's own checks and the hand-off views |
 | `make far-gates` | the top's far spare gates and flops timed in both modes at SS and FF |
+| `make scan-unload` | the delay from `scan_en` to every scan output at SS |
+| `make reorder-gate` | the scan reorder run again on the gated top, which must keep every gate |
 | `make views` | the hand-off views of both levels |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make gating-check` | the clock gate check in the idle stretches of the bench's runs |
