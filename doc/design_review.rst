@@ -335,3 +335,61 @@ records 43 and 44.
                    by the cover, so the trace may find no      cover that they give are one step.          each step (runs 112 to 114, record 43)
                    cause.
    ====  ========  ==========================================  ==========================================  ==========================================
+
+9. Review of the release 2.3 plan
+=================================
+
+The plan of release 2.3 gates each scan output of the top with ``scan_en``
+behind the clock tree, so that the scan outputs are constant in ``func`` and
+timed in ``shift`` alone. It was reviewed once, by the cases below. Each is
+covered by the check, report or run named, with the runs of records 46 to
+48.
+
+.. table:: Review of the release 2.3 plan
+
+   ====  ========  ==========================================  ==========================================  ==========================================
+   ID    Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==========================================
+   F1    high      Scan output gates inserted when the chains  The gates go in behind the clock tree       CI's floorplan check on the gate step's
+                   are stitched stop the clock tree step's     step's reorder, in a step of their own      DEF (172 of 172 gated, none off the
+                   reorder, whose chain walk follows only      (``4_2_scan_gate``). The reorder's chain    routes), seen to fail with one gate
+                   ``SI`` pins and buffers, so the walk stops  walk and tail search, the floorplan check   missing (171 of 172), one bypassed and one
+                   at the gate and the top flow ends at the    and the scan shift check pass a two-input   whose other input is not ``scan_en``; the
+                   clock tree. A walk taught to pass the gate  gate whose other input comes from           scan shift check's assertion of every scan
+                   without its tail search links the new last  ``scan_en`` through buffers. The floorplan  output at 0 while ``scan_en`` is low (172
+                   flop straight to the port buffer and        check counts exactly one gate on each       of 172 over 200 cycles), seen to fail with
+                   bypasses the gate on the top's 28 chains,   chain, between its end and its port.        one gate removed (171 of 172); bad cases
+                   and the floorplan check, which passed                                                   from ``tests/scan_gate_cases.py`` (record
+                   one-input repeaters alone, fails on every                                               48); the reorder run again on the gated
+                   chain.                                                                                  top, 172 of 172 gates kept, where release
+                                                                                                           2.2's reorder stops ("chain 144 meets 0
+                                                                                                           scan inputs after 257 flops") and a walk
+                                                                                                           without the tail search bypasses the gates
+                                                                                                           of the top's chains (run 128)
+   F2    medium    Gates inserted before placement move cells  Late insertion keeps every stage up to the  The chain order comparison
+                   before the tree is built, so the clock      clock tree release 2.2's, and each chain's  (``scripts/chain_order.py``): 172 of 172
+                   tree database is no longer release 2.2's    whole order is compared with release        chains in release 2.2's order (run 127
+                   and the walk's choice of the nearest        2.2's.                                      against run 122); the databases and DEFs
+                   branch can change the order of the top's                                                of ``3_place`` and ``4_1_clock_tree`` byte
+                   chains. The scan shift check compares                                                   for byte release 2.2's (run 127)
+                   latencies only with the run's own chain
+                   list, so a new order passes unseen while
+                   the integration notes say that patterns
+                   still fit.
+   F3    medium    The plan took the 1.119 mW of the whole     Every scan output route is measured on      The route power measurement: 0.0287 mW at
+                   ``rebuffer`` class as the power of the far  release 2.2's layout first, by a net trace  sign-off, 0.0146 mW of it internal and
+                   scan output buffers, although the class     from chain end to port. The target is a     switching (run 123, record 46); sign-off's
+                   drew 0.907 mW in release 2.1, before the    fall of at least its switching and          instance power of the release top, 7.376
+                   global route step's 985 buffers came. The   internal power less the gates' own, and at  mW against 7.595 mW (run 129); the power
+                   top's target of 7.30 mW and its expected    most 7.39 mW in any case. The expected      script's idle ratio, 12.67% against 13.29%
+                   idle ratio of about 14% therefore rested    idle ratio is derived from the measured     expected, and spare cost, 0.37 points (run
+                   on route power that had not been measured.  figure.                                     129)
+   F4    low       With the gate, the first unload bit is      The worst delay from ``scan_en`` to any     The scan unload delay
+                   launched by ``scan_en`` rising, along a     scan output is measured at SS on the final  (``scripts/scan_unload_delay.tcl``):
+                   path from the west pin to a far tile's      layout and given in the integration notes   938.93 ps at ``scan_out[169]`` (run 129);
+                   gate and back. Both sign-off modes hold     as the time that the tester waits before    the integration notes' wait of at least 1
+                   ``scan_en`` constant and the flow's         it strobes.                                 ns (Allspice-MLSE integration notes,
+                   exception cuts the path, so it is timed                                                 section 7.3)
+                   nowhere, and the tester is told only to
+                   strobe after ``scan_en`` rises.
+   ====  ========  ==========================================  ==========================================  ==========================================

@@ -70,6 +70,19 @@ release 2.1's: the insertion delays of section 5.2 moved by at most 3.2 ps
 cells against 2,362, most of them for the 60 ps hold uncertainty of
 ``axi_clk`` (section 5.3 gives the port budgets' reference).
 
+Release 2.3 lays out the top again with an AND gate on each scan output,
+with release 2.2's tile, ports, pin places and scan chain order
+(Allspice-MLSE block specification, section 16). Its stages up to the clock
+tree are release 2.2's byte for byte (run 127), and the hand-off LEF views
+of both levels match release 2.2's byte for byte (run 129), so sections 2
+and 3 still hold. A scan output now reads 0 while ``scan_en`` is low, and
+the tester waits at least 1 ns after ``scan_en`` rises before it strobes the
+first unload bit (section 7.3). Sign-off reads 158.30 mW for the block at TT
+over the sustained workload, of which the top's own cells draw 7.376 mW,
+and 1.33% of static IR drop. The skew check reads 12.54 ps at SS and
+13.03 ps at FF between clk and axi_clk registers (run 129). The top holds
+1,255 hold cells against 1,282 (run 127).
+
 2. Outline and placement
 ========================
 
@@ -79,7 +92,7 @@ cells against 2,362, most of them for the 60 ps hold uncertainty of
 The block is a rectangle of 295.272 x 227.880 um (67,287 um2, 1.30:1) with
 its origin at the south-west corner. Its core is set in by 1.080 um on every
 side. The outline has been fixed since RTL freeze (Allspice-MLSE block
-specification, section 16).
+specification, section 17).
 
 The twelve tiles stand in two rows of six, all in orientation R0. Each tile
 is 42.228 x 96.120 um. The tiles repeat at 48.384 um across and 102.330 um
@@ -422,7 +435,43 @@ constant by case analysis, so its own paths are timed only by the layout
 flow, which leaves it free and gives it one ``clk`` period at 870 ps, from
 the mean arrival, to reach every scan flop and clock gate. The chip should
 change ``scan_en`` right after a clock edge and give it a whole ``clk``
-period before the next edge.
+period before the next edge. From release 2.3 its path through the scan
+output gates to the scan outputs is timed neither by sign-off nor by the
+flow, whose constraints cut the scan outputs' setup, and section 7.3 gives
+its delay.
+
+7.3 Scan outputs and unload
+---------------------------
+
+From release 2.3 each scan output leaves its chain through an AND gate with
+``scan_en``, placed next to the chain's end (Allspice-MLSE block
+specification, section 10.2). A scan output reads 0 whenever ``scan_en`` is
+low, in functional operation and in capture alike. In shift the gate passes
+the chain, so the chains, their lengths, their polarity and their unload
+order are release 2.2's. Every chain holds release 2.2's flops in release
+2.2's order (172 of 172 chains compared, run 127 against run 122), so scan
+patterns made for release 2.2 fit release 2.3, with the wait for the first
+unload bit below.
+
+The first unload bit, which the chain's last flop holds after capture, is
+launched at the port by ``scan_en`` rising, not by a clock edge. The tester
+must wait at least 1 ns after ``scan_en`` rises at the pin before it strobes
+the first unload bit, which covers the 938.93 ps measured at SS. The later
+bits are launched by shift clock edges and
+timed by the shift mode (section 7.2). The delay from the ``scan_en`` pin to
+each scan output was measured at SS on the final layout, with the tiles by
+their views, a ``BUFx2_ASAP7_75t_L`` driver on ``scan_en``, 5 fF on each
+output and the 5% late derate. The results are listed below.
+
+.. table:: Delay from ``scan_en`` to the scan outputs at SS (run 129)
+
+   ==============================  ================  ==========================
+   Scan outputs                    Worst delay       Port
+   ==============================  ================  ==========================
+   top's own chains, 144 to 171    938.93 ps         ``scan_out[169]``
+   far tiles' chains               at most 783.7 ps
+   near tiles' chains              at most 621.4 ps
+   ==============================  ================  ==========================
 
 8. Port budgets
 ===============
@@ -562,8 +611,10 @@ The following were not checked, or were checked only in part.
 * Dynamic IR drop, crosstalk and glitch power were not analysed.
 * Equivalence was proved with ``scan_en`` at 0 only, and the scan outputs
   were left out. The crossing check did not search the shift mode.
-* ``scan_en`` is timed only by the layout flow (section 7.2). No ATPG was
-  run, and neither fault coverage nor capture patterns were checked.
+* ``scan_en`` is timed only by the layout flow (section 7.2), and its delay
+  to the scan outputs only by the project's own measurement (section 7.3).
+  No ATPG was run, and neither fault coverage nor capture patterns were
+  checked.
 * One set of RC rules serves every corner.
 
 11. Hand-off views
@@ -593,6 +644,15 @@ those of ``mlse_top``, whose GDS holds the tiles. They are listed below.
    spare-cell list                   ``mlse_top.spare_cells.tsv``   the level's spare cells with their sites
                                                                     (section 12.2)
    ================================  =============================  ==============================================
+
+The SDC of the functional mode holds ``scan_en`` at 0 by case analysis.
+From release 2.3 that holds every scan output at 0, so no path reaches those
+ports and the SDC holds no exception for the scan ports. The scan inputs
+stay timed in that mode, through the setup check of the flops' ``SI`` pins.
+The SDC of the shift mode times ``scan_in`` and ``scan_out`` at half the
+shift period (section 7.2). The layout flow's own constraints leave ``scan_en`` free and
+cut the scan outputs' setup once all 172 gates stand. That exception belongs
+to the flow alone and is not in the hand-off SDCs.
 
 The Liberty views are written without input drivers, which would be counted
 into every arc. Their setup and hold checks carry the block's own 5% derates

@@ -54,10 +54,121 @@ same way from their commits:
 Where a release builds more than its two levels, its section below says
 what it builds and where.
 
-3. Release 2.2
+3. Release 2.3
 ==============
 
 3.1 Changes
+-----------
+
+Release 2.3 lays out the top again with an AND gate on each of its 172 scan
+outputs, with release 2.2's tile (run 108, rebuilt byte for byte), the RTL,
+the testbench, the outlines, the ports and their places. A new step of the
+top, ``4_2_scan_gate``, runs behind the clock tree step's reorder and puts
+each gate between its chain's end and the route to the port, with
+``scan_en`` on its other input. Every stage up to the clock tree is release
+2.2's byte for byte, and all 172 chains keep release 2.2's order. In
+``func`` the scan outputs are held at 0, so no functional path reaches them
+and their routes no longer toggle, and in ``shift`` the gate passes the
+chain. Once all 172 gates stand, the flow's constraints cut the scan
+outputs' setup, which rests on the scan shift check's assertion that every
+scan output reads 0 while ``scan_en`` is low. The scan inputs stay timed.
+The tester waits at least 1 ns after ``scan_en`` rises before it strobes
+the first unload bit (Allspice-MLSE block specification, sections 10.2 and
+16; Allspice-MLSE integration notes, sections 7.3 and 11).
+
+The items that release 2.3 closed are listed below.
+
+* The global route step's buffering pass, which the scan outputs set off.
+  Release 2.2's 985 inserted buffers (982 standing, 0.2969 mW at sign-off)
+  and its 65 buffers on scan input routes are gone, and the top's SLVT
+  share falls from 8.04% to 4.01% and its cells from 32,006 to 31,159 (run
+  127, records 46 and 48).
+* The power of the scan output routes, measured net by net on release 2.2's
+  layout at 0.0287 mW at sign-off (run 123, record 46), and 0.0025 mW,
+  leakage alone, on release 2.3's (run 127).
+* The difference between sign-off's power and the power script's, traced
+  to the tiles' scan outputs in the activity runs (runs 124 and 125, record
+  47). Both now read the top's own power at 7.376 mW (run 129).
+* The floorplan check's count of one gate per chain, seen to fail on a
+  missing, a bypassed and a wrongly enabled gate, and the scan shift check's
+  assertion of the scan outputs at 0, seen to fail on a netlist with one
+  gate removed, both on bad cases from ``tests/scan_gate_cases.py`` (record
+  48).
+* The chain order comparison against release 2.2 (172 of 172, run 127), the
+  reorder run again on the gated top (``make reorder-gate``, run 128) and
+  the delay from ``scan_en`` to the scan outputs (``make scan-unload``,
+  938.93 ps at SS, run 129).
+* The clock skew check, which skips a path end on a cell without a clock pin
+  whose outputs the mode holds constant, where it stopped on the gated
+  layout before (run 129).
+
+The tile, the outlines, the ports and their places, the 870 ps grade and
+every limit are those of release 2.2, and the hand-off LEF views of both
+levels match release 2.2's byte for byte (run 129). Sign-off power at TT
+over the sustained workload is 158.30 mW at 870 ps, of which the top's own
+cells draw 7.376 mW, and the power script gives 145.10 mW at 952 ps (run
+129).
+
+3.2 Open items
+--------------
+
+The items below are open after release 2.3.
+
+* Hold keeps little in hand at the top, with +3.00 ps at sign-off and
+  +2.25 ps flat with the tiles' netlists (run 129). Routed hold repair keeps 2 ps on
+  register-to-register ends by design (record 43).
+* The top's own power meets its target of 7.39 mW by 0.014 mW (7.376 mW at
+  sign-off, run 129).
+* The path from ``scan_en`` to the scan outputs is timed neither by
+  sign-off nor by the flow. The project's own measurement gives 938.93 ps
+  at SS (run 129), and the integration notes ask the tester to wait 1 ns.
+* The scan inputs stay timed at the functional clock, because a layout that
+  cut their setup failed sign-off's crossing and constrained checks (run
+  126). The global route step of run 127 added no cell on them.
+* The scan shift check's assertion of the scan outputs at 0 runs with the
+  bench's other inputs floating, so after the first edge most chain ends are
+  unknown and the 0 comes from four-state logic. No formal proof of the
+  gates was made, and the flow's exception rests on that assertion and on
+  the floorplan check's trace of every gate to ``scan_en`` (record 48).
+* Sign-off's activity run simulates the tiles from their RTL, so it reads no
+  toggling on a tile output that the RTL ties. Record 47 found the scan
+  outputs to be the only such difference, and the gates take it away.
+
+The other open items of release 2.2 carry over unchanged, as listed below.
+
+* The trace runs of the hold cells, which reached global route only (runs
+  112 to 114, record 43).
+* Scan patterns of releases before 2.1, which do not fit release 2.1 or
+  later (Allspice-MLSE integration notes, section 12.1).
+* The AXI outputs' hold, which depends on the clock path that they share
+  with the reference register. They read at least +15.83 ps against every
+  candidate on release 2.3's layout (records 43 and 48).
+* The flow's own timing sessions, which read up to 34.9 ps below flat
+  timing on the top's own paths (record 27), and sign-off's reading of some
+  AXI inputs' hold up to 14.45 ps above the fast corner alone (record 28).
+* Four timer property names that the installed OpenROAD refuses, so three
+  own-check scripts run in the layout tool (record 21).
+* Top mutant 108, which survives the sign-off's mutant check, and the clock
+  gate check, which does not count for mutants or coverage (Allspice-MLSE
+  testbench, sections 3 and 7).
+* The tile's own bench, which does not count in a ``--release`` run
+  (Allspice-MLSE testbench, section 8).
+* The flat design's completeness check, which catches a net left out of the
+  top's parasitics only in flat timing's sessions on the tile views (record
+  22).
+* The floorplan check, which reads a firm placement as FIXED and does not
+  judge the islands' clearances (record 31).
+* The tile's empty south-west corner and north-east edge (records 11 and
+  13).
+* The sign-off command's mutant check, which stopped once in CI with "Text
+  file busy" (section 12).
+* The design's 222,343 placed cells with 12 tiles against the requirements'
+  figure of about 325,000 (record 1).
+
+4. Release 2.2
+==============
+
+4.1 Changes
 -----------
 
 Release 2.2 lays out the top again to recover its hold cells, with release
@@ -88,7 +199,7 @@ sustained workload is 158.52 mW at 870 ps, of which the top's own cells
 draw 7.60 mW, and the power script gives 145.68 mW at 952 ps (runs 117 and
 122).
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 From a clean clone of f1da399, ``make signoff`` exited 0 after 33.4 minutes
@@ -99,10 +210,10 @@ were written. The final files of both levels matched those of runs 108 and
 release 2.1's byte for byte. ``.ci/run`` passed in 10.8 minutes. The commits
 after f1da399 add records and documents alone.
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 2.1 lays out both levels again with the RTL, the testbench, the
@@ -137,7 +248,7 @@ are those of release 2.0. Sign-off power at TT over the sustained workload
 is 158.55 mW at 870 ps, and the power script gives 145.62 mW at 952 ps
 (runs 109 and 111).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 From a clean clone of 1c772e0, ``make signoff`` exited 0 after 31 minutes
@@ -148,10 +259,10 @@ were written. The final files of both levels matched those of runs 108 and
 sides, order and outline (the top's byte for byte). ``.ci/run`` passed in
 10.7 minutes. The commits after 1c772e0 add records and documents alone.
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 2.0 is revision B of the top. ECO 2 of release 1.4, a live flag for
@@ -188,7 +299,7 @@ The items that release 2.0 closed are listed below.
   1.3's top, and the LEF pin comparison, seen to fail on two swapped pins
   (record 38).
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 From a clean clone of 001d597, ``make signoff`` exited 0 after 28 minutes
@@ -199,10 +310,10 @@ hand-off views of both levels were written. The tile's files matched release
 matched release 1.4's. ``.ci/run`` passed in 8.9 minutes. The commits after
 001d597 add records and documents alone.
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.4 made ECO 2 on the released top of release 1.3 from 28 spare
@@ -225,7 +336,7 @@ The items that release 1.4 closed are listed below.
   left off the list. The layer comparison was seen to fail on a moved cell.
   All of these stay in commit 97e9728.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Release 1.4 stays buildable from 97e9728. There ``make signoff`` builds
@@ -236,10 +347,10 @@ signoff`` exited 0 after 43 minutes with SIGNOFF PASS for the tile, the
 release top and the edited top (runs 73 to 75, record 36), and ``.ci/run``
 passed in 9.4 minutes.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.3 adds 10 spare-cell islands to each tile and 38 to the top. Each
@@ -271,7 +382,7 @@ The items that release 1.3 closed are listed below.
 * The spare flops outside the top's band on leaves of their own (record 32).
 * ``make signoff`` from a clean clone (record 33).
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 The layouts of release 1.3 are those of commit 16cac49, which only
@@ -282,10 +393,10 @@ same layouts and figures as runs 61 and 62 (runs 63 and 64, record 33).
 ``.ci/run`` passed in 11.7 minutes. The commit after cebbb07 adds only the
 release run's record.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
-8.1 Changes
+9.1 Changes
 -----------
 
 Release 1.2 closes the design of release 1.1 at 870 ps (1.149 GHz) at SS,
@@ -316,7 +427,7 @@ The items that release 1.2 closed are listed below.
 * ``make signoff`` and ``make ci`` ran from clean clones of the release
   commit d369af8 (record 26).
 
-8.2 Release run
+9.2 Release run
 ---------------
 
 Release 1.2 stays buildable from d369af8, and its layouts carry no spare
@@ -331,8 +442,8 @@ Commit af3d4a7, named as release 1.2 first, signs off the same layouts
 files wrote the periods as 0.870 and 1.740 where their generator writes
 0.87 and 1.74, and d369af8 writes them as the generator does.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 lays both levels out again from the RTL with ECO 1 folded in
 (``rtl/tile_segment.sv``) and closes at 952 ps.
@@ -352,7 +463,7 @@ hand-off views were written (runs 40 and 41, record 20), and ``make ci``
 passed in 11.8 minutes. The commit after it adds only the release run's
 record and excerpts.
 
-10. Release 1.0.2
+11. Release 1.0.2
 =================
 
 Release 1.0.2 added the clock gate check, the tile's own bench, and ECO 1,
@@ -365,7 +476,7 @@ minutes with SIGNOFF PASS for both levels after ECO 1 and SIGNOFF OPEN for
 the released levels (runs 30 to 33, record 16). Its ECO targets
 (``make eco-views``) write the ECO's hand-off views under ``build/eco``.
 
-11. Release 1.0.1
+12. Release 1.0.1
 =================
 
 Release 1.0.1 changed no design file, constraint or layout script against
@@ -379,7 +490,7 @@ sign-off command's mutant check with "Text file busy" when the command
 started one of its own run scripts. It is a fault of the command, and it
 has not come back in later CI runs.
 
-12. Release 1.0
+13. Release 1.0
 ===============
 
 Release 1.0 is the first release of both levels, at 952 ps. It is commit

@@ -823,6 +823,17 @@ the top, the seven ``axi_clk`` spare flops stand in the ``axi_clk`` chain, each
 between two free-running registers of the register file, and shift through
 ``axi_clk_spare_gate``.
 
+From release 2.3 every scan output of the top leaves its chain through an
+AND gate, ``scan_out_gate_<i>``, whose other input is ``scan_en``. The gate
+stands between the chain's end (a tile's ``scan_out`` pin, or the ``QN`` pin
+of the last flop of a top chain) and the route to the port, on the nearest
+free sites to that end. In shift the gate passes the chain, so the chains'
+lengths and unload order are those of their flops. While ``scan_en`` is low
+every scan output reads 0, so in ``func`` no path reaches those ports and
+their routes do not toggle. The first unload bit therefore reaches the port
+only after ``scan_en`` has risen, and the tester waits at least 1 ns before
+it strobes that bit (section 16.1).
+
 10.3 Power
 ----------
 
@@ -859,7 +870,7 @@ utilization within one point.
                                        1.30:1
    ==========  ======================  ===========================================================
 
-The outlines are fixed at RTL freeze (section 16).
+The outlines are fixed at RTL freeze (section 17).
 
 In each tile, a placement stage places the FFE delay line, the 48 path-metric
 registers and the 384 survivor registers in bit-sliced columns, in bit order,
@@ -1492,7 +1503,218 @@ flop, when the next register is taken. A spare flop hangs on a delay line
 of its own that only aims at the mean, and a change may reclock it, so it
 never serves as a reference.
 
-16. RTL freeze
+16. Release 2.3
+===============
+
+Release 2.3 lays out the top again with an AND gate on each of its 172 scan
+outputs, so that the scan outputs are constant in ``func`` and timed in
+``shift`` alone. The RTL, the testbench, the tile (run 108, rebuilt byte for
+byte), the outlines, the ports and their places, the chains and their order,
+the 870 ps grade and every limit are those of release 2.2. Release 2.2 timed
+every scan output at the functional clock, in ``func`` and in the layout
+flow, at half of 870 ps at its pin on the west edge, although the tester
+reads the chains only in ``shift`` at 5 ns. At global route the setup repair
+found four endpoints under its margin, the worst ``scan_out[122]``, and its
+buffering pass then inserted 985 buffers across the top (record 46). Each
+route also toggled with the functional data of its chain's last flop.
+
+The changes against release 2.2 are listed below. Release 2.2's figures come
+from its release run (run 122) and records 46 and 47, and release 2.3's from
+the layout of run 127 and its sign-off, run 129.
+
+.. table:: Release 2.3 against release 2.2
+
+   ===================================  ==============================  ==============================================
+   Item                                 Release 2.2                     Release 2.3
+   ===================================  ==============================  ==============================================
+   scan outputs                         driven by the chain's end       through ``scan_out_gate_<i>``, an AND gate
+                                                                        with ``scan_en``, from the step
+                                                                        ``4_2_scan_gate`` behind the clock tree
+   scan outputs in ``func``             timed at 870 ps                 held at 0 by the case analysis on ``scan_en``
+   scan outputs in the layout flow      timed at 870 ps                 setup cut once all 172 gates stand
+   input of the post-tree repair        ``4_1_clock_tree``              ``4_2_scan_gate``
+   (``4_cts``)
+   buffers inserted at global route     985, of which 982 stand         none
+   global route cells on scan input     65                              none
+   routes
+   top cells                            32,006                          31,159
+   top cell area                        5,051.9 um2                     4,944.8 um2
+   SLVT share of the top                8.04%                           4.01%
+   top hold cells (tree / global        1,282 (1,129 / 136 / 17),       1,255 (1,131 / 99 / 25), 106.26 um2
+   route / routed)                      108.72 um2
+   top's own power at TT, sign-off      7.595 mW                        7.376 mW
+   worst ``func`` output setup at SS    ``scan_out[170]``, +71.5 ps     ``sample_ready[7]``, +144.5 ps
+   ===================================  ==============================  ==============================================
+
+Every stage up to the clock tree is release 2.2's. The databases and DEFs of
+``3_place`` and ``4_1_clock_tree`` are byte for byte the same (run 127). The
+hand-off LEF views of both levels are byte for byte release 2.2's (run 129),
+so the ports, pin sides, pin order and outlines are unchanged.
+
+16.1 Scan output gate
+---------------------
+
+The gate step (``flow/scan_gate.tcl``) runs behind the clock tree step, once
+its reorder has cut the top's chains by branch (``scan_by_branch``). From
+each scan output it walks back through the repeaters that drive only the
+route, to the chain's end: a tile's ``scan_out`` pin for chains 0 to 143 and
+the last flop's ``QN`` for the top's chains 144 to 171. The gate takes over
+the end's load toward the port on its ``A`` input, and its ``B`` input takes
+the ``scan_en`` net of the end's own tile pin or flop ``SE`` pin. It is
+placed as ``AND2x2_ASAP7_75t_R`` on the nearest free sites to the end, in
+the channel between the tile rows for the bottom row's tiles and in the
+band for the top row's, and stands at most 2.48 um from the end (run 127).
+Repair behind the step changed some of them, and the final layout holds
+154 ``AND2x2_ASAP7_75t_R``, 16 ``AND2x2_ASAP7_75t_L``, one
+``AND2x4_ASAP7_75t_L`` and one ``AND2x6_ASAP7_75t_L``. The post-tree repair
+opens the gate step's database (``repair_stage_input``).
+
+Because the gates come after the reorder, every chain keeps release 2.2's
+order. The chain order comparison (``scripts/chain_order.py``) reads each
+chain's flops from ``scan_in`` to ``scan_out`` on both final layouts and
+finds 172 of 172 chains in release 2.2's order (run 127 against run 122).
+The scan reorder's chain walk and tail search, the floorplan check and the
+scan shift check pass a two-input gate whose other input comes from
+``scan_en`` through buffers. The floorplan check counts exactly one such
+gate on each chain, between its end and its port, and CI runs it on the gate
+step's DEF. It was seen to fail on a layout with one gate missing (171 of
+172), one bypassed and one whose other input is not ``scan_en``. The
+reorder run again on the gated top (``tests/scan_reorder_gate.tcl``,
+``make reorder-gate``) keeps 172 of 172 gates between their chain's end and
+port (run 128). In the same run release 2.2's reorder stops at the gate
+(``chain 144 meets 0 scan inputs after 257 flops``), and a walk taught to
+pass the gate without the tail search bypasses the gates of the top's
+chains.
+
+In ``shift`` the gate passes the chain, so the chains' lengths and unload
+order are unchanged. In ``func`` the case analysis on ``scan_en`` holds every
+scan output at 0. No functional path reaches those ports, the ``func`` SDC
+holds no exception for them, and the routes no longer toggle. Sign-off's
+timed endpoints fell from 34,684 to 34,512, by the 172 scan outputs (run
+129).
+
+The layout flow leaves ``scan_en`` free (section 2.4), so there the gates
+pass functional data. Once all 172 gates stand, the flow's constraints
+therefore cut the scan outputs' setup (``set_false_path -setup -to
+scan_out[*]``), and they stop on any other count of gates. The exception
+rests on an assertion in the scan shift check on the final netlist. With
+``scan_en`` low every scan output must read 0 at every cycle, in two rounds
+with the chains filled with ones and then with zeros (172 of 172 over 200
+cycles). On a netlist with one gate removed the check fails with 171 of 172
+(``scan_out[9]``, 401 readings not 0). The bad layouts and netlists of both
+checks are written by ``tests/scan_gate_cases.py`` (record 48). Note that the
+assertion runs with the bench's other inputs floating, so after the first
+edge most chain ends are unknown and the gate's 0 comes from four-state
+logic. No formal proof of the gates was made, and the exception rests on
+that assertion and on the floorplan check's trace of every gate to
+``scan_en``. The exception stays in the
+flow's constraints and is not in the hand-off SDCs.
+
+The first unload bit is launched by ``scan_en`` rising. Both sign-off modes
+hold ``scan_en`` constant and the flow's exception cuts the path, so
+``scripts/scan_unload_delay.tcl`` (``make scan-unload``) times it
+unconstrained on the final layout at SS, with the tiles by their views, a
+``BUFx2_ASAP7_75t_L`` driver on ``scan_en``, 5 fF on each scan output and
+the 5% late derate. Its worst delays are listed below.
+
+.. table:: Delay from the ``scan_en`` pin to the scan outputs at SS (run 129)
+
+   ======================  =================  ==========================
+   Chains                  Worst delay        Port
+   ======================  =================  ==========================
+   top's own, 144 to 171   938.93 ps          ``scan_out[169]``
+   far tiles               at most 783.7 ps
+   near tiles              at most 621.4 ps
+   ======================  =================  ==========================
+
+The tester therefore waits at least 1 ns after ``scan_en`` rises before it
+strobes the first unload bit (Allspice-MLSE integration notes, section 7.3).
+
+The top's timing is listed below, with release 2.2's figures from its
+release run beside it. Sign-off passed all 30 of its checks.
+
+.. table:: Timing of release 2.3 (run 129)
+
+   ============================================  ====================  ====================
+   Figure                                        Release 2.2           Release 2.3
+   ============================================  ====================  ====================
+   sign-off setup at SS / hold at FF             +11.00 / +2.15 ps     +10.48 / +3.00 ps
+   flat setup / hold, tile netlists              +2.82 / +2.24 ps      +2.82 / +2.25 ps
+   flat setup / hold, tile views                 +11.01 / +2.24 ps     +10.34 / +2.98 ps
+   minimum-period slack of the tile view         +2.82 ps              +2.819 ps
+   at the top
+   ``shift`` scan outputs, setup at SS                                 +1,928.8 ps
+   ``clk`` to ``axi_clk`` skew, SS / FF          9.30 / 15.06 ps       12.54 / 13.03 ps
+   (185 pairs)
+   static IR drop of the top                     1.33%                 1.33%
+   misses of the far spare gates and flops                             0 in both modes
+   ============================================  ====================  ====================
+
+In ``func`` the gate's chain input is a path end on a cell without a clock
+pin whose outputs the mode holds constant. The clock skew script now skips
+such an end. Unchanged, it stopped on the gated layout with ``no clock pin
+times scan_out_gate_171/A``.
+
+16.2 Scan inputs
+----------------
+
+On release 2.2's layout the global route step had put 65 buffers on scan
+input routes, in its setup repair of ``func`` timing. Functional sign-off
+times the scan inputs through the ``SI`` pin's setup check, which the kit's
+Liberty gives without a condition, so ``scan_en`` at 0 does not remove
+them. Run 126 also cut the scan inputs' setup, in the flow and in ``func``,
+and failed sign-off. Its crossing check read the scan inputs as asynchronous
+inputs into the tiles (144 crossings with no bound), and its constrained
+check found no bound on a ``clk`` to ``axi_clk`` scan link. The scan inputs
+therefore stay timed in ``func`` and in the flow. In run 127 the global
+route step added no cell on any scan input route, because release 2.2's 65
+came with the buffering pass that the scan outputs set off (record 46). No
+exception is needed.
+
+16.3 Power readings
+-------------------
+
+Record 46 traced every scan output route net by net on release 2.2's
+layout (run 123). By sign-off's instance power the 172 routes drew
+0.0287 mW, of which 0.0146 mW was internal and switching power. Of the 982
+buffers that the global route step left standing, 77 lay on the routes, and
+all 982 drew 0.2969 mW. Record 47 traced the difference between sign-off's
+reading of the top's own power (7.595 mW) and the power script's
+(8.001 mW). Sign-off's activity run simulates the tiles from their RTL,
+where ``scan_out`` is tied to 0, while the power script simulates the tiles'
+netlists, whose chain ends toggled the routes (runs 124 and 125).
+
+On release 2.3's layout the routes draw 0.0025 mW, leakage alone, the gates'
+own power reads 0.0000 mW (below 0.05 uW) and the global route step
+inserted no buffer (run 127). The cells common to both layouts draw
+0.078 mW more, on the nets where the 905 functional buffers of release 2.2
+had carried loads (record 48). The two readings of the top now agree at 7.376 mW. Sign-off's figure is the
+one that the targets are judged on. The power script's reading includes the
+routes' activity from the final netlists, so it serves the idle ratio and
+the spare cost. The figures at TT are listed below, release 2.2's from its
+release run (run 122) and release 2.3's from run 129.
+
+.. table:: Power at TT, release 2.3 against release 2.2
+
+   ====================================  ===========  ===========  ===============================
+   Figure                                Release 2.2  Release 2.3  Target or limit
+   ====================================  ===========  ===========  ===============================
+   top's own, sign-off, 870 ps           7.595 mW     7.376 mW     at most 7.39 mW, and a fall of
+                                                                   at least 0.0146 mW less the
+                                                                   gates' power
+   top's own, power script, 870 ps       8.001 mW     7.376 mW
+   block, sign-off, 870 ps               158.52 mW    158.30 mW    at most 165.6 mW
+   block, power script, 952 ps           145.68 mW    145.10 mW    at most 153.97 mW
+   idle ratio of the top's own cells     12.11%       12.67%       at most 15%
+   spare cost of that ratio              0.34 points  0.37 points  at most 0.5 points
+   ====================================  ===========  ===========  ===============================
+
+The idle ratio rises because the top's idle power stays while its full-load
+power falls. Record 46 expected 13.29% if the whole 0.30 mW of the buffers
+and routes had gone. The tile is run 108's layout, rebuilt byte for byte, so
+its figures are release 2.2's.
+
+17. RTL freeze
 ==============
 
 The RTL is frozen at commit 8246d97. The outlines below are fixed from then

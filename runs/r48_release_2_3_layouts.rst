@@ -112,6 +112,9 @@ Each new check was seen to fail on a bad case built from a good layout by
                                                                   cycles
    floorplan, release 2.2's top  no gates                         scan outputs gated by scan_en 0 of 172
    clock skew, run 127's top     check of release 2.2             no clock pin times scan_out_gate_171/A
+   chain order                   release 2.0's top against run    chains in the same order: 144 of 172 (chains 144 to 171
+                                 127's                            differ)
+   scan unload delay             release 2.2's top, no gates      scan unload: no path from scan_en to scan_out[171]
    ============================  ===============================  ===========================================================
 
 The clock skew check paired each ``axi_clk`` register with the ends that

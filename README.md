@@ -120,7 +120,7 @@ Open, each with its figure and its record in `runs/` or its document:
 - The flat design's completeness check catches a top net driven by a tile's output pin and left out of the top's parasitics only in flat timing's sessions on the tile views, not in the clock skew check (record 22).
 - The floorplan check reads the DEF, which writes a firm placement as FIXED, and does not judge the islands' clearances from the bit-sliced columns, taps and pins, which the stage keeps (record 31).
 - The tile's empty south-west corner and north-east edge come from its placement density of 0.70 against 0.59 needed (records 11 and 13).
-- The sign-off command's mutant check stopped once in CI on commit 21803b8 with "Text file busy" when it started one of its own run scripts. It is a fault of the command and has not come back in later CI runs (release history, section 11).
+- The sign-off command's mutant check stopped once in CI on commit 21803b8 with "Text file busy" when it started one of its own run scripts. It is a fault of the command and has not come back in later CI runs (release history, section 12).
 - The design has 222,343 placed cells with 12 tiles against the requirements' figure of about 325,000, since the tile came out at 15,000 cells against an estimate of 25,000, 12 is the largest tile count accepted, and no logic was added to reach a size (record 1).
 
 ## 3. Hand-off views
