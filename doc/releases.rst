@@ -26,6 +26,7 @@ sustained workload.
    =======  ========  ======  ============  ======  ===============
    Release  Commit    Period  Release runs  Record  Block power, TT
    =======  ========  ======  ============  ======  ===============
+   2.3      97f0d89   870 ps  130, 131      49      158.30 mW
    2.2      f1da399   870 ps  121, 122      45      158.52 mW
    2.1      1c772e0   870 ps  110, 111      42      158.55 mW
    2.0      001d597   870 ps  93, 94        39      157.96 mW
@@ -43,7 +44,7 @@ sustained workload.
 
 A release is rebuilt from its own commit, given in the table of section 1.
 ``make signoff`` must start from a clean checkout with ``build/`` empty. For
-release 2.0 the steps are these, and releases 2.1 and 2.2 are rebuilt the
+release 2.0 the steps are these, and releases 2.1 to 2.3 are rebuilt the
 same way from their commits:
 
 .. code-block:: sh
@@ -164,6 +165,17 @@ The other open items of release 2.2 carry over unchanged, as listed below.
   file busy" (section 12).
 * The design's 222,343 placed cells with 12 tiles against the requirements'
   figure of about 325,000 (record 1).
+
+3.3 Release run
+---------------
+
+From a clean clone of 97f0d89, ``make signoff`` exited 0 after 25.7 minutes
+with SIGNOFF PASS for both levels (runs 130 and 131, record 49). Every own
+check passed with no pending item, and the hand-off views of both levels
+were written. The final files of both levels matched those of runs 108 and
+127 byte for byte, and the hand-off LEF views of both levels matched
+release 2.2's byte for byte. ``.ci/run`` passed in 9.6 minutes. The commits
+after 97f0d89 add records and documents alone.
 
 4. Release 2.2
 ==============

@@ -148,6 +148,8 @@ means the figure does not apply to the stage.
    127  top         f00eacd  sign-off FAIL       +10.5   0      +3.0   0         0      4,945      scan outputs gated, scan inputs timed: record alone fails (area), record 48
    128  top         f00eacd  reorder on gates    -       -      -      -         -      -          reorder run again on run 127's gated top: 172 of 172 gates kept, record 48
    129  top         (wt)     sign-off PASS       +10.5   0      +3.0   0         0      4,945      run 127's layout, figures recorded again, own checks pass, record 48
+   130  tile        97f0d89  sign-off PASS       +2.8    0      +4.2   0         0      2,335      release 2.3, make signoff from a clean clone, as run 108
+   131  top         97f0d89  sign-off PASS       +10.5   0      +3.0   0         0      4,945      release 2.3, the layout of run 127, record 49
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its

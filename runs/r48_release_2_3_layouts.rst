@@ -174,6 +174,27 @@ buffers' whole power went; the rise in the common cells is why both came
 out lower. The two readings of the top now agree, as record 47 foresaw,
 since no tile chain end toggles a route in functional mode.
 
+The top's own power by class of cell is listed below, in mW at sign-off.
+Repair cells are classed by the prefix of their names, and the rest by
+kind.
+
+.. table:: Top's own power by class (runs 122, 126 and 127, sign-off)
+
+   =================================  ===========  =======  =======
+   Class                              Release 2.2  Run 126  Run 127
+   =================================  ===========  =======  =======
+   flops and clock gates              3.287        3.295    3.299
+   logic of the units                 1.961        2.002    1.994
+   ``rebuffer`` cells                 1.119        0.866    0.868
+   clock tree and other repair cells  0.676        0.675    0.674
+   ``max_length`` cells               0.337        0.340    0.340
+   ``load_slew`` cells                0.108        0.098    0.099
+   hold cells                         0.060        0.058    0.059
+   port buffers                       0.047        0.043    0.043
+   scan output gates                  -            0.000    0.000
+   total                              7.595        7.377    7.376
+   =================================  ===========  =======  =======
+
 The hold cells by stage and padded unit are in
 ``runs/excerpts/r48_hold_cells_run127.txt`` and the route power in
 ``runs/excerpts/r48_scan_route_power_run127.txt``, and the AXI ports'

@@ -28,18 +28,20 @@ own power falls from 7.595 to 7.376 mW and its SLVT share from 8.04% to
 4.01% (record 48). The 0.4 mW between sign-off's power and the power script
 came from sign-off's tiles simulated from RTL, where `scan_out` is tied to
 0, and is gone with the gates (record 47). Both levels give SIGNOFF PASS at
-870 ps with the locked limits on the working layouts (runs 108 and 129), and
-no item is pending. Release 2.2 (commit f1da399), release 2.1 (1c772e0) and
-release 2.0 (001d597) still build. The release history (`doc/releases.rst`)
+870 ps with the locked limits, and no item is pending. Release 2.3 is commit
+97f0d89, and its release run from a clean clone passed (runs 130 and 131,
+record 49). Release 2.2 (commit f1da399), release 2.1 (1c772e0) and release
+2.0 (001d597) still build. The release history (`doc/releases.rst`)
 gives every release with its commit, its runs and its rebuild steps.
 
 ## 1. Targets and results
 
-Every figure below comes from the tile of run 108 and the top of run 127
-(commit f00eacd): the top's sign-off and own checks of run 129 and the tile's
-of run 121, whose files the working build reproduced byte for byte (records
-45 and 48), from sign-off unless the last column names an own check or
-script.
+Every figure below comes from the release run of release 2.3, commit
+97f0d89: the sign-off of the tile (run 130) and of the top (run 131) and
+the own checks of `make signoff` (record 49), on the layouts of runs 108 and
+127 byte for byte (records 41 and 48), from sign-off unless the last column
+names an own check or script. The chain order, the scan route power and the
+AXI readings come from run 127's layout (record 48).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
