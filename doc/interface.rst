@@ -121,6 +121,7 @@ write during a record takes effect at the next record.
    0x0C4   ``SNAP_CONF_HI``      RO      0           bits 47:32 at 0x0C4 + 8(4e+d)
    ======  ====================  ======  ==========  ====================================================
 
+Bits outside the listed fields are not stored and read as 0.
 ``STATUS.DROPPED`` and ``IRQ_ENABLE.DROPPED`` are described in section 3.4.
 Both read 0 before release 1.4.
 
@@ -138,7 +139,8 @@ nothing.
    START          If ``BUSY`` is 0: copies the settings, clears the counters, ``DONE`` and
                   ``DROPPED``, sets ``BUSY`` and starts the record. If ``BUSY`` is 1 it is
                   ignored and the running record continues. With ``SEG_COUNT`` of 0 the record
-                  is done at once.
+                  is done at once: ``DONE`` is set and ``BUSY`` clear from the 9th ``clk``
+                  cycle after the edge that accepts the START write.
    CLEAR          Clears ``SYMBOLS``, ``ERRORS``, ``CONF`` and ``DROPS``, and with ``DROPS`` the
                   ``DROPPED`` flag. A running record continues.
    SNAPSHOT       Copies every counter into the snapshot registers in one ``clk`` cycle.
@@ -149,6 +151,10 @@ When one write carries several commands, they act in one ``clk`` cycle. The
 snapshot then holds the counters as they were before the clear of CLEAR or
 START in that cycle.
 
+START and CLEAR zero the counters, ``DROPS`` and ``DROPPED`` at the end of the
+3rd ``clk`` cycle after the edge that accepts the write, and SNAPSHOT copies
+the counters as they stand in that cycle.
+
 3.3 Snapshot
 ------------
 
@@ -157,7 +163,14 @@ only on SNAPSHOT and at record end (section 8.2 of the block specification).
 The low and high words of one snapshot therefore always belong together,
 whatever the order and spacing of the two reads. A snapshot is taken
 automatically before ``DONE`` is set, so the final counts of a record are read
-without a command.
+without a command. The automatic snapshot copies the counters as they stand in
+the 37th ``clk`` cycle after the edge that accepts the record's last guard
+beat.
+
+A read of ``ALPHA_STATUS`` returns it as it stood before the accepting edge,
+as for ``STATUS``. A read of a snapshot register returns the snapshot as it
+stands in the 3rd ``clk`` cycle after the accepting edge, so a read accepted at
+a later ``axi_clk`` edge than a SNAPSHOT write returns that write's snapshot.
 
 3.4 Dropped events and interrupt
 --------------------------------
@@ -180,7 +193,10 @@ two fields and the interrupt are defined below.
    ``IRQ_ENABLE[1]`` DROPPED   RW      0      Written together with bit 0, from ``s_axi_wdata[1]``,
                                               when byte lane 0 is written. Cleared by ``axi_rst_n``.
    ``irq``                     out     0      (DONE and ``IRQ_ENABLE[0]``) or (DROPPED and
-                                              ``IRQ_ENABLE[1]``), registered at ``axi_clk``.
+                                              ``IRQ_ENABLE[1]``), registered at ``axi_clk``. A
+                                              new ``IRQ_ENABLE`` value takes effect in ``irq``
+                                              from the ``axi_clk`` edge after the one that
+                                              accepts its write.
    ==========================  ======  =====  ======================================================
 
 DROPPED is a level of the ``clk`` domain and is read as BUSY and DONE are. A
@@ -222,8 +238,14 @@ resource is listed below.
    ====================================================  =====================================================
    A write and a read of one register accepted in the    The read returns the value before the write.
    same ``axi_clk`` cycle
+   A read of an RW register accepted after the edge      Returns the written value, which the register takes
+   that accepts a write to it, before the write's        at the accepting edge.
+   response
    START while ``BUSY``                                  Ignored. The running record and its settings are
                                                          unchanged.
+   START in the cycle in which the record completes (a   Ignored, as while ``BUSY``. ``DONE`` is set.
+   write accepted 36 ``clk`` cycles after the last
+   guard beat)
    CLEAR while counting                                  The counters are zero after the clearing cycle. A
                                                          result that reaches the counters in the same cycle
                                                          is lost, and later results count.

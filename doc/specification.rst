@@ -348,15 +348,19 @@ and the guard is beat 16+B. Within each beat, ``sample_data[7:0]`` is the
 earlier sample. The range of ``SEG_BEATS`` is 24 to 4095. A body shorter than
 24 beats, or a segment whose ``sample_last`` arrives in its warm-up, is
 outside the operating range. The tile still ends such a segment and issues
-``segment_done``, but its counts are not defined.
+``segment_done``, but the results of that segment, and of the last 24 body
+beats of the tile's previous segment, are not defined.
 
 4.3 Segment order and stream skew
 ---------------------------------
 
 The streams of different tiles need not run in step. A tile may pause between
-any two beats, and streams may be skewed by any number of cycles. The counts,
-the α sequence and the set of error events never depend on the timing of the
-streams.
+any two beats, and streams may be skewed by any number of cycles. Each stream
+must be offered without waiting for the progress of another stream, because a
+tile starts a segment of round r+1 only after every tile with a segment in
+round r has started its own and round r-1 is complete (section 7.3). The
+counts, the α sequence and the set of error events never depend on the timing
+of the streams.
 
 5. Signal processing
 ====================
@@ -576,9 +580,9 @@ The top broadcasts one set of levels at a time, with its round number modulo 4
 and a valid bit. The following rules make the result independent of the skew
 between streams.
 
-* A tile starts a segment of round r only when the broadcast is valid and
-  carries round r. It then latches the levels, pulses ``levels_taken``, and
-  holds ``sample_ready`` low until then.
+* A tile raises ``sample_ready`` for a segment of round r only when the
+  broadcast is valid and carries round r. It latches the levels, and pulses
+  ``levels_taken``, when the segment's first beat reaches the branch metrics.
 * The top replaces the levels of round r by those of round r+1 only after
   every tile with a segment in round r has pulsed ``levels_taken`` for it, and
   after a(r+1) is known.
@@ -690,7 +694,10 @@ symbol error.
 The top adds the tile number in bits [31:28] of ``event_data``. Each tile has
 an event queue of four entries. An event that finds its queue full at the
 start of the cycle is dropped and counted in ``DROPS``, which sets
-``STATUS.DROPPED`` and can raise ``irq`` (sections 8.1 and 8.2). A
+``STATUS.DROPPED`` and can raise ``irq`` (sections 8.1 and 8.2). An event
+meets its queue two cycles before the cycle in which its word is due
+(section 9). Behind the queues, the merge's skid and output registers hold up
+to two more words, of any tile. A
 round-robin arbiter sends one event per cycle on the ``event_*`` stream,
 which follows the valid/ready rule. Events of one tile leave in body order.
 The order between tiles is free. The decoder never waits for
@@ -728,6 +735,12 @@ The figures that verification relies on are listed below.
                                                has been accepted or dropped. In a segment
                                                sent without gaps this is 37 cycles after the
                                                edge that accepts beat t.
+   Beat to the counters                        the results of segment beat t reach the
+                                               counters, and a dropped event is counted in
+                                               ``DROPS`` and ``STATUS.DROPPED``, at the edge
+                                               that begins the cycle in which the beat's
+                                               event word is due, whether or not the beat
+                                               has an error.
    Last guard beat to ``STATUS.DONE``          ``DONE`` is set and ``BUSY`` clear from the
                                                39th ``clk`` cycle after the edge that accepts
                                                the record's last guard beat
