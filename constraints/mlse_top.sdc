@@ -71,13 +71,20 @@ set_output_delay {*}$axi_clk_outside -min 0   $axi_outputs
 
 # Scan, clk
 # The scan ports have no budget of their own. Half the period at each chain
-# pin, as at the tile's pins, leaves each side of the block its half of the
-# shift path. scan_en changes only between shift and capture; it has the
-# whole period for its buffer tree, which must reach every tile's scan_en
-# pin ahead of the tile's own half.
+# pin, as at the tile's pins, is the maximum and leaves each side of the
+# block its half of the shift path. The minimum is 0, as at every other
+# port: the chip's scan source, a flop on the shift clock, may change
+# scan_in from the shift edge on, and the chip's flop after scan_out takes
+# its bit at that edge. scan_en changes only between shift and capture; it
+# has the whole period for its buffer tree, which must reach every tile's
+# scan_en pin ahead of the tile's own half.
 set scan_delay [expr {$clk_period / 2.0}]
-set_input_delay  {*}$clk_outside $scan_delay [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside $scan_delay [get_ports {scan_out[*]}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$clk_outside -max $scan_delay $scan_inputs
+set_input_delay  {*}$clk_outside -min 0           $scan_inputs
+set_output_delay {*}$clk_outside -max $scan_delay $scan_outputs
+set_output_delay {*}$clk_outside -min 0           $scan_outputs
 set_input_delay  {*}$clk_outside 0 [get_ports scan_en]
 
 # ============================================================================

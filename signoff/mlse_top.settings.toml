@@ -31,15 +31,17 @@ reason = "asynchronous reset pins, each into a two-stage reset_sync of its own d
 # Ports
 # ============================================================================
 # Scan chain pins have no budget of their own. Half the period at each of
-# them leaves each side of the block its half of a shift path, and scan_en
-# has the whole period for its buffer tree.
+# them is the maximum and leaves each side of the block its half of a shift
+# path. The minimum is 0, as at every other port, since the chip's scan
+# source may change scan_in from the shift edge on. scan_en has the whole
+# period for its buffer tree.
 [[timing.port]]
 name       = "scan_in*"
-input_pct  = [50, 50]
+input_pct  = [0, 50]
 
 [[timing.port]]
 name       = "scan_out*"
-output_pct = [50, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name       = "scan_en"

@@ -271,6 +271,8 @@ set route_hold_port_margins {
     event_inputs    3.0
     stream_outputs  3.0
     event_outputs   3.0
+    scan_inputs     3.0
+    scan_outputs    3.0
 }
 
 # Flat timing with the tiles' netlists read the worst end behind a tile
