@@ -21,7 +21,8 @@
 # corner alone, sign-off and flat timing take, and read the AXI outputs up to
 # 14 ps above them. The stage therefore runs in three sessions, chosen by
 # ROUTE_REPAIR_PART: power, slew and setup at both corners, then hold at the
-# fast corner, then setup again at both, since hold repair sees no slow corner.
+# fast corner (and, where the level's settings ask, at the slow corner
+# alone), then setup again at both, since hold repair sees no slow corner.
 #
 # Where that last session finds an end under its own setup margin (the
 # level's register and output margins, else the routed margin), the hold
@@ -334,6 +335,9 @@ if {$part eq "setup"} {
     read_stage_parasitics 5_2_route_repair_setup
     run_part reading $corners
     run_part hold fast
+    if {[info exists route_hold_slow_ports] && $route_hold_slow_ports} {
+        run_part hold_slow slow
+    }
     run_part timing $corners
 }
 
@@ -374,6 +378,37 @@ if {$part eq "hold"} {
     read_stage_parasitics 5_2_route_repair
     report_checks -path_delay min -group_path_count 10 -format end > $build/reports/5_2_route_repair.hold.txt
     puts "route repair: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps at the fast corner alone"
+}
+
+# ============================================================================
+# Hold again, at the slow corner alone
+# ============================================================================
+# An input port with a 0 ps minimum can read less hold slack at SS than at
+# FF where its register's clock arrives later than the mean: the gap from
+# the mean grows with the slow corner's delays, and the port's own path is
+# short. The level's settings ask for this session where its ports need it;
+# the port and class margins are those of the fast session.
+if {$part eq "hold_slow"} {
+    open_stage 5_2_route_repair propagated
+    read_stage_parasitics 5_2_route_repair
+    hold_class_margins
+    puts "route repair: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps at the slow corner alone, before"
+
+    set places [cell_places]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+    set_dont_use $hold_delay_cells
+    detailed_placement
+    check_placement
+    route_changed $places
+
+    save_stage 5_2_route_repair
+    extract_stage 5_2_route_repair
+    read_stage_parasitics 5_2_route_repair
+    report_checks -path_delay min -group_path_count 10 -format end > $build/reports/5_2_route_repair.hold_slow.txt
+    puts "route repair: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps at the slow corner alone"
 }
 
 # ============================================================================

@@ -275,6 +275,12 @@ set route_hold_port_margins {
     scan_outputs    3.0
 }
 
+# The scan inputs' 0 ps minimum left scan_in[158] into a register of
+# u_count 8.0 ps of hold at FF but 1.6 ps at SS in sign-off and -1.1 ps in
+# flat timing with the netlists, since that register's clock arrives later
+# than the mean. Hold is therefore repaired again at the slow corner alone.
+set route_hold_slow_ports 1
+
 # Flat timing with the tiles' netlists read the worst end behind a tile
 # output 1.92 ps below the tile views (13.48 against 15.40 ps, run 111), so
 # the registers that tile outputs reach keep that and the 2 ps of routing
