@@ -9,6 +9,11 @@ first of the given stages whose DEF holds it, by the unit of the endpoint
 that it pads (followed through further hold cells on its output), with its
 area from the kit's LEF. A stage without a DEF, a hold cell without an
 output net or without a sink, or a master without a size stops the script.
+
+With --port-prefix, the hold cells standing at each stage on the routes
+from the level's input ports of that name are counted too: from each port
+through buffers and delay cells (BUF*, HB*) to the first other cell. A
+prefix that names no port stops the script.
 """
 
 import argparse
@@ -38,7 +43,7 @@ def lef_sizes(paths):
 
 
 def read_def(path):
-    """Components (name to master) and, for each hold cell, its output's sinks."""
+    """Components (name to master) and the members of every net."""
     masters = {}
     nets = []
     section = None
@@ -90,10 +95,50 @@ def unit_of(inst):
     return "other"
 
 
+def route_hold_cells(nets, masters, prefix, path):
+    """Hold cells on the routes from the input ports named prefix[...]."""
+    net_of_input = {}
+    output_net = {}
+    starts = []
+    for index, members in enumerate(nets):
+        for inst, pin in members:
+            if inst == "*" or re.match(r"^-?[0-9]+$", inst):
+                continue  # a point of the net's routed wires
+            if inst == "PIN" and pin.startswith(prefix + "["):
+                starts.append(index)
+            elif inst != "PIN" and pin == "Y":
+                output_net[inst] = index
+            elif inst != "PIN":
+                net_of_input.setdefault(index, []).append(inst)
+    if not starts:
+        raise SystemExit(f"hold cells by stage: no port {prefix}[...] in {path}")
+    found = set()
+    pending = list(starts)
+    visited = set()
+    while pending:
+        index = pending.pop()
+        if index in visited:
+            continue
+        visited.add(index)
+        for inst in net_of_input.get(index, []):
+            master = masters.get(inst)
+            if master is None:
+                raise SystemExit(f"hold cells by stage: {inst} on a net of {prefix} is not a component in {path}")
+            if not (master.startswith("BUF") or master.startswith("HB")):
+                continue
+            if HOLD.match(inst):
+                found.add(inst)
+            if inst not in output_net:
+                raise SystemExit(f"hold cells by stage: {inst} drives nothing in {path}")
+            pending.append(output_net[inst])
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--stages", nargs="+", default=["4_cts", "5_1_global_route", "6_final"])
+    parser.add_argument("--port-prefix", help="count the hold cells on the routes from these input ports too")
     parser.add_argument("--lef-glob", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                            "platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef"))
     args = parser.parse_args()
@@ -143,6 +188,10 @@ def main():
         for unit in sorted(counts):
             print(f"{stage:20s} {unit:20s} {counts[unit]:6d} {areas[unit]:9.2f}")
         print(f"{stage:20s} {'total':20s} {sum(counts.values()):6d} {sum(areas.values()):9.2f}")
+        if args.port_prefix:
+            on_routes = route_hold_cells(nets, masters, args.port_prefix, path)
+            print(f"{stage:20s} {'on ' + args.port_prefix + ' routes':20s} {len(on_routes):6d} "
+                  f"{sum(sizes[masters[name]] for name in on_routes):9.2f}")
         removed = len(seen - set(hold_cells))
         if removed:
             print(f"{stage:20s} {'(removed since)':20s} {removed:6d}")
