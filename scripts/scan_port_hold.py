@@ -6,8 +6,8 @@
 
 Reads the slack rows of sign-off's timing tables (TIMING/MODE/CORNER/sta.tsv)
 and writes, for each mode and corner, the scan_in and scan_out ends: their
-count, the ends that miss, the worst hold slack with its path, and for the
-scan outputs the window in which they change after the reference edge:
+count, the ends that miss hold, the worst hold slack with its path, the
+worst setup slack, and for the scan outputs the window in which they change after the reference edge:
 
     earliest change = worst output hold slack + hold uncertainty - min delay
     latest change   = period - setup uncertainty - max delay - worst setup slack
@@ -82,7 +82,7 @@ def summarize(timing, mode, corner, constant_outputs):
             if hold or setup:
                 raise Unreadable(f"{path}: {len(hold) + len(setup)} scan output ends in {mode}, "
                                  "where the scan outputs are constant")
-            lines.append([mode, corner, group, "0", "0", "-", "constant", "-", "-"])
+            lines.append([mode, corner, group, "0", "0", "-", "constant", "-", "-", "-"])
             continue
         if not hold:
             raise Unreadable(f"{path}: no hold end of {group}")
@@ -90,7 +90,10 @@ def summarize(timing, mode, corner, constant_outputs):
         misses = sum(1 for value, _, _ in hold if value < 0)
         line = [mode, corner, group, str(len(hold)), str(misses), f"{worst[0] * 1000:.2f}",
                 f"{worst[1]} -> {worst[2]}"]
-        if group == "scan_out" and setup:
+        if not setup:
+            raise Unreadable(f"{path}: no setup end of {group}")
+        line.append(f"{min(setup)[0] * 1000:.2f}")
+        if group == "scan_out":
             earliest = (worst[0] + constants["-hold"] - constants["out-min"]) * 1000
             latest = (constants["period"] - constants["-setup"] - constants["out-max"] - min(setup)[0]) * 1000
             line += [f"{earliest:.2f}", f"{latest:.2f}"]
@@ -112,7 +115,8 @@ def main():
     if arguments.title:
         print(f"# {arguments.title}")
         print("# Written by scripts/scan_port_hold.py from sign-off's timing tables; times in ps after the reference edge")
-    print("mode\tcorner\tports\tends\tmisses\tworst_hold_ps\tworst_hold_path\tearliest_change_ps\tlatest_change_ps")
+    print("mode\tcorner\tports\tends\tmisses\tworst_hold_ps\tworst_hold_path\tworst_setup_ps"
+          "\tearliest_change_ps\tlatest_change_ps")
     try:
         for mode in arguments.modes:
             for corner in arguments.corners:
