@@ -150,6 +150,9 @@ means the figure does not apply to the stage.
    129  top         (wt)     sign-off PASS       +10.5   0      +3.0   0         0      4,945      run 127's layout, figures recorded again, own checks pass, record 48
    130  tile        97f0d89  sign-off PASS       +2.8    0      +4.2   0         0      2,335      release 2.3, make signoff from a clean clone, as run 108
    131  top         97f0d89  sign-off PASS       +10.5   0      +3.0   0         0      4,945      release 2.3, the layout of run 127, record 49
+   132  top         (wt)     sign-off slack      +10.5   -      -37.3  -         -      -          release 2.3's layout, scan ports' 0 ps minimum: 16 to 24 scan inputs miss hold, record 50
+   133  top         743914e  sign-off slack      +10.8   0      +1.6   0         -      -          top laid out with the 0 ps minimum: +1.6 ps at SS, flat -1.1 ps at SS, record 50
+   134  top         c9ea11c  sign-off PASS       +10.8   0      +3.2   0         0      4,947      as 133 with slow-corner routed hold repair, own checks pass, record 50
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its
@@ -162,7 +165,11 @@ and 41; runs 95, 97 to 100 and 106 with 4 threads), or on the scripts of
 release 2.2 in the making or in scratch copies of them (runs 115, 116 and
 118 to 120, records 43 and 44; runs 118 and 119 with 4 threads), or on the
 scripts of release 2.3 in the making (runs 123 and 126), or on commit c5e8a68
-with the sign-off figures recorded again (run 129). Runs 124 and 125 ran
+with the sign-off figures recorded again (run 129), or on the working tree
+holding the constraints of commit 743914e before it was committed (run
+132). The hold figures of runs 132 and 133 are their worst at SS. Runs 133
+and 134 ran in a clone outside the project's folder, where sign-off
+compares no lock. Runs 124 and 125 ran
 with 4 threads on copies of run 122's layout. Runs 112
 to 114 ran the commits named with the patches that record 43 gives. Run 70's stage and run 72's configuration are the
 files that commit f0d855c holds. The edited

@@ -23,19 +23,19 @@ mlse_top,bench_idle_start_ns,54.375
 mlse_top,bench_symbol_rate_gsps,27.5862
 mlse_top,bench_workload_end_ns,2538.22
 mlse_top,bench_workload_start_ns,572.895
-mlse_top,cell_area_um2,4944.79
+mlse_top,cell_area_um2,4947.13
 mlse_top,core_area_um2,66161.2
 mlse_top,die_area_um2,67286.6
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,4
-mlse_top,hold_slack_ns,0.002997
+mlse_top,hold_slack_ns,0.003173
 mlse_top,max_delays_ns,2.935
 mlse_top,period_ns,0.87
-mlse_top,power_mw,158.303
-mlse_top,setup_slack_ns,0.010479
+mlse_top,power_mw,158.305
+mlse_top,setup_slack_ns,0.010792
 mlse_top,synth_cells,22138
 mlse_top,timed_endpoints,34512
-mlse_top,wire_length_um,495285
+mlse_top,wire_length_um,494658
 mlse_top_eco,bench_cycles,3464
 mlse_top_eco,bench_idle_end_ns,3534.38
 mlse_top_eco,bench_idle_start_ns,54.375
