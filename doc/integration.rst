@@ -83,6 +83,19 @@ and 1.33% of static IR drop. The skew check reads 12.54 ps at SS and
 13.03 ps at FF between clk and axi_clk registers (run 129). The top holds
 1,255 hold cells against 1,282 (run 127).
 
+After release 2.3 the scan pins take a minimum delay of 0 ps, as every
+functional port does, and the top is laid out again with release 2.3's
+tile, ports, pin places, scan chain order and scan output gates (run 134,
+commit c9ea11c). Its hold repair pads the scan inputs, whose hold from the
+shift edge release 2.3 missed by up to 37.35 ps at SS (run 132), and
+section 7.2 gives the chip's side of the scan pins. The hand-off LEF views
+of both levels are release 2.3's byte for byte, so sections 2 and 3 still
+hold. Sign-off reads 158.3 mW for the block at TT over the sustained
+workload, of which the top's own cells draw 7.378 mW, and 1.33% of static
+IR drop. The skew check reads 15.04 ps at SS and 15.51 ps at FF between clk
+and axi_clk registers. The top holds 1,292 hold cells, 40 of them on the
+scan inputs' routes (run 134).
+
 2. Outline and placement
 ========================
 
@@ -416,11 +429,31 @@ cycles, or 1.28 us at 200 MHz.
 
 In shift, ``scan_en`` is 1 and both clocks run at 5 ns (200 MHz), in phase.
 Each ``scan_in`` pin has an input delay and each ``scan_out`` pin an output
-delay of half the shift period (2.5 ns), counted from the mean ``clk``
-arrival at the registers (section 5.3). The chip's scan routing therefore
-has 2.5 ns on each side of the block, less the clock uncertainty. Capture
-uses the functional clocks with ``scan_en`` at 0, and is timed by the
-functional mode.
+delay of at most half the shift period (2.5 ns) and at least 0 ps, counted
+from the mean ``clk`` arrival at the registers (section 5.3), the shift edge
+below. The minimum is 0 ps, as at every functional port (section 8), so the
+block meets hold at these pins against a scan source that changes
+``scan_in`` right after the shift edge, such as the end of another chain or
+a pad register on the shift clock. The chip's scan routing has 2.5 ns on
+each side of the block, less the clock uncertainty. Capture uses the
+functional clocks with ``scan_en`` at 0, and is timed by the functional
+mode, where the scan inputs keep the same delays. The chip's side is given
+below, with the figures that sign-off read on the final layout.
+
+.. table:: The chip's side of the scan pins in shift (run 134)
+
+   ==============  ==========================================  ==========================================
+   Pin             The chip must meet                          Sign-off on the final layout
+   ==============  ==========================================  ==========================================
+   ``scan_in``     the new bit reaches the pin at most 2.5 ns  hold at least +5.48 ps at FF, +12.86 ps
+                   after the shift edge, and the old bit may   at TT and +20.89 ps at SS against a change
+                   change from 0 ps after that edge on; no     at 0 ps, in ``shift`` and ``func``; setup
+                   hold time after the edge is needed          at least +2,109.36 ps at SS
+   ``scan_out``    the chip's flop takes the bit with wire     the pin changes from 46.63 ps (FF) to at
+                   and setup of at most 2.5 ns before the      most 537.14 ps (SS) after the shift edge;
+                   next shift edge, and a hold time of at      hold at least +38.63 ps at FF against a
+                   most 0 ps after the edge                    0 ps minimum
+   ==============  ==========================================  ==========================================
 
 Inside the block, each tile's ``scan_out`` pins have an output delay of half
 the period plus 215 ps, which at 870 ps leaves the tile 190 ps after the mean
@@ -449,28 +482,29 @@ specification, section 10.2). A scan output reads 0 whenever ``scan_en`` is
 low, in functional operation and in capture alike. In shift the gate passes
 the chain, so the chains, their lengths, their polarity and their unload
 order are release 2.2's. Every chain holds release 2.2's flops in release
-2.2's order (172 of 172 chains compared, run 127 against run 122), so scan
-patterns made for release 2.2 fit release 2.3, with the wait for the first
-unload bit below.
+2.2's order (172 of 172 chains compared, run 127 against run 122, and run
+134 against release 2.3's build), so scan patterns made for release 2.2 fit
+release 2.3 and the layout of run 134, with the wait for the first unload
+bit below.
 
 The first unload bit, which the chain's last flop holds after capture, is
 launched at the port by ``scan_en`` rising, not by a clock edge. The tester
 must wait at least 1 ns after ``scan_en`` rises at the pin before it strobes
-the first unload bit, which covers the 938.93 ps measured at SS. The later
+the first unload bit, which covers the 902.62 ps measured at SS. The later
 bits are launched by shift clock edges and
 timed by the shift mode (section 7.2). The delay from the ``scan_en`` pin to
 each scan output was measured at SS on the final layout, with the tiles by
 their views, a ``BUFx2_ASAP7_75t_L`` driver on ``scan_en``, 5 fF on each
 output and the 5% late derate. The results are listed below.
 
-.. table:: Delay from ``scan_en`` to the scan outputs at SS (run 129)
+.. table:: Delay from ``scan_en`` to the scan outputs at SS (run 134)
 
    ==============================  ================  ==========================
    Scan outputs                    Worst delay       Port
    ==============================  ================  ==========================
-   top's own chains, 144 to 171    938.93 ps         ``scan_out[169]``
-   far tiles' chains               at most 783.7 ps
-   near tiles' chains              at most 621.4 ps
+   top's own chains, 144 to 171    902.62 ps         ``scan_out[169]``
+   far tiles' chains (6 to 11)     at most 747.7 ps
+   near tiles' chains (0 to 5)     at most 639.0 ps
    ==============================  ================  ==========================
 
 8. Port budgets
@@ -649,8 +683,9 @@ The SDC of the functional mode holds ``scan_en`` at 0 by case analysis.
 From release 2.3 that holds every scan output at 0, so no path reaches those
 ports and the SDC holds no exception for the scan ports. The scan inputs
 stay timed in that mode, through the setup check of the flops' ``SI`` pins.
-The SDC of the shift mode times ``scan_in`` and ``scan_out`` at half the
-shift period (section 7.2). The layout flow's own constraints leave ``scan_en`` free and
+The SDC of the shift mode times ``scan_in`` and ``scan_out`` with a
+maximum of half the shift period and a minimum of 0 ps, and the SDC of the
+functional mode times ``scan_in`` the same way (section 7.2). The layout flow's own constraints leave ``scan_en`` free and
 cut the scan outputs' setup once all 172 gates stand. That exception belongs
 to the flow alone and is not in the hand-off SDCs.
 
