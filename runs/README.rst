@@ -153,6 +153,8 @@ means the figure does not apply to the stage.
    132  top         (wt)     sign-off slack      +10.5   -      -37.3  -         -      -          release 2.3's layout, scan ports' 0 ps minimum: 16 to 24 scan inputs miss hold, record 50
    133  top         743914e  sign-off slack      +10.8   0      +1.6   0         -      -          top laid out with the 0 ps minimum: +1.6 ps at SS, flat -1.1 ps at SS, record 50
    134  top         c9ea11c  sign-off PASS       +10.8   0      +3.2   0         0      4,947      as 133 with slow-corner routed hold repair, own checks pass, record 50
+   135  tile        2647196  sign-off PASS       +2.8    0      +4.2   0         0      2,335      make signoff from a clean clone, the tile of release 2.3, record 50
+   136  top         2647196  sign-off PASS       +10.8   0      +3.2   0         0      4,947      make signoff from a clean clone, the layout of run 134, record 50
    ===  ==========  =======  ==================  ======  =====  =====  ========  =====  =========  ======================================
 
 Runs marked (wt) ran on uncommitted versions of the ECO stage and its

@@ -26,7 +26,9 @@ sign-off but keeps 1.6 ps at SS on one scan input and fails flat timing
 there by 1.1 ps (run 133). With a further hold session at the slow corner
 alone in routed repair (commit c9ea11c) the top gives SIGNOFF PASS with
 every scan port's hold met at SS, TT and FF in both modes, and every own
-check passes (run 134). The tile is release 2.3's, byte for byte.
+check passes (run 134). ``make signoff`` from a clean clone of commit
+2647196 rebuilt it byte for byte and signed off both levels (runs 135 and
+136). The tile is release 2.3's, byte for byte.
 
 2. Release 2.3's layout against the 0 ps minimum (run 132)
 ==========================================================
@@ -161,7 +163,35 @@ by stage and unit ``runs/excerpts/r50_hold_cells_run134.txt``, flat timing
 ``runs/excerpts/r50_flat_timing_run134.txt`` and the AXI ports against every
 candidate ``runs/excerpts/r50_axi_references_run134.txt``.
 
-5. Checks seen to fail
+5. Sign-off from a clean clone
+==============================
+
+``make signoff`` ran on a fresh clone of commit 2647196, with an empty
+``build/`` and an empty ``HOME``, and exited 0 after 39.9 minutes. It built
+both levels from the RTL, signed off the tile (run 135, SIGNOFF PASS, 28
+checks passed) and the top (run 136, SIGNOFF PASS, 30 checks passed, the
+lock among them), ran every own check and wrote the hand-off views of both
+levels. Its final DEF, netlist, SPEF and GDS of both levels are byte for
+byte those of run 134, and the tile's those of release 2.3 (record 49). The
+hand-off LEF views of both levels are byte for byte release 2.3's. The
+SHA-256 sums of the top's final files begin as below.
+
+.. table:: Final files of the top (runs 134 and 136)
+
+   ================  ===================
+   File              Top
+   ================  ===================
+   ``6_final.def``   5e7ac220b576a61d…
+   ``6_final.v``     6fee47ff15b96c6f…
+   ``6_final.spef``  089725042faa00fd…
+   ``6_final.gds``   07f37428755c1032…
+   ================  ===================
+
+The report excerpts are ``runs/excerpts/mlse_tile_scan_hold.txt`` and
+``runs/excerpts/mlse_top_scan_hold.txt``, written by
+``scripts/report_excerpt.py``.
+
+6. Checks seen to fail
 ======================
 
 ``scripts/scan_port_hold.py`` stopped on a missing timing table, on a mode
@@ -171,7 +201,7 @@ them constant (``--modes shift --constant-outputs shift`` on run 132's
 tables). ``scripts/hold_cells_by_stage.py --port-prefix`` stopped on a
 prefix that names no port.
 
-6. Not checked
+7. Not checked
 ==============
 
 The scan inputs' hold was not simulated with a scan source that changes

@@ -28,7 +28,9 @@ again with its tile, and routed repair now also repairs hold at the slow
 corner alone. The top gives SIGNOFF PASS with every scan port's hold met in
 both modes at SS, TT and FF, at least +5.48 ps at the scan inputs and
 +38.63 ps at the scan outputs, and every own check passes (run 134, record
-50). The integration notes give the chip's side of the scan pins (section
+50). `make signoff` from a clean clone of commit 2647196 rebuilt that layout
+byte for byte, and both levels gave SIGNOFF PASS with the locked limits (runs
+135 and 136), with no item pending. The integration notes give the chip's side of the scan pins (section
 7.2). The tile and both hand-off LEF views are release 2.3's byte for byte.
 
 Release 2.3 gates every scan output of the top with `scan_en`,
@@ -49,7 +51,9 @@ gives every release with its commit, its runs and its rebuild steps.
 ## 1. Targets and results
 
 Every figure of the top below comes from run 134, the sign-off of the top
-laid out at commit c9ea11c, and the own checks on that layout (record 50);
+laid out at commit c9ea11c, and the own checks on that layout (record 50),
+which `make signoff` on commit 2647196 rebuilt byte for byte (runs 135 and
+136);
 the tile's come from the release run of release 2.3 (run 130, record 49),
 on the layout of run 108, which run 134's build holds byte for byte. The
 figures come from sign-off unless the last column names an own check or
@@ -190,6 +194,6 @@ floorplan and clocking), `doc/interface.rst` (ports and registers),
 `doc/integration.rst` (integration notes for the chip),
 `doc/design_review.rst` (review findings and their coverage),
 `doc/releases.rst` (releases, their runs and rebuild steps),
-`eco/README.rst` (the method of a metal-only change, and ECO 2 of release 1.4),
+`eco/README.rst` (the method of a metal-only change, and ECO 2 of release 1.4, whose scripts run at commit 97e9728 and are outside the build and CI),
 `tb/README.rst` (testbench runs), `tests/proofs/README.rst` (proofs of
 surviving mutants). Runs: `runs/`.
