@@ -191,6 +191,11 @@ The report excerpts are ``runs/excerpts/mlse_tile_scan_hold.txt`` and
 ``runs/excerpts/mlse_top_scan_hold.txt``, written by
 ``scripts/report_excerpt.py``.
 
+``.ci/run`` passed on a fresh clone of commit 2647196 in 10.4 minutes, with
+both levels through final layout, the early and routed sign-off checks, the
+floorplan check and the equivalence proofs of both final netlists
+(EQUIVALENT). Its final DEF of the top is byte for byte that of run 136.
+
 6. Checks seen to fail
 ======================
 
